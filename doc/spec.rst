@@ -1,0 +1,311 @@
+Stereo matching engine specification
+====================================
+
+The stereo matching engine computes depth for a structured-light camera. For
+each pixel of the left view it finds the horizontal shift, or disparity, at
+which the right view matches best, over 128 disparities, and reports that
+disparity with a sub-pixel fraction and a confidence. The engine is built in
+IHP SG13G2 at 155 MHz as the block ``sme_top``, which holds a spine and four
+placed instances of one hardened partition, ``sme_part``.
+
+You find the ports, stream formats and protocol outcomes in the interface
+document (Interface of the stereo matching engine). This document covers the
+arithmetic, the architecture and its schedules, the memories, clocks, resets
+and modes, and the floorplan and power plan.
+
+Data flow
+---------
+
+#. The spine accepts both views, one pixel a beat on each, and decodes
+   configuration beats on the left stream.
+#. A normalizer for each view removes each pixel's temporal mean and scales
+   the pixel to unit norm in signed 8-bit samples.
+#. A staging buffer for each view holds one normalized row.
+#. The dispatcher copies each pair of staged rows into one partition, row r
+   into partition r mod 4, in the order ``u_part_sw``, ``u_part_nw``,
+   ``u_part_se``, ``u_part_ne``.
+#. The partition sweeps the 128 disparities in passes of ``LANES`` lanes and
+   keeps a winner record for each pixel. After the last pass it drains the 512
+   depth words to the spine against credits.
+#. The output unit takes the depth words in row order and sends them on the
+   output stream with row and frame markers.
+
+Matching arithmetic
+-------------------
+
+All arithmetic is on integers and is exact. The reference model
+(``model/sme_model.py``) follows this section line by line, and the RTL
+matches it bit for bit.
+
+Normalization
+~~~~~~~~~~~~~
+
+For an input pixel with samples s[k], k = 0 to 7:
+
+* sum = s[0] + ... + s[7]
+* t[k] = 8 s[k] - sum, in -1785 to 1785
+* V = t[0]^2 + ... + t[7]^2, below 2^25
+* N = floor(sqrt(V)), the integer square root, below 2^13
+
+The pixel is a zero pixel when N <= 4 x T, where T is ``texture_min`` of the
+frame's configuration for the left view and 0 for the right view. A zero pixel
+is written as all zeros. Otherwise each sample is
+
+  n[k] = sign(t[k]) x floor((254 |t[k]| + N) / (2N))
+
+which rounds 127 t[k] / N to the nearest integer, halves away from zero.
+Because |t[k]| <= N, n[k] lies in -127 to 127. A pixel that is not a zero pixel
+has at least one sample that is not zero, so a partition recognizes a zero
+pixel as the value 0.
+
+Scores
+~~~~~~
+
+Let L(x) and R(y) be the normalized left and right pixels of a row, with
+R(y) = 0 for y < 0. For pixel x and disparity d:
+
+* D(x, d) = sum over k of L(x)[k] x R(x - d)[k], with D(-1, d) = D(512, d) = 0
+* S(x, d) = D(x - 1, d) + D(x, d) + D(x + 1, d), clamped to -65536 to 65535
+
+The clamp keeps S in 17 bits. Pixels from the normalizers keep S below about
+50,000, so it acts only on inputs that a normalizer can't produce.
+
+The candidates of pixel x are d = 0 to dmax(x) = min(127, x - 1). All three
+right pixels of every candidate lie inside the row. Pixel 0 has no candidate.
+
+Winner record
+~~~~~~~~~~~~~
+
+The candidates of a pixel are taken in increasing order of d. The winner
+record holds the best score, its disparity, the score of the last candidate
+taken, the drops a = S(bd) - S(bd - 1) and b = S(bd) - S(bd + 1), a flag for a
+drop b not yet known, and the pixel's invalid flag.
+
+For d = 0 the record is set to best = S, bd = 0, prev = S, a = 0, b = 0,
+pending = 1. Each later candidate (d, s) then updates it as follows:
+
+#. If s > best: a = enc(s - prev), best = s, bd = d, pending = 1.
+#. Otherwise, if pending = 1: b = enc(best - s), pending = 0.
+#. In both cases prev = s.
+
+Ties keep the smaller disparity. Both drops are computed exactly from 17-bit
+scores and encoded once. The order of candidates is that of d alone, so the
+result does not depend on ``LANES``.
+
+The drops are encoded in 10 bits as a 4-bit exponent e and a 6-bit mantissa m.
+For v below 64, e = 0 and m = v. Otherwise, with k = floor(log2(v)),
+e = k - 5 and m = floor(v / 2^(k - 6)) - 64. Decoding gives dec = m for e = 0
+and dec = (64 + m) x 2^(e - 1) otherwise. Values below 128 are exact, and
+larger ones keep 7 significant bits, truncated.
+
+The record is 64 bits wide:
+
+========= ====== ==========================================
+Bits      Field  Content
+========= ====== ==========================================
+16:0      best   Best score, signed
+23:17     bd     Disparity of the best score
+40:24     prev   Score of the last candidate taken, signed
+50:41     a      Encoded drop a
+60:51     b      Encoded drop b
+61        pending b is not known yet
+62        invalid Pixel 0 or a left zero pixel
+63        zero   Always 0
+========= ====== ==========================================
+
+Depth word
+~~~~~~~~~~
+
+When the last pass is done, pending = 1 means that bd = dmax(x), so b has no
+neighbour. The depth word of pixel x is all zeros if the record is invalid.
+Otherwise, with A = dec(a), B = dec(b), a_edge = (bd = 0) and
+b_edge = pending:
+
+* frac = 0 if a_edge or b_edge, else
+  sign(A - B) x floor((32 |A - B| + (A + B)) / (2 (A + B))),
+  which is 16 (A - B) / (A + B) rounded, in -16 to 16
+* disparity = 32 bd + frac, in 0 to 4048
+* C = A + B if neither edge, 2B if only a_edge, 2A if only b_edge, 0 if both
+* confidence = min(255, floor(C / 128))
+* valid = (confidence >= conf_min)
+
+The fraction follows from a parabola through S(bd - 1), S(bd) and S(bd + 1),
+whose peak lies (a - b) / (2 (a + b)) from bd.
+
+Architecture
+------------
+
+Partition
+~~~~~~~~~
+
+A partition holds one left row and one right row, each in two 256x64
+memories banked by pixel parity, and the winner records in two more. Pixel x
+lies in bank x mod 2 at word x / 2.
+
+A row takes P = ceil(128 / L) passes, where L is ``LANES`` (4, and 2 to 4 are
+allowed). Pass p covers disparities d0 = pL to pL + L - 1. Lanes with d above
+127 are masked. In each pass the partition reads left pixel x and right pixel
+x - d0 in cycle x, for x = 0 to 511, one word a cycle from alternating banks.
+The right pixels pass through a shift register, so lane j sees R(x - d0 - j).
+Each lane forms D and S for its disparity, and the winner logic updates the
+record of pixel x with the lanes in order of d. Pass 0 writes the record
+without reading it.
+
+Passes follow each other with no gap. Each record is read once a pass and
+written back an odd number of cycles later, so a read and a write never meet
+in one bank. The next pass reads each record 512 cycles after the previous
+read, after its write.
+
+Once the last pass has written its last record, the drain reads the 512
+records in order, one a cycle while credits last, computes the depth words and
+sends them to the spine. After the drain, the partition starts its next row
+if a command is waiting, or raises ``sts_idle``.
+
+At L = 4 a row takes 32 x 512 = 16,384 cycles of passes. The drain adds 512
+cycles and the pipelines a few dozen, about 3.5% in all, within the 5% that
+is allowed.
+
+Row copy schedule
+~~~~~~~~~~~~~~~~~
+
+The spine copies the next row into a busy partition during its last pass.
+Left pixel a is written one cycle after the last pass reads it. The last pass
+reads right pixel y one cycle after left pixel y + D, where D is its first
+disparity, and never reads right pixels above 511 - D. The right copy
+therefore starts with addresses 512 - D to 511 and then follows the reads,
+each address again one cycle after its read. A read and a write in the same
+cycle are one address apart, so they fall in different banks.
+
+The copy's latency, from the staging memory's read edge to the row buffer's
+write edge, is 5 cycles for all four partitions:
+
+===== ============================================================== =====
+Edge  Event                                                          Where
+===== ============================================================== =====
+0     Staging memory samples its read address                        spine
+1     Read data captured beside the staging memory                   spine
+2     Row-copy bus register, first logic area                        spine
+3     Row-copy bus register, second logic area                       spine
+4     ``dsp`` capture register, in the row buffer's macro channel    partition
+5     Row buffer samples the write                                   partition
+===== ============================================================== =====
+
+The west partitions' bus passes one more register in the west logic area, in
+place of the east register, so all four have the same latency. The dispatcher
+starts a scheduled copy a fixed number of cycles after it sees
+``sts_last_pass`` rise, and that number follows from this table and the
+16 cycles of the interface.
+
+If the staged rows are not ready when ``sts_last_pass`` rises, the dispatcher
+waits until the partition is idle and copies the row then.
+
+Spine
+~~~~~
+
+The input unit registers both streams and decodes configuration beats. Each
+normalizer is a pipeline that takes one pixel a cycle. The staging buffer of a
+view fills with one row and accepts no more until the dispatcher has read it.
+A row's frame-start flag and, for the left view, its ``conf_min`` are kept
+with it.
+
+The dispatcher waits until both views hold a row. If exactly one of the two
+rows starts a frame, it drops the other and waits again. Otherwise it copies
+the pair into the next partition in order, sends the command, and records the
+row's frame-start flag for the output unit.
+
+The output unit has a 16-word result buffer. It gives credits only to the
+partition that holds the oldest row, at most 512 for that row and never more
+than the buffer has room for, and moves to the next partition after that row's
+last word.
+
+Throughput
+~~~~~~~~~~
+
+A partition spends about 17,000 cycles on a row at L = 4, and the four work on
+interleaved rows. The engine therefore gives one depth word about every 8.3
+cycles, or 93 frames a second at 512 x 384. The staging buffers and
+normalizers take about 1,050 cycles a row, well within the 4,200 cycles that a
+row may take.
+
+Memories
+--------
+
+All 28 memories are ``RM_IHPSG13_1P_256x64_c2_bm_bist``, each behind the
+wrapper ``sme_sram_256x64``. The wrapper ties the BIST inputs low, ``A_DLY``
+high as the datasheet asks, and the bit mask to all ones.
+
+================== ========= ======= ==========================================
+Memory             Level     Count   Use
+================== ========= ======= ==========================================
+Staging buffer     spine     2 x 2   One row of each view, even and odd pixels
+Left row buffer    partition 2 x 4   Left row, even and odd pixels
+Right row buffer   partition 2 x 4   Right row, even and odd pixels
+Winner record      partition 2 x 4   512 records, even and odd pixels
+================== ========= ======= ==========================================
+
+Read data is captured by a flip-flop beside the memory's pins, with no logic
+in front of it.
+
+Clock offset of the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the memory's read access is 5.15 to 5.46 ns, and its inputs
+need up to 1.05 ns of hold and up to 1.0 ns of setup. Each memory is clocked
+from its own branch of the tree, an offset t ahead of the registers around it.
+An early memory clock adds t to the read path and to the input hold, and takes
+t from the input setup:
+
+* Read: 6.451 - 0.2 - 1.05 x 5.46 - 0.1 = 0.42 ns of slack, plus t.
+* Input hold: 1.05 - 0.30 + 0.05 = 0.80 ns short at t = 0, with 0.30 ns of
+  clock-to-output and wire.
+* Input setup: 6.451 - 0.2 - 1.0 - t = 5.25 - t ns for the address, enable
+  and bank multiplexer logic.
+
+An offset of t = 0.9 ns at the slow corner closes the input hold with 0.1 ns
+to spare and leaves 4.35 ns for the input logic. At the fast corner the same
+branch is about 0.45 ns early against 0.4 ns of hold, and delay cells mend
+what remains.
+
+Clocks, resets and modes
+------------------------
+
+There is one clock, ``clk``, and no asynchronous clock.
+
+========= =========== ============= ======================================
+Mode      ``scan_en`` ``test_mode`` Clock
+========= =========== ============= ======================================
+``func``  0           0             155 MHz, period 6.451 ns
+``shift`` 1           1             20 MHz, period 50 ns
+========= =========== ============= ======================================
+
+``rst_n`` is released through the two-stage synchronizer ``sme_reset_sync`` at
+the top, and again through one in each partition, on the ungated clock. Every
+control register is reset asynchronously. Datapath registers have no reset
+and are qualified by reset valid bits. The minimum reset pulse is 4 cycles:
+one cycle would clear every register, and the other three let each clock
+gate's latch close on a low enable before the release.
+
+Every flip-flop is a mux-D scan flip-flop. Each partition has 2 scan chains.
+The top has 8, each a spine segment followed by one partition chain, with a
+lockup latch where a chain enters a partition. ``test_mode`` opens every clock
+gate and bypasses the reset synchronizers.
+
+The clock gates, ``sme_clock_gate`` around ``sg13g2_slgcp_1``, stop each lane
+of an idle pass, each normalizer without input, and the passes, winner logic
+and drain of an idle partition. The partition's reset synchronizer, its
+``dsp`` and ``cmd`` capture registers and the gates' enable registers stay on
+the ungated clock, so a copy into an idle partition is always captured.
+
+Levels
+------
+
+========= ============ ===================== ================ ================
+Level     Module       Configuration         Signal layers    Supply layers
+========= ============ ===================== ================ ================
+top       ``sme_top``  ``signoff/sme_top.toml``  Metal1 to Metal5 TopMetal1, TopMetal2
+partition ``sme_part`` ``signoff/sme_part.toml`` Metal1 to Metal5 TopMetal1
+========= ============ ===================== ================ ================
+
+The partition instances are ``u_part_sw``, ``u_part_nw``, ``u_part_se`` and
+``u_part_ne``. The partition has one constraint set and one port budget table
+for all four placements.
