@@ -215,9 +215,10 @@ Commands and status
 
 After the last word of a row copy, the spine sends exactly one ``cmd_valid``
 pulse for that row, with the row's ``conf_min``. The partition accepts it
-while ``sts_idle`` is high or while ``sts_last_pass`` is high or its drain is
-under way, and starts the row after its current drain has finished. A command
-in any other state is a protocol error.
+while ``sts_idle`` is high, or from the rise of ``sts_last_pass`` until its
+drain has finished, and starts the row after the drain. A command in any
+other state, or a second command before the row has started, is a protocol
+error.
 
 * ``sts_idle`` resets to 0 and rises only after the partition's own reset
   release. It falls within 2 cycles of an accepted ``cmd_valid``.

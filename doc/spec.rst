@@ -170,8 +170,8 @@ Row copy schedule
 
 The spine copies the next row into a busy partition during its last pass.
 Left pixel a is written one cycle after the last pass reads it. The last pass
-reads right pixel y one cycle after left pixel y + D, where D is its first
-disparity, and never reads right pixels above 511 - D. The right copy
+reads right pixel y in the same cycle as left pixel y + D, where D is its
+first disparity, and never reads right pixels above 511 - D. The right copy
 therefore starts with addresses 512 - D to 511 and then follows the reads,
 each address again one cycle after its read. A read and a write in the same
 cycle are one address apart, so they fall in different banks.
