@@ -113,6 +113,8 @@ Bits      Field  Content
 63        zero   Always 0
 ========= ====== ==========================================
 
+In an invalid record only the flag is defined, since its depth word is zero.
+
 Depth word
 ~~~~~~~~~~
 
@@ -156,9 +158,13 @@ written back an odd number of cycles later, so a read and a write never meet
 in one bank. The next pass reads each record 512 cycles after the previous
 read, after its write.
 
-Once the last pass has written its last record, the drain reads the 512
+The record is written back 7 cycles after its read at L = 4 and L = 3, and 5
+cycles after it at L = 2. Once the last pass has written its last record, the
+drain reads the 512
 records in order, one a cycle while credits last, computes the depth words and
-sends them to the spine. After the drain, the partition starts its next row
+sends them to the spine, 10 cycles after each read. The credit counter is on
+the ungated clock, because a credit can arrive in the cycle of the command,
+before the partition's clock gate opens. After the drain, the partition starts its next row
 if a command is waiting, or raises ``sts_idle``.
 
 At L = 4 a row takes 32 x 512 = 16,384 cycles of passes. The drain adds 512
@@ -202,21 +208,44 @@ waits until the partition is idle and copies the row then.
 Spine
 ~~~~~
 
-The input unit registers both streams and decodes configuration beats. Each
-normalizer is a pipeline that takes one pixel a cycle. The staging buffer of a
-view fills with one row and accepts no more until the dispatcher has read it.
-A row's frame-start flag and, for the left view, its ``conf_min`` are kept
-with it.
+The input unit registers both streams and decodes configuration beats.
+Configuration beats are decoded even before the first frame start after
+reset, and only pixel beats are discarded there. A row's first pixel waits
+until its view's staging buffer is free, and within a row the input never
+stalls. The pixels that complete a short row pass through the normalizer as
+zero pixels, one a cycle, and a frame start in the middle of a row waits
+until they are done.
+
+Each normalizer is a pipeline of 15 stages that takes one pixel a cycle: the
+sum, the magnitudes and signs of t, the squares, V, six square-root stages,
+the numerator and zero test, and four divider stages. The left threshold
+``texture_min`` is latched as each row's first pixel enters, so pixels of the
+previous frame that are still in the pipeline keep their own. A zero pixel is
+divided as 0 / (2N + 1), so the dividers need no special case.
+
+The staging buffer of a view fills with one row and accepts no more until the
+dispatcher has read it. A row's frame-start flag and, for the left view, its
+``conf_min`` are kept with it.
 
 The dispatcher waits until both views hold a row. If exactly one of the two
 rows starts a frame, it drops the other and waits again. Otherwise it copies
-the pair into the next partition in order, sends the command, and records the
-row's frame-start flag for the output unit.
+the pair into the next partition in order, sends the command one cycle after
+the last word, and records the row's frame-start flag for the output unit.
+Idle and scheduled copies use the same order. The status outputs of every
+partition pass two registers in the spine, and the scheduled copy loads the
+staging read address for pixel 0 twelve cycles after ``sts_last_pass`` rises,
+so that the word reaches the partition port 16 cycles after the rise. A
+partition counts as busy from its command until its next ``sts_last_pass``
+rise. One register set drives the data, address and ``cmd_conf_min`` of each
+pair of partitions, and one valid register drives each partition.
 
-The output unit has a 16-word result buffer. It gives credits only to the
-partition that holds the oldest row, at most 512 for that row and never more
-than the buffer has room for, and moves to the next partition after that row's
-last word.
+The output unit has a 16-word result buffer of flip-flops. It gives credits
+only to the partition that holds the oldest row, at most 512 for that row and
+never more than the buffer has room for, and moves to the next partition after
+that row's last word. Results and credits pass two registers for the west pair
+and one for the east pair. ``m_depth_tready`` drives the load enable of the
+output register and of one spare register behind it, so the output can send a
+word every cycle. Registering ``tready`` first would halve the output rate.
 
 Throughput
 ~~~~~~~~~~
