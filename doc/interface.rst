@@ -75,7 +75,9 @@ Row and frame structure:
 
 Rows of the two views are paired in order. When one view's next row starts a
 frame and the other view's next row does not, the row that does not start a
-frame is dropped. This realigns the views at every frame start.
+frame is dropped. A view that has fallen behind by whole rows is realigned in
+this way at the next frame start. Configuration beats are decoded at any time,
+also before the first frame start after reset.
 
 Stream source requirements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,7 +254,7 @@ Configuration and frame start in one cycle       Not possible, since a configura
 Output back-pressure during a drain              The spine gives no credit, the drain waits, and the partition's next row waits for it. The staging buffers and then the inputs back up.
 Row shorter than 512 pixels                      Completed with zero pixels, whose words are invalid.
 Row longer than 512 pixels                       The extra pixels are discarded up to and including ``tlast``.
-Missing frame start on one view                  That view's row is dropped when the other view's row starts a frame.
+Missing frame start on one view                  That view's rows are dropped until its next frame start. The frame is lost on that view, and the views stay one frame apart until a frame start is missing again. The source rules exclude this case.
 Frame start missing on both views                The rows count as further rows of the current frame.
 Beats before the first frame start after reset   Discarded.
 ================================================ ===============================================

@@ -67,8 +67,11 @@ R(y) = 0 for y < 0. For pixel x and disparity d:
 * D(x, d) = sum over k of L(x)[k] x R(x - d)[k], with D(-1, d) = D(512, d) = 0
 * S(x, d) = D(x - 1, d) + D(x, d) + D(x + 1, d), clamped to -65536 to 65535
 
-The clamp keeps S in 17 bits. Pixels from the normalizers keep S below about
-50,000, so it acts only on inputs that a normalizer can't produce.
+The clamp keeps S in 17 bits. The largest |S| that normalized pixels can
+reach is 58,524 (three times the 19,508 of the pixel 0, 0, 0, 0, 0, 1, 1, 1,
+whose N is 10), found by the model's exhaustive search, so the clamp acts
+only on inputs that a normalizer can't produce. The largest drop is then
+117,048.
 
 The candidates of pixel x are d = 0 to dmax(x) = min(127, x - 1). All three
 right pixels of every candidate lie inside the row. Pixel 0 has no candidate.
@@ -92,7 +95,8 @@ Ties keep the smaller disparity. Both drops are computed exactly from 17-bit
 scores and encoded once. The order of candidates is that of d alone, so the
 result does not depend on ``LANES``.
 
-The drops are encoded in 10 bits as a 4-bit exponent e and a 6-bit mantissa m.
+The drops are encoded in 10 bits as a 4-bit exponent e (bits 9:6) and a 6-bit
+mantissa m (bits 5:0).
 For v below 64, e = 0 and m = v. Otherwise, with k = floor(log2(v)),
 e = k - 5 and m = floor(v / 2^(k - 6)) - 64. Decoding gives dec = m for e = 0
 and dec = (64 + m) x 2^(e - 1) otherwise. Values below 128 are exact, and
