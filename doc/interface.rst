@@ -200,14 +200,16 @@ The spine copies a row in one of two ways:
 
 * Idle copy: while ``sts_idle`` is high, the words may come in any order and
   at any rate.
-* Scheduled copy: during the last pass of the partition's current row. Let P0
-  be the rising edge at which the last pass presents left pixel 0 to its row
-  buffer. ``sts_last_pass`` rises exactly 16 cycles before P0. The left word
-  with address a must be valid in the cycle that ends at edge P0 + a + 1, for
-  a = 0 to 511. The right word in the same cycle has address
+* Scheduled copy: during and after the last pass of the partition's current
+  row. Let P0 be the rising edge at which the last pass presents left pixel 0
+  to its row buffer. ``sts_last_pass`` rises exactly 16 cycles before P0. The
+  left word with address a must be valid in the cycle that ends at edge
+  P0 + a + 1 + k, for a = 0 to 511, where the delay k is even, 0 to 256, and
+  the same for the whole copy. The right word in the same cycle has address
   (a - D) mod 512, where D = L x (ceil(128 / L) - 1) is the first disparity of
-  the last pass (124 at L = 4). Each word is then written one cycle after the
-  last pass has read that address, in the bank that the pass is not reading.
+  the last pass (124 at L = 4). Each word is then written k + 1 cycles after
+  the last pass has read that address. The pass reads address a + k + 1 in
+  the same cycle, which is in the other bank because k is even.
 
 Any other ``dsp_*_valid`` is a protocol error, which the RTL's assertions
 report.

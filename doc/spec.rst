@@ -207,7 +207,12 @@ starts a scheduled copy a fixed number of cycles after it sees
 16 cycles of the interface.
 
 If the staged rows are not ready when ``sts_last_pass`` rises, the dispatcher
-waits until the partition is idle and copies the row then.
+starts the copy as soon as they are, delayed by an even number of cycles k of
+at most 256, so that every write still trails its read and falls in the other
+bank. The copy then ends well before the drain, which takes at least 512
+cycles. Only rows that are later still wait until the partition is idle. The
+late start matters in steady state, where the partitions' last passes can lie
+less than the staging buffers' 1,050 cycles a row apart.
 
 Spine
 ~~~~~

@@ -1,0 +1,38 @@
+# sme_top: the spine with four placed partitions
+include = "signoff/sme_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/sme_top/results/1_synth.v"
+def = "build/sme_top/results/6_final.def"
+gds = "build/sme_top/results/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "sme_part"
+lef = "build/sme_part/views/sme_part.lef"
+gds = "build/sme_part/results/6_final.gds"
+lib = { slow = "build/sme_part/views/sme_part_slow.lib", typical = "build/sme_part/views/sme_part_typ.lib", fast = "build/sme_part/views/sme_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sme_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sme_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops, chains and lockup latches are inserted by the layout flow; the RTL passes the partitions' scan ports through"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, released through the top's two-stage synchronizer"
