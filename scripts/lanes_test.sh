@@ -24,7 +24,7 @@ for lanes in 2 3 4; do
   fi
   "$dir/obj/Vsme_tb" +test=shift128 +period_ns=6.451 > "$dir/run.log" 2>&1
   status=$?
-  last=$(tail -n 1 "$dir/run.log")
+  last=$(grep -v -e '^- ' "$dir/run.log" | sed -e 's/[[:space:]]*$//' | grep -v '^$' | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$dir/run.log"; then
     echo "lanes $lanes: shift128 passed"
     passed=$((passed + 1))
