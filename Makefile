@@ -1,0 +1,150 @@
+# Stereo matching engine implementation
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+NUM_CORES := 8
+export NUM_CORES PLATFORM_DIR FLOW_HOME
+
+include $(ROOT)/tools/tools.mk
+
+# RTL, the package first
+RTL := $(ROOT)/rtl/sme_pkg.sv $(filter-out %/sme_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+
+# memories, the kit's own views
+PDK_ROOT ?= /opt/pdk
+SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_LEF := $(SRAM_DIR)/lef/$(SRAM).lef
+SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# partition views for the top
+VIEWS := $(BUILD)/sme_part/views
+PART_VIEWS := $(VIEWS)/sme_part.lef $(VIEWS)/sme_part_slow.lib $(VIEWS)/sme_part_fast.lib
+
+.PHONY: all synth floorplan place views flow-ci clean sme_part-check sme_top-check
+all: place
+
+synth: sme_part-synth sme_top-synth
+floorplan: sme_part-floorplan sme_top-floorplan
+place: sme_part-place sme_top-place
+views: $(VIEWS)/views.done
+
+# CI runs the flow at full size at both levels, as far as it goes
+flow-ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory place || exit 1; \
+	echo "flow-ci: both levels placed in $$(( $$(date +%s) - start )) s"
+
+# A stage's signature covers its input files, the settings of its section of
+# the level's config.mk and the tool versions. A stage runs again only when
+# the signature's content changes, whatever the files' dates.
+STAGE_SECTION = awk '/^\# (Synthesis|Floorplan|Placement|Views)$$/ { section = substr($$0, 3) } section == "" || section == "$(1)"' $(2)
+
+define signature
+	@mkdir -p $(dir $@)
+	@{ echo "$(TOOL_VERSIONS)"; $(call STAGE_SECTION,$(1),$(2)); sha256sum $(3); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# stock flow for one level
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  NUM_CORES=$(NUM_CORES) $(FLOW_TOOL_VARS)
+
+# open tools for pictures and the floorplan check, which read the DEF
+OPENROAD ?= /usr/local/bin/openroad
+
+# Check a placed DEF against the specification's floorplan and scan limits.
+check = $(call FLOW,$(1)) OPENROAD_EXE=$(OPENROAD) CHECK_DEF=$(2) \
+  CHECK_UTILIZATION=0.66 CHECK_CHANNEL=40 \
+  RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check run
+
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
+logs = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
+
+# scripts of each stage, both levels
+FLOORPLAN_SCRIPTS := $(addprefix $(ROOT)/flow/,tracks.tcl fastroute.tcl rows.tcl column.tcl scan_swap.tcl)
+PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/,capture_place.tcl capture_release.tcl scan_stitch.tcl \
+  repair_setup.tcl report_place.tcl picture.tcl fastroute.tcl column.tcl) $(ROOT)/scripts/check_floorplan.tcl
+
+# Stages of one level: synthesis, floorplan (with macros, power grid and
+# scan swap) and placement (with pins and scan stitching), a database each.
+define LEVEL
+
+$(1)-synth: $(BUILD)/$(1)/stamps/synth.done
+$(1)-floorplan: $(BUILD)/$(1)/stamps/floorplan.done
+$(1)-place: $(BUILD)/$(1)/stamps/place.done
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+
+$(BUILD)/$(1)/stamps/synth.sig: FORCE $(2)
+	$$(call signature,Synthesis,$(ROOT)/flow/$(1)/config.mk,$(RTL) $(ROOT)/constraints/$(1)_func.sdc $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk $(3))
+
+$(BUILD)/$(1)/stamps/synth.done: $(BUILD)/$(1)/stamps/synth.sig
+	@echo "== $(1): synthesis"
+	@mkdir -p $(BUILD)/$(1)/synth $(call results,$(1)) $(call reports,$(1)) $(call logs,$(1))
+	cd $(BUILD)/$(1)/synth && env SYNTH_TOP=$(1) SYNTH_FILES="$(RTL)" \
+	  SYNTH_SDC=$(ROOT)/constraints/$(1)_func.sdc FLOW_SCAN_FREE=1 \
+	  SYNTH_MACRO_LIBS="$(SRAM_SLOW_LIB) $(3)" SYNTH_MACRO_LEFS="$(SRAM_LEF)" \
+	  SYNTH_BLACKBOXES="$(4)" SYNTH_REPORTS=$(BUILD)/$(1)/synth \
+	  SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	  $(SYNTH_CMD) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	cp $(ROOT)/constraints/$(1)_func.sdc $(call results,$(1))/1_2_yosys.sdc
+	$$(call FLOW,$(1)) do-1_synth
+	@cat $(BUILD)/$(1)/synth/synth_results.txt
+	@touch $$@
+
+$(BUILD)/$(1)/stamps/floorplan.sig: FORCE $(BUILD)/$(1)/stamps/synth.done $(5)
+	$$(call signature,Floorplan,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/1_2_yosys.v $(call results,$(1))/1_2_yosys.sdc $(addprefix $(ROOT)/flow/$(1)/,floorplan.tcl macro_place.tcl pdn.tcl) $(FLOORPLAN_SCRIPTS) $(5))
+
+$(BUILD)/$(1)/stamps/floorplan.done: $(BUILD)/$(1)/stamps/floorplan.sig
+	@echo "== $(1): floorplan"
+	$$(call FLOW,$(1)) do-floorplan
+	@touch $$@
+
+$(BUILD)/$(1)/stamps/place.sig: FORCE $(BUILD)/$(1)/stamps/floorplan.done
+	$$(call signature,Placement,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/2_floorplan.odb $(call results,$(1))/2_floorplan.sdc $(ROOT)/flow/$(1)/pins.tcl $(PLACE_SCRIPTS))
+
+$(BUILD)/$(1)/stamps/place.done: $(BUILD)/$(1)/stamps/place.sig
+	@echo "== $(1): placement"
+	$$(call FLOW,$(1)) do-place
+	$$(call FLOW,$(1)) RUN_SCRIPT=$(ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run > /dev/null
+	QT_QPA_PLATFORM=offscreen $$(call FLOW,$(1)) OPENROAD_EXE=$(OPENROAD) \
+	  RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture run > /dev/null
+	cp $(call reports,$(1))/3_place.png $(BUILD)/$(1)/$(1)_place.png
+	$$(call check,$(1),$(call results,$(1))/3_place.def)
+	@cat $(call reports,$(1))/3_place_summary.txt
+	@touch $$@
+
+endef
+
+$(eval $(call LEVEL,sme_part,,,,))
+$(eval $(call LEVEL,sme_top,$(VIEWS)/views.done,$(VIEWS)/sme_part_slow.lib,sme_part,$(VIEWS)/views.done $(PART_VIEWS)))
+
+# Partition views for the top: abstract LEF and one timing view a corner,
+# each corner in a session of its own.
+$(BUILD)/sme_part/stamps/views.sig: FORCE $(BUILD)/sme_part/stamps/place.done
+	$(call signature,Views,$(ROOT)/flow/sme_part/config.mk,$(call results,sme_part)/3_place.odb $(call results,sme_part)/3_place.sdc $(ROOT)/constraints/sme_part_func.sdc $(ROOT)/flow/views.tcl)
+
+$(VIEWS)/views.done: $(BUILD)/sme_part/stamps/views.sig
+	@echo "== sme_part: views"
+	@mkdir -p $(VIEWS)
+	sed '/set_driving_cell/d' $(ROOT)/constraints/sme_part_func.sdc > $(VIEWS)/sme_part_views.sdc
+	for corner in slow fast; do \
+	  $(call FLOW,sme_part) VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) FLOW_SCAN_FREE=0 \
+	    RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=3_views_$$corner run || exit 1; \
+	done
+	@touch $@
+
+# Check a placed level again, or another DEF given as CHECK_DEF=FILE.
+sme_part-check sme_top-check: %-check:
+	$(call check,$*,$(or $(CHECK_DEF),$(call results,$*)/3_place.def))
+
+clean:
+	rm -rf $(BUILD)/sme_part $(BUILD)/sme_top
+
+FORCE:

@@ -1,0 +1,58 @@
+# sme_top functional mode
+
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name clk -period 6.451 [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Scan is held off in this mode. The implementation flow reads this file
+# with FLOW_SCAN_FREE at 1, which leaves scan_en and test_mode free so that
+# shift paths are timed and get hold repair. Both change only in shift,
+# whose clock is 50 ns, so paths from them get seven periods of this clock
+# there. So do paths from rst_n, which then also run through the reset
+# synchronizer's test-mode bypass to every register, a shift path as well.
+if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE) eq "1"} {
+  set_multicycle_path 7 -setup -from [get_ports {scan_en test_mode rst_n}]
+  set_multicycle_path 6 -hold -from [get_ports {scan_en test_mode rst_n}]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# electrical
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [get_ports {s_* scan_out*}]
+set_load 0.020 [get_ports {m_depth_*}]
+set_max_fanout 8 [current_design]
+
+set outside [at_mean_arrival clk]
+
+# DMA streams, source next to the block
+set_input_delay {*}$outside -max 2.6 [get_ports {s_left_tdata* s_left_tvalid s_left_tlast s_left_tuser* s_right_tdata* s_right_tvalid s_right_tlast s_right_tuser*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {s_left_tdata* s_left_tvalid s_left_tlast s_left_tuser* s_right_tdata* s_right_tvalid s_right_tlast s_right_tuser*}]
+set_output_delay {*}$outside -max 2.6 [get_ports {s_left_tready s_right_tready}]
+set_output_delay {*}$outside -min 0.0 [get_ports {s_left_tready s_right_tready}]
+
+# depth stream to the post-filter across the die
+set_output_delay {*}$outside -max 3.2 [get_ports {m_depth_tdata* m_depth_tvalid m_depth_tlast m_depth_tuser}]
+set_output_delay {*}$outside -min 0.0 [get_ports {m_depth_tdata* m_depth_tvalid m_depth_tlast m_depth_tuser}]
+set_input_delay {*}$outside -max 3.2 [get_ports m_depth_tready]
+set_input_delay {*}$outside -min 0.0 [get_ports m_depth_tready]
+
+# reset, released by the top's synchronizer
+set_input_delay {*}$outside -max 2.6 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# scan, 40 % of the period
+set_input_delay {*}$outside -max 2.6 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$outside -max 2.6 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out*}]

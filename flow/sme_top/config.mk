@@ -1,0 +1,78 @@
+# sme_top implementation settings
+
+export DESIGN_NAME = sme_top
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export LEVEL_DIR = $(FLOW_DIR)/sme_top
+
+# The functional constraints with scan left free, also after synthesis,
+# where the flow no longer exports SDC_FILE.
+export SDC_FILE = $(PROJECT_DIR)/constraints/sme_top_func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export FLOW_SCAN_FREE = 1
+
+# Memories with the kit's own views, and the partition's abstract and one
+# timing view a corner, each written in a session of its own.
+export SRAM_MASTER = RM_IHPSG13_1P_256x64_c2_bm_bist
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export PARTITION_MASTER = sme_part
+export PARTITION_VIEWS = $(PROJECT_DIR)/build/sme_part/views
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef \
+  $(PARTITION_VIEWS)/sme_part.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib \
+  $(PARTITION_VIEWS)/sme_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib \
+  $(PARTITION_VIEWS)/sme_part_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# signal and supply layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/sme_top.v
+
+# Floorplan
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export STRAP_PITCH = 75.6
+export MEMORY_STRAP_PITCH = 40.0
+
+# Utilization of the spine's cells and memories, and the growth of the cell
+# area from synthesis to placement, which size the spine's height.
+export SPINE_UTILIZATION = 0.70
+export PLACEMENT_GROWTH = 0.06
+
+# Partitions in two rows around the spine, the channel between the west and
+# east ones, and the staging pairs, each in line with a column of partition
+# memories and set in from it so that the input pins on the west edge reach
+# the spine's rows.
+export PARTITION_CHANNEL = 20.16
+export COLUMN_PAIRS = *left* *right*
+export STAGING_INSET = 30.0
+export CHANNEL_ROWS = 16
+export PAIR_GAP_ROWS = 2
+export MACRO_HALO = 3.78
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+
+# Placement
+export PLACE_DENSITY = 0.74
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capture_place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_release.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair_setup.tcl
+export SCAN_CHAINS = 8
+export SCAN_PARTITIONS = u_part_sw u_part_nw u_part_se u_part_ne
+export STITCH_STRIP = 20

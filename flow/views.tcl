@@ -1,0 +1,24 @@
+# Partition views for the top
+
+# Load one corner alone: with several in one session, every timing view
+# gets the slow corner's clock-to-output, which hides hold misses at the top.
+source $::env(SCRIPTS_DIR)/util.tcl
+set corner $::env(VIEWS_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The constraints without set_driving_cell, which would count the driver of
+# the clock port into every arc of the view.
+read_sdc $::env(VIEWS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# write_timing_model counts source latency into the view
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name sme_part_$corner $::env(VIEWS_DIR)/sme_part_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/sme_part.lef
+}

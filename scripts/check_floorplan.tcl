@@ -1,0 +1,315 @@
+# Floorplan and scan check
+
+set failures 0
+
+proc verdict {item ok detail} {
+  if {$ok} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  return [format %.2f [ord::dbu_to_microns $value]]
+}
+
+# Pins named pin, and ports, that a net reaches directly or through buffers
+# and pairs of inverters, which placement adds and moves loads behind. A pin
+# reached through an odd number of inverters counts as not reached.
+proc reached {net pin} {
+  set found {}
+  set ports {}
+  set queue [list [list $net 0]]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net inverted
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {!$inverted} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq $pin} {
+        if {!$inverted} {
+          lappend found $iterm
+        }
+      } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output $inverted]
+        }
+      } elseif {[$iterm isInputSignal] && [string match sg13g2_inv_* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output [expr {!$inverted}]]
+        }
+      }
+    }
+  }
+  return [list $found $ports]
+}
+
+proc net_loads {net pin} {
+  return [lindex [reached $net $pin] 0]
+}
+
+proc has_bterm {net name} {
+  return [expr {$name in [lindex [reached $net ""] 1]}]
+}
+
+# Follow a chain from a net along the scan inputs of flops. Returns the flops
+# in order and the net after the last one; stops at a fork.
+proc follow_flops {net} {
+  set flops {}
+  while {$net ne "NULL"} {
+    set loads [net_loads $net SCD]
+    if {[llength $loads] > 1} {
+      puts "  chain forks on net [$net getName]"
+      return [list $flops "NULL"]
+    }
+    if {[llength $loads] == 0} {
+      break
+    }
+    set flop [[lindex $loads 0] getInst]
+    lappend flops $flop
+    set net [[$flop findITerm Q] getNet]
+  }
+  return [list $flops $net]
+}
+
+# read the placed design
+set def $::env(CHECK_DEF)
+puts "Checking $def"
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $def
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set level $::env(DESIGN_NAME)
+
+# die area and aspect ratio
+set width [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
+puts [format "die %.2f x %.2f um, %.3f mm2, aspect ratio %.3f" $width $height \
+  [expr {$width * $height / 1e6}] [expr {max($width, $height) / min($width, $height)}]]
+
+# memories and partitions
+set memories {}
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(SRAM_MASTER)} {
+    lappend memories $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend partitions $inst
+  }
+}
+puts "[llength $memories] memories, [llength $partitions] partitions"
+
+# utilization of a partition, cells and memories over its die
+if {$level eq "sme_part"} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set utilization [expr {$used / ([$die dx] * double([$die dy]))}]
+  verdict utilization [expr {$utilization >= $::env(CHECK_UTILIZATION)}] \
+    [format "%.4f, at least %.2f" $utilization $::env(CHECK_UTILIZATION)]
+}
+
+# keep-outs around every memory
+set missing {}
+foreach inst $memories {
+  if {[$inst getHalo] eq "NULL"} {
+    lappend missing [$inst getName]
+  }
+}
+verdict keep-outs [expr {[llength $memories] > 0 && [llength $missing] == 0}] \
+  "[expr {[llength $memories] - [llength $missing]}] of [llength $memories] memories have a halo"
+
+# Memories form face-to-face pairs: sorted from the top in each column, the
+# upper one R0 with its pins down, the lower one MX with its pins up.
+set columns {}
+foreach inst $memories {
+  dict lappend columns [[$inst getBBox] xMin] $inst
+}
+set pairs_ok [expr {[llength $memories] > 0 && [llength $memories] % 2 == 0}]
+dict for {x stack} $columns {
+  set stack [lsort -command {apply {{a b} {
+    expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $stack]
+  if {[llength $stack] % 2 != 0} {
+    set pairs_ok 0
+  }
+  foreach {upper lower} $stack {
+    if {$lower eq ""} break
+    set channel [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+    set faced [expr {[$upper getOrient] eq "R0" && [$lower getOrient] eq "MX"}]
+    puts "  pair at x [um $x]: [$upper getName] [$upper getOrient], [$lower getName] [$lower getOrient], channel [um $channel] um"
+    if {!$faced || $channel <= 0} {
+      set pairs_ok 0
+    }
+  }
+}
+verdict memory-pairs $pairs_ok "[llength $memories] memories in face-to-face pairs"
+
+# signal layers
+set tech [[ord::get_db] getTech]
+set top_layer [$tech findLayer $::env(MAX_ROUTING_LAYER)]
+set limit [$tech findLayer Metal5]
+verdict signal-layers [expr {$top_layer ne "NULL" && [$top_layer getRoutingLevel] <= [$limit getRoutingLevel]}] \
+  "$::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), at most Metal5"
+
+# flops that a chain must hold
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}} {
+    dict set flops $inst 0
+  } elseif {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
+    dict set flops $inst 0
+  }
+}
+
+if {$level eq "sme_part"} {
+
+  # every signal pin on the spine edge
+  set off {}
+  set pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr pins
+    foreach bpin [$bterm getBPins] {
+      if {[[$bpin getBBox] yMax] != [$die yMax]} {
+        lappend off [$bterm getName]
+      }
+    }
+  }
+  verdict pin-edge [expr {$pins > 0 && [llength $off] == 0}] \
+    "[expr {$pins - [llength $off]}] of $pins signal pins on the top edge"
+
+  # chains from scan_in[i] to scan_out[i]
+  set chains_ok 1
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      puts "  chain $chain: scan_in\[$chain\] is not connected"
+      set chains_ok 0
+      continue
+    }
+    lassign [follow_flops [$input getNet]] order end
+    set closed [expr {$end ne "NULL" && [has_bterm $end "scan_out\[$chain\]"]}]
+    if {!$closed && $end ne "NULL"} {
+      set cells [lmap iterm [$end getITerms] {
+        list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]
+      }]
+      puts "  chain $chain stops on net [$end getName]: $cells"
+    }
+    puts "  chain $chain: [llength $order] flops, [expr {$closed ? {ends} : {does not end}}] at scan_out\[$chain\]"
+    if {!$closed} {
+      set chains_ok 0
+    }
+    foreach flop $order {
+      dict incr flops $flop
+    }
+  }
+  verdict scan-chains $chains_ok "$::env(SCAN_CHAINS) chains from scan_in to scan_out"
+
+} else {
+
+  # partitions in the south row R0, in the north row MX
+  set placed_ok [expr {[llength $partitions] == 4}]
+  foreach inst $partitions {
+    set want [expr {[string match *_s? [$inst getName]] ? "R0" : "MX"}]
+    puts "  [$inst getName] [$inst getOrient] at [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]]"
+    if {[$inst getOrient] ne $want} {
+      set placed_ok 0
+    }
+  }
+  verdict partition-orientation $placed_ok "south R0, north MX"
+
+  # channel between the west and east partitions
+  set channel_ok 1
+  foreach row {s n} {
+    set west [$block findInst u_part_${row}w]
+    set east [$block findInst u_part_${row}e]
+    if {$west eq "NULL" || $east eq "NULL"} {
+      set channel_ok 0
+      continue
+    }
+    set channel [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+    puts "  channel between u_part_${row}w and u_part_${row}e: [um $channel] um"
+    if {$channel < 0 || [ord::dbu_to_microns $channel] > $::env(CHECK_CHANNEL)} {
+      set channel_ok 0
+    }
+  }
+  verdict partition-channel $channel_ok "at most $::env(CHECK_CHANNEL) um"
+
+  # Each chain runs through spine flops into a lockup latch, into one
+  # partition's chain, and back out to its own port.
+  set chains_ok 1
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set part [$block findInst [lindex $::env(SCAN_PARTITIONS) [expr {$chain / 2}]]]
+    set part_chain [expr {$chain % 2}]
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || $part eq "NULL"} {
+      set chains_ok 0
+      continue
+    }
+    lassign [follow_flops [$input getNet]] order net
+    set latch ""
+    if {$net ne "NULL"} {
+      foreach iterm [net_loads $net D] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_dllrq_1"} {
+          set latch [$iterm getInst]
+        }
+      }
+    }
+    set entered 0
+    set closed 0
+    if {$latch ne ""} {
+      set into [[$latch findITerm Q] getNet]
+      set entered [expr {$into ne "NULL" && [[$part findITerm "scan_in\[$part_chain\]"] getNet] eq $into}]
+      set back [[$part findITerm "scan_out\[$part_chain\]"] getNet]
+      set closed [expr {$back ne "NULL" && [has_bterm $back "scan_out\[$chain\]"]}]
+    }
+    puts "  chain $chain: [llength $order] spine flops, lockup latch [expr {$latch ne {} ? {yes} : {no}}], into [$part getName] chain $part_chain [expr {$entered ? {yes} : {no}}], back to scan_out\[$chain\] [expr {$closed ? {yes} : {no}}]"
+    if {$latch eq "" || !$entered || !$closed} {
+      set chains_ok 0
+    }
+    foreach flop $order {
+      dict incr flops $flop
+    }
+  }
+  verdict scan-chains $chains_ok "$::env(SCAN_CHAINS) chains, each through a lockup latch into a partition"
+}
+
+# every flop on exactly one chain
+set unchained 0
+set repeated 0
+dict for {flop count} $flops {
+  if {$count == 0} {
+    incr unchained
+  } elseif {$count > 1} {
+    incr repeated
+  }
+}
+verdict scan-coverage [expr {[dict size $flops] > 0 && $unchained == 0 && $repeated == 0}] \
+  "[dict size $flops] flops, $unchained on no chain, $repeated on more than one"
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures items failed"
+  exit 1
+}
+puts "check_floorplan: all items passed"
