@@ -8,6 +8,8 @@ NUM_CORES := 8
 export NUM_CORES PLATFORM_DIR FLOW_HOME
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/verify.mk
+.DEFAULT_GOAL := all
 
 # RTL, the package first
 RTL := $(ROOT)/rtl/sme_pkg.sv $(filter-out %/sme_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))

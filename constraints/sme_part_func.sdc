@@ -28,7 +28,7 @@ if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE) eq "1"} {
 }
 
 # electrical
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 

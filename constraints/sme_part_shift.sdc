@@ -19,7 +19,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # electrical
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 

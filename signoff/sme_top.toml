@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/sme_top/results/1_synth.v"
-def = "build/sme_top/results/6_final.def"
-gds = "build/sme_top/results/6_final.gds"
+synth = "build/sme_top/results/ihp-sg13g2/sme_top/base/1_2_yosys.v"
+def = "build/sme_top/results/ihp-sg13g2/sme_top/base/6_final.def"
+gds = "build/sme_top/results/ihp-sg13g2/sme_top/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -14,7 +14,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "sme_part"
 lef = "build/sme_part/views/sme_part.lef"
-gds = "build/sme_part/results/6_final.gds"
+gds = "build/sme_part/results/ihp-sg13g2/sme_part/base/6_final.gds"
 lib = { slow = "build/sme_part/views/sme_part_slow.lib", typical = "build/sme_part/views/sme_part_typ.lib", fast = "build/sme_part/views/sme_part_fast.lib" }
 
 [[mode]]

@@ -1,0 +1,44 @@
+# Verification and sign-off targets
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+LEVELS := sme_part sme_top
+placed_def = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_place.def
+
+.PHONY: model bench four-state lanes signoff-ci early ci
+
+# reference model and its cases
+model:
+	$(PYTHON) -m pytest -q model
+	$(PYTHON) model/gen_cases.py --check
+
+# top-level testbench in both simulators
+bench:
+	scripts/run_bench.sh
+
+four-state:
+	scripts/run_bench.sh --four-state
+
+# same words at LANES 2, 3 and 4
+lanes:
+	scripts/lanes_test.sh
+
+# Run the sign-off groups that CI needs, each level into its own folder, since
+# a run empties its folder first.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+signoff-ci:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_CI_CHECKS) \
+	    --out $(BUILD)/signoff-ci/$$level || exit 1; \
+	done
+
+# constraints and taps of each placed level
+early: place
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --early $(call placed_def,$$level) \
+	    --out $(BUILD)/signoff-early/$$level || exit 1; \
+	done
+
+# everything that CI runs, with one closing count
+ci:
+	scripts/ci.sh
