@@ -304,6 +304,84 @@ to spare and leaves 4.35 ns for the input logic. At the fast corner the same
 branch is about 0.45 ns early against 0.4 ns of hold, and delay cells mend
 what remains.
 
+Floorplan
+---------
+
+The memories block Metal1 to Metal4 over their whole area and have all their
+pins on one long edge. Metal5 runs east-west and TopMetal1 carries power, so
+no signal crosses a row of memories north to south. The memories therefore
+stand in north-south columns, and every vertical path runs through logic
+areas.
+
+Partition
+~~~~~~~~~
+
+The partition is drawn for the south instance (R0), with the spine edge at
+the top. Its six memories form one column on the west side, as three
+face-to-face pairs: left row buffer, right row buffer and winner record, from
+the spine edge down. In each pair the upper memory is R0 and the lower MX, so
+both pin edges face a channel of 16 rows (60.48 um). The channel holds the
+read capture registers, the row-copy capture registers and the bank
+multiplexers, which are placed beside their memory pins. Every bus leaves at
+the channel's east end. The lanes, winner logic, pass control and drain fill
+the east side, and the pins sit on the spine edge above them.
+
+=============================== ====================================================
+Item                            Size
+=============================== ====================================================
+Memory                          784.48 x 118.78 um, 0.0932 mm2
+Memory pair                     2 x 118.78 + 60.48 = 298.04 um, pairs 8.16 um apart
+Keep-out around each memory     3.78 um
+Partition core                  242 rows, 914.76 um, one row of margin above and below
+Partition                       1433.28 x 922.32 um, 1.322 mm2
+Memories in the partition       6 x 0.0932 = 0.559 mm2
+Utilization                     (0.559 + 0.410) / 1.322 = 73%, at least 66%
+=============================== ====================================================
+
+The height follows from the column, and the width from the utilization:
+(0.559 mm2 of memories + 0.410 mm2 of placed cells) / 0.74 / 914.76 um gives
+1433 um, after trial synthesis gave 18,400 cells at a mean of 17.3 um2 and
+placement added buffers, scan and repair.
+
+Top
+~~~
+
+The four partitions form a 2 x 2 array on both sides of a west-to-east spine,
+the south pair in R0 and the north pair in MX, so every partition's pins face
+the spine. The channel between the west and east partitions is 20.16 um and
+holds no cells. The left staging pair sits in the spine in line with the west
+partitions' memory columns, and the right staging pair in line with the east
+ones. This gives two logic areas in the spine: the west area holds the input
+registers, the configuration decoder and both normalizers, and the east area
+holds the result collection and the output unit. Inputs enter on the west
+edge and the output leaves on the east edge.
+
+=============================== ====================================================
+Item                            Size
+=============================== ====================================================
+Spine                           (0.722 mm2 of cells + 0.373 mm2 of memories) / 0.70
+                                / 2888.64 um = 544.32 um tall
+Die                             2 x 1433.28 + 20.16 = 2888.64 um wide,
+                                2 x 922.32 + 544.32 + margins = 2396.52 um tall
+Outline                         6.92 mm2, 1.21:1
+=============================== ====================================================
+
+The outline misses the planned aspect ratio of about 1.4:1. The memory column
+fixes the partition's height at 922 um, so a 1.4:1 outline needs partitions
+about 1640 um wide, which is 63% utilization (below the 66% floor) and about
+7.5 mm2 (above the 7 mm2 limit). The two area limits are kept, and the aspect
+ratio is listed as an open item.
+
+Power
+-----
+
+The partition has Metal1 rails, Metal5 straps over its memories that cross
+their Metal4 supply pins, and TopMetal1 straps, which are its supply pins.
+The Metal5 straps take tracks that buses over the memories need, so they are
+only as many as the drop requires. The top adds TopMetal2 straps across the
+die, which are its supply pins, and joins each partition's TopMetal1. The 3%
+static drop is shared as 2.0% inside a partition and 1.0% at the top.
+
 Clocks, resets and modes
 ------------------------
 
