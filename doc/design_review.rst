@@ -108,5 +108,8 @@ that covers it. Rows N1 and N2 come from a second reading of the plan.
      - The ``dsp`` capture register in the partition is the row buffer's write
        register. The latency is stated edge by edge in the specification
        ("Row copy schedule") and is 5 for every partition.
-     - Assertion in the spine (staging read to partition port, 3 cycles) and
-       in the partition (capture to write, 1 cycle).
+     - Assertion in the dispatcher: each word reaches the partition port
+       exactly 3 cycles after its staging read. In the partition the capture
+       register drives the memory's write inputs through the bank
+       multiplexer alone, so the write follows one edge later by
+       construction. Every bench run checks the copied rows word by word.
