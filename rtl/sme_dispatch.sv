@@ -42,29 +42,24 @@ module sme_dispatch
   output logic        row_frame
 );
 
-  // Delay the scheduled copy by a fixed count. With E the edge at which
+  // Time the scheduled copy from the rise. With E the edge at which
   // sts_last_pass rises, the left word for address 0 must load the partition's
-  // dsp register at P0 = E + STS_LEAD. It is read at P0 - 3, and its address
-  // register loads at P0 - 4 = E + 12. The rise shows after the two status
-  // registers and loads the wait counter at E + 3, and the read address loads
-  // one edge after the counter reaches zero, so the counter starts at
-  // STS_LEAD - 2 - 1 - 4 - 1 = 8.
+  // dsp register at P0 + k = E + STS_LEAD + k. It is read at P0 + k - 3, and
+  // its address register loads at P0 + k - 4 = E + 12 + k. The rise shows
+  // after the two status registers and clears the partition's age counter at
+  // E + 3, and the read address loads one edge after the copy starts, so the
+  // copy starts at an age of STS_LEAD - 2 - 1 - 4 - 1 = 8 cycles plus k.
   localparam int STATUS_STAGES = 2;
   localparam int READ_TO_PORT = 4;
-  localparam int START_WAIT = STS_LEAD - STATUS_STAGES - 1 - READ_TO_PORT - 1;
+  localparam int START_AGE = STS_LEAD - STATUS_STAGES - 1 - READ_TO_PORT - 1;
+  localparam int LATE_LIMIT = 256;
+  localparam int LAST_AGE = START_AGE + LATE_LIMIT;
   localparam logic [8:0] RIGHT_START = 9'(ROW_PIXELS - LAST_D0);
 
-  typedef enum logic [1:0] {
-    WAIT_ROWS,
-    WAIT_START,
-    COPY
-  } state_t;
-
-  state_t      state;
-  logic [3:0]  wait_count;
-  logic [1:0]  target;
-  logic [3:0]  pending;
-  logic [7:0]  row_conf;
+  logic [1:0]      target;
+  logic [3:0]      pending;
+  logic [3:0][8:0] age;
+  logic [7:0]      row_conf;
 
   logic [3:0]  last_q1;
   logic [3:0]  last_q2;
@@ -72,6 +67,7 @@ module sme_dispatch
   logic [3:0]  idle_q1;
   logic [3:0]  idle_q2;
   logic [3:0]  rise;
+  logic [3:0]  slot;
 
   logic        rows_ready;
   logic        frames_differ;
@@ -116,12 +112,35 @@ module sme_dispatch
 
   assign rise = last_q2 & ~last_q3;
 
+  // Count cycles since each rise. The count stops past the last start it
+  // allows, which is also its reset value, so a copy to a partition that has
+  // not yet run a row waits for sts_idle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age <= {4{9'(LAST_AGE + 1)}};
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (rise[p]) begin
+          age[p] <= 9'd0;
+        end else if (age[p] <= 9'(LAST_AGE)) begin
+          age[p] <= age[p] + 9'd1;
+        end
+      end
+    end
+  end
+
+  // A scheduled copy may start at every even delay k up to the limit
+  for (genvar p = 0; p < 4; p++) begin : g_slot
+    assign slot[p] = age[p] >= 9'(START_AGE) && age[p] <= 9'(LAST_AGE)
+                     && age[p][0] == 1'(START_AGE);
+  end
+
   // Choose drop, idle copy or scheduled copy
-  assign rows_ready      = left_full & right_full & (state == WAIT_ROWS);
+  assign rows_ready      = left_full & right_full & !rd_valid;
   assign frames_differ   = left_frame ^ right_frame;
   assign idle_start      = rows_ready & !frames_differ & idle_q2[target] & !pending[target];
-  assign scheduled_start = rows_ready & !frames_differ & rise[target] & pending[target];
-  assign start           = idle_start | ((state == WAIT_START) && wait_count == 4'd0);
+  assign scheduled_start = rows_ready & !frames_differ & slot[target] & !pending[target];
+  assign start           = idle_start | scheduled_start;
   assign read_last       = rd_valid & (left_rd_addr == 9'd511);
 
   assign left_free  = (rows_ready & frames_differ & !left_frame) | read_last;
@@ -129,34 +148,12 @@ module sme_dispatch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= WAIT_ROWS;
-      wait_count <= 4'd0;
-      target     <= 2'd0;
-      pending    <= 4'd0;
+      target  <= 2'd0;
+      pending <= 4'd0;
     end else begin
-      case (state)
-        WAIT_ROWS: begin
-          if (idle_start) begin
-            state <= COPY;
-          end else if (scheduled_start) begin
-            state      <= WAIT_START;
-            wait_count <= 4'(START_WAIT);
-          end
-        end
-        WAIT_START: begin
-          if (wait_count == 4'd0) begin
-            state <= COPY;
-          end else begin
-            wait_count <= wait_count - 4'd1;
-          end
-        end
-        default: begin
-          if (read_last) begin
-            state  <= WAIT_ROWS;
-            target <= target + 2'd1;
-          end
-        end
-      endcase
+      if (read_last) begin
+        target <= target + 2'd1;
+      end
 
       // Track commands until their last pass
       for (int p = 0; p < 4; p++) begin
@@ -188,8 +185,11 @@ module sme_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_rd_addr  <= 9'd0;
+      right_rd_addr <= 9'd0;
+    end else if (start) begin
       left_rd_addr  <= 9'd0;
       right_rd_addr <= RIGHT_START;
     end else if (rd_valid) begin
@@ -202,31 +202,38 @@ module sme_dispatch
   // register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_0  <= 1'b0;
-      valid_1  <= 1'b0;
-      valid_2  <= 1'b0;
-      cmd_next <= 1'b0;
+      valid_0    <= 1'b0;
+      valid_1    <= 1'b0;
+      valid_2    <= 1'b0;
+      last_0     <= 1'b0;
+      last_1     <= 1'b0;
+      last_2     <= 1'b0;
+      target_0   <= 2'd0;
+      target_1   <= 2'd0;
+      target_2   <= 2'd0;
+      cmd_next   <= 1'b0;
+      cmd_target <= 2'd0;
     end else begin
-      valid_0  <= rd_valid;
-      valid_1  <= valid_0;
-      valid_2  <= valid_1;
-      cmd_next <= valid_2 & last_2;
+      valid_0    <= rd_valid;
+      valid_1    <= valid_0;
+      valid_2    <= valid_1;
+      last_0     <= read_last;
+      last_1     <= last_0;
+      last_2     <= last_1;
+      target_0   <= target;
+      target_1   <= target_0;
+      target_2   <= target_1;
+      cmd_next   <= valid_2 & last_2;
+      cmd_target <= target_2;
     end
   end
 
   always_ff @(posedge clk) begin
     addr_0       <= left_rd_addr;
-    last_0       <= read_last;
-    target_0     <= target;
     addr_1       <= addr_0;
-    last_1       <= last_0;
-    target_1     <= target_0;
     addr_2       <= addr_1;
-    last_2       <= last_1;
-    target_2     <= target_1;
     left_data_2  <= addr_1[0] ? left_odd : left_even;
     right_data_2 <= (addr_1[0] ^ LAST_D0[0]) ? right_odd : right_even;
-    cmd_target   <= target_2;
   end
 
   // Drive each pair of partitions
@@ -283,6 +290,37 @@ module sme_dispatch
   assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(dsp_valid | cmd_valid))
     else $error("copy words to two partitions at once");
+
+  // Measure the delay k of every scheduled copy word at the ports. The word
+  // for left address a must be captured at edge P0 + a + 1 + k, which is
+  // STS_LEAD - 1 + a + k edges after the edge that first samples the rise.
+  logic [3:0][9:0] port_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_age <= '1;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (sts_last_pass[p] && !last_q1[p]) begin
+          port_age[p] <= 10'd0;
+        end else if (port_age[p] != '1) begin
+          port_age[p] <= port_age[p] + 10'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_late
+    logic [8:0] left_addr;
+    logic [9:0] late;
+    assign left_addr = (p < 2) ? west_left_addr : east_left_addr;
+    assign late = port_age[p] - 10'(STS_LEAD - 1) - 10'(left_addr);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      dsp_valid[p] && !sts_idle[p] |-> port_age[p] != '1 && !late[0] && late <= 10'(LATE_LIMIT))
+      else $error("scheduled copy word %0d for partition %0d with delay %0d, not even or above %0d",
+                  left_addr, p, late, LATE_LIMIT);
+  end
 
   // The word read at a staging edge loads the partition's dsp register
   // exactly three edges later.

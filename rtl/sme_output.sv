@@ -51,7 +51,11 @@ module sme_output
   logic [9:0]             row_credits;
   logic                   give;
 
+  logic [WORD_BITS-1:0]   arrival;
+  logic                   bypass;
+  logic                   store;
   logic                   pop;
+  logic                   take;
   logic [WORD_BITS-1:0]   head;
   logic                   spare_valid;
   logic [WORD_BITS-1:0]   spare;
@@ -103,8 +107,10 @@ module sme_output
     end
   end
 
-  // Give credits against free room
-  assign give = (row_count != 4'd0) && (row_credits != 10'd512) && !reserved[4];
+  // Give credits against free room. A slot that a word leaves in this cycle
+  // is given again at once, so the west pair's round trip of 16 cycles from
+  // credit to word just fits the buffer.
+  assign give = (row_count != 4'd0) && (row_credits != 10'd512) && (!reserved[4] || take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,7 +130,7 @@ module sme_output
       if (word_valid) begin
         word_first <= word_last;
       end
-      reserved <= reserved + 5'(give) - 5'(pop);
+      reserved <= reserved + 5'(give) - 5'(take);
       for (int p = 0; p < 4; p++) begin
         if (p < 2) begin
           west_credit[p] <= give && current == 2'(p);
@@ -136,34 +142,40 @@ module sme_output
     end
   end
 
-  // Buffer the words
+  // Buffer the words. A word that finds the buffer and the spare register
+  // empty goes straight on to the output stage.
+  assign arrival = {word_first & row_frames[row_read], word_last, word_data};
+  assign bypass  = word_valid && (count == 5'd0) && !spare_valid;
+  assign store   = word_valid && !bypass;
+  assign pop     = (count != 5'd0) && !spare_valid;
+  assign take    = pop | bypass;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= 4'd0;
       read_ptr  <= 4'd0;
       count     <= 5'd0;
     end else begin
-      if (word_valid) begin
+      if (store) begin
         write_ptr <= write_ptr + 4'd1;
       end
       if (pop) begin
         read_ptr <= read_ptr + 4'd1;
       end
-      count <= count + 5'(word_valid) - 5'(pop);
+      count <= count + 5'(store) - 5'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      buffer[write_ptr] <= {word_first & row_frames[row_read], word_last, word_data};
+    if (store) begin
+      buffer[write_ptr] <= arrival;
     end
   end
 
   // Load the output register. A spare register behind it takes the word that
-  // was popped while m_depth_tready was low, so m_depth_tready reaches only
-  // these loads and the buffer pops on registered state.
-  assign head     = buffer[read_ptr];
-  assign pop      = (count != 5'd0) && !spare_valid;
+  // left the buffer while m_depth_tready was low, so m_depth_tready reaches
+  // only these loads and the buffer pops on registered state.
+  assign head     = pop ? buffer[read_ptr] : arrival;
   assign out_load = !m_tvalid || m_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -172,19 +184,26 @@ module sme_output
       spare_valid <= 1'b0;
     end else begin
       if (out_load) begin
-        m_tvalid    <= spare_valid | pop;
+        m_tvalid    <= spare_valid | take;
         spare_valid <= 1'b0;
-      end else if (pop) begin
+      end else if (take) begin
         spare_valid <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
+  // Hold the last word while no word is waiting, so the output fields are
+  // known from reset on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {m_tuser, m_tlast, m_tdata} <= '0;
+    end else if (out_load && (spare_valid || take)) begin
       {m_tuser, m_tlast, m_tdata} <= spare_valid ? spare : head;
     end
-    if (!out_load && pop) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_load && take) begin
       spare <= head;
     end
   end
@@ -195,7 +214,7 @@ module sme_output
     else $error("credits beyond the result buffer's free room");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(word_valid && count == 5'(RESULT_BUFFER_WORDS)))
+    !(store && count == 5'(RESULT_BUFFER_WORDS)))
     else $error("result word with the buffer full");
 
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -30,6 +30,9 @@ module sme_top (
 
   logic             rst_sync_n;
   logic             test_enable;
+  logic             left_ready;
+  logic             right_ready;
+  logic             depth_valid;
 
   logic             left_pix_valid;
   logic [63:0]      left_pix_data;
@@ -98,6 +101,14 @@ module sme_top (
 
   assign test_enable = scan_en | test_mode;
 
+  // Hold the handshakes low from the start of reset. The registers behind
+  // them are cleared by the edge of the reset net, and a net that is already
+  // low when a simulation starts gives no edge, so they would keep their
+  // start values up to the first clock edge.
+  assign s_left_tready  = left_ready & rst_sync_n;
+  assign s_right_tready = right_ready & rst_sync_n;
+  assign m_depth_tvalid = depth_valid & rst_sync_n;
+
   // Take the streams
   sme_input #(
     .CONFIG (1'b1)
@@ -106,7 +117,7 @@ module sme_top (
     .rst_n       (rst_sync_n),
     .s_tdata     (s_left_tdata),
     .s_tvalid    (s_left_tvalid),
-    .s_tready    (s_left_tready),
+    .s_tready    (left_ready),
     .s_tlast     (s_left_tlast),
     .s_tfirst    (s_left_tuser[0]),
     .s_tconfig   (s_left_tuser[1]),
@@ -126,7 +137,7 @@ module sme_top (
     .rst_n       (rst_sync_n),
     .s_tdata     (s_right_tdata),
     .s_tvalid    (s_right_tvalid),
-    .s_tready    (s_right_tready),
+    .s_tready    (right_ready),
     .s_tlast     (s_right_tlast),
     .s_tfirst    (s_right_tuser),
     .s_tconfig   (1'b0),
@@ -258,7 +269,7 @@ module sme_top (
     .row_push   (row_push),
     .row_frame  (row_frame),
     .m_tdata    (m_depth_tdata),
-    .m_tvalid   (m_depth_tvalid),
+    .m_tvalid   (depth_valid),
     .m_tready   (m_depth_tready),
     .m_tlast    (m_depth_tlast),
     .m_tuser    (m_depth_tuser)
