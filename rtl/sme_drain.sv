@@ -213,8 +213,9 @@ module sme_drain (
     end
   end
 
+  // Zero the word between results, so that it is known from the reset on.
   always_ff @(posedge clk) begin
-    if (div_invalid[DIV_STEPS]) begin
+    if (div_invalid[DIV_STEPS] | ~pipe_valid[STAGES]) begin
       res_data <= 32'd0;
     end else begin
       res_data <= {11'd0, div_valid[DIV_STEPS], div_confidence[DIV_STEPS], disparity};
@@ -223,7 +224,7 @@ module sme_drain (
 
   // check that every stored exponent decodes within 17 bits
   assert property (@(posedge clk) disable iff (!rst_n)
-                   pipe_valid[3] |-> record_drops[21] || (record_drops[9:6] <= 4'd11 && record_drops[19:16] <= 4'd11))
+                   $past(rst_n) && pipe_valid[3] |-> record_drops[21] || (record_drops[9:6] <= 4'd11 && record_drops[19:16] <= 4'd11))
     else $error("drop exponent above 11 in record");
 
 endmodule

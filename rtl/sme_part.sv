@@ -28,6 +28,7 @@ module sme_part
   logic                   rst_sync_n;
   logic                   test_enable;
   logic                   part_enable;
+  logic                   part_gate_enable;
   logic                   part_clk;
   logic [LANES-1:0]       lane_enable;
   logic [LANES-1:0]       lane_clk;
@@ -81,9 +82,13 @@ module sme_part
 
   assign test_enable = scan_en | test_mode;
 
+  // Hold the partition clock open in reset, so that every gated register takes
+  // its reset at a clock edge even where the simulator sees no reset edge.
+  assign part_gate_enable = part_enable | ~rst_sync_n;
+
   sme_clock_gate u_part_gate (
     .clk         (clk),
-    .enable      (part_enable),
+    .enable      (part_gate_enable),
     .test_enable (test_enable),
     .gclk        (part_clk)
   );
@@ -230,23 +235,29 @@ module sme_part
   assign unused_scan_in = ^scan_in;
   assign scan_out = 2'b00;
 
-  // check that the row copy writes each address after the last pass read it
-  logic       copy_reads_done;
+  // check the row copy against the last pass
+  // A scheduled copy may run from P0 until the drain ends, and each word is
+  // written one edge after its capture. During the last pass a word must go
+  // to an address that the pass has read already. The checks start one edge
+  // after the reset release, as those of the submodules do.
+  logic       copy_open;
   logic [9:0] right_read_limit;
 
-  assign copy_reads_done = row_tail & ~left_read;
+  assign copy_open = in_last_pass | (row_tail & ~left_read);
   assign right_read_limit = 10'(left_x) - 10'(LAST_D0);
 
   assert property (@(posedge clk) disable iff (!rst_sync_n)
-                   part_enable && left_write |->
-                   copy_reads_done || (in_last_pass && left_write_addr < left_x))
+                   $past(rst_sync_n) && (dsp_left_valid || dsp_right_valid) |-> sts_idle || copy_open)
+    else $error("row copy word while the partition is busy outside its copy window");
+
+  assert property (@(posedge clk) disable iff (!rst_sync_n)
+                   $past(rst_sync_n) && in_last_pass && left_write |-> left_write_addr < left_x)
     else $error("left copy word %0d written before the last pass read it", left_write_addr);
 
   assert property (@(posedge clk) disable iff (!rst_sync_n)
-                   part_enable && right_write |->
-                   copy_reads_done
-                   || (in_last_pass && 10'(right_write_addr) > 10'(511 - LAST_D0))
-                   || (in_last_pass && left_x >= 9'(LAST_D0) && 10'(right_write_addr) < right_read_limit))
+                   $past(rst_sync_n) && in_last_pass && right_write |->
+                   10'(right_write_addr) > 10'(511 - LAST_D0)
+                   || (left_x >= 9'(LAST_D0) && 10'(right_write_addr) < right_read_limit))
     else $error("right copy word %0d written before the last pass read it", right_write_addr);
 
 endmodule

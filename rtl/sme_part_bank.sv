@@ -50,7 +50,10 @@ module sme_part_bank (
   assign read_data = odd_captured ? captured[1] : captured[0];
 
   // check that a write never meets a read in one bank
-  assert property (@(posedge clk) disable iff (!rst_n) (bank_write & bank_read) == 2'b00)
+  // Each check starts one edge after the reset release, so that a simulation
+  // that starts without a reset edge does not check its random start state.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $past(rst_n) |-> (bank_write & bank_read) == 2'b00)
     else $error("read and write in one bank in one cycle");
 
 endmodule

@@ -293,16 +293,18 @@ module sme_winner
     end
   end
 
+  // Each check starts one edge after the reset release, so that a simulation
+  // that starts without a reset edge does not check its random start state.
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (write_valid && !write_pass0) == past_read[DISTANCE])
+                   $past(rst_n) |-> (write_valid && !write_pass0) == past_read[DISTANCE])
     else $error("record write does not follow its read by %0d cycles", DISTANCE);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   past_read[DISTANCE] |-> write_x == past_x[DISTANCE])
+                   $past(rst_n) && past_read[DISTANCE] |-> write_x == past_x[DISTANCE])
     else $error("record write address differs from its read");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   entry_valid && !entry_pass0 |-> record[63] == 1'b0)
+                   $past(rst_n) && entry_valid && !entry_pass0 |-> record[63] == 1'b0)
     else $error("record read with its zero bit set");
 
 endmodule
