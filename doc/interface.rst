@@ -118,7 +118,9 @@ Output stream
 The output stream carries one 32-bit word for every pixel of every left row
 that was paired and dispatched, in row order and pixel order. ``tvalid`` stays
 high until ``tready`` is seen, and the word does not change while it waits.
-``tready`` may be held low for any time, and no word is lost.
+``tready`` may be held low for any time, and no word is lost. After reset
+``m_depth_tdata``, ``m_depth_tlast`` and ``m_depth_tuser`` are zero, and they
+hold the last word while ``m_depth_tvalid`` is low.
 
 ============= ====== ============================================================
 Field         Bits   Meaning
@@ -211,8 +213,10 @@ The spine copies a row in one of two ways:
   the last pass has read that address. The pass reads address a + k + 1 in
   the same cycle, which is in the other bank because k is even.
 
-Any other ``dsp_*_valid`` is a protocol error, which the RTL's assertions
-report.
+Scheduled copy words are accepted from the cycle that ends at P0 + 1 until
+the drain's last cycle. Any other ``dsp_*_valid``, including one in the 16
+cycles between the rise of ``sts_last_pass`` and P0, is a protocol error,
+which the RTL's assertions report.
 
 Commands and status
 ~~~~~~~~~~~~~~~~~~~
@@ -240,6 +244,7 @@ word is sent only against a credit. Each cycle with ``res_credit`` high gives
 one credit, and each word uses one. The spine gives exactly 512 credits for
 each row and never more than its result buffer can hold. The partition holds
 up to 31 unused credits. With no credit, the drain waits, and no word is lost.
+``res_data`` is zero while ``res_valid`` is low.
 
 Where requests meet
 -------------------

@@ -172,8 +172,8 @@ before the partition's clock gate opens. After the drain, the partition starts i
 if a command is waiting, or raises ``sts_idle``.
 
 At L = 4 a row takes 32 x 512 = 16,384 cycles of passes. The drain adds 512
-cycles and the pipelines a few dozen, about 3.5% in all, within the 5% that
-is allowed.
+cycles and the pipelines 27, so a row takes 16,923 cycles, 3.3% over the
+passes alone and within the 5% that is allowed.
 
 Row copy schedule
 ~~~~~~~~~~~~~~~~~
@@ -209,8 +209,8 @@ starts a scheduled copy a fixed number of cycles after it sees
 If the staged rows are not ready when ``sts_last_pass`` rises, the dispatcher
 starts the copy as soon as they are, delayed by an even number of cycles k of
 at most 256, so that every write still trails its read and falls in the other
-bank. The copy then ends well before the drain, which takes at least 512
-cycles. Only rows that are later still wait until the partition is idle. The
+bank. The copy then ends well before the drain ends, since the drain takes at
+least 512 cycles. Only rows that are later still wait until the partition is idle. The
 late start matters in steady state, where the partitions' last passes can lie
 less than the staging buffers' 1,050 cycles a row apart.
 
@@ -259,9 +259,13 @@ word every cycle. Registering ``tready`` first would halve the output rate.
 Throughput
 ~~~~~~~~~~
 
-A partition spends about 17,000 cycles on a row at L = 4, and the four work on
-interleaved rows. The engine therefore gives one depth word about every 8.3
-cycles, or 93 frames a second at 512 x 384. The staging buffers and
+A partition spends 16,923 cycles on a row at L = 4, and the four work on
+interleaved rows. The engine therefore gives one depth word every 8.26 cycles,
+or 94 frames a second at 512 x 384. This holds only if no partition waits for
+its results: the west pair's credit round trip, from a credit to the freeing
+of its word's buffer slot, is exactly 16 cycles and fits the 16-word result
+buffer, because a word that finds the buffer empty goes straight to the
+output stage and a slot can be credited again in the cycle it frees. The staging buffers and
 normalizers take about 1,050 cycles a row, well within the 4,200 cycles that a
 row may take.
 
@@ -398,8 +402,11 @@ Mode      ``scan_en`` ``test_mode`` Clock
 the top, and again through one in each partition, on the ungated clock. Every
 control register is reset asynchronously. Datapath registers have no reset
 and are qualified by reset valid bits. The minimum reset pulse is 4 cycles:
-one cycle would clear every register, and the other three let each clock
-gate's latch close on a low enable before the release.
+one cycle would clear every register, and the other three let each lane clock
+gate's latch close on a low enable before the release. The partition's own
+clock gate is held open while its synchronized reset is low, so every
+register behind it takes its reset, and it closes in the first cycle after
+the release.
 
 Every flip-flop is a mux-D scan flip-flop. Each partition has 2 scan chains.
 The top has 8, each a spine segment followed by one partition chain, with a
