@@ -18,7 +18,7 @@ RUNS=(
   "+test=random +seed=7"
 )
 PERIOD_NS=6.451
-THREADS=2
+THREADS=${THREADS:-2}
 RUN_TIMEOUT=300
 
 # four-state simulator

@@ -117,7 +117,9 @@ module sme_tb;
   endtask
 
   // xorshift, so both simulators see the same sequence
-  function automatic int unsigned draw(inout int unsigned state, input int unsigned low,
+  // The state is passed by reference. Verilator 5.046 can pass an inout
+  // argument in as zero here, which froze the traffic in its sign-off build.
+  function automatic int unsigned draw(ref int unsigned state, input int unsigned low,
                                        input int unsigned high);
     state ^= state << 13;
     state ^= state >> 17;
@@ -287,9 +289,8 @@ module sme_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  // gap before the next input beat
-  function automatic int draw_gap(input flow_t flow, inout int unsigned state, input int index,
-                                  inout int next_long);
+  // short gap before the next input beat
+  function automatic int draw_gap(input flow_t flow, ref int unsigned state);
     int gap;
     gap = 0;
     if (flow == FLOW_RANDOM || flow == FLOW_MIXED) begin
@@ -299,11 +300,11 @@ module sme_tb;
         default: gap = 0;
       endcase
     end
-    if ((flow == FLOW_LONG || flow == FLOW_MIXED) && index >= next_long) begin
-      next_long = index + draw(state, 256, 1536);
-      gap = draw(state, 300, 3000);
-    end
     return gap;
+  endfunction
+
+  function automatic bit long_flow(input flow_t flow);
+    return flow == FLOW_LONG || flow == FLOW_MIXED;
   endfunction
 
   // left source
@@ -328,7 +329,11 @@ module sme_tb;
     end else if (!s_left_tvalid || s_left_tready === 1'b1) begin
       if (s_left_tvalid) begin
         left_index++;
-        left_gap = draw_gap(left_flow, left_state, left_index, left_next_long);
+        left_gap = draw_gap(left_flow, left_state);
+        if (long_flow(left_flow) && left_index >= left_next_long) begin
+          left_next_long = left_index + draw(left_state, 256, 1536);
+          left_gap = draw(left_state, 300, 3000);
+        end
       end
       if (!sources_on || left_index >= count_of(0)) begin
         s_left_tvalid <= 1'b0;
@@ -364,7 +369,11 @@ module sme_tb;
     end else if (!s_right_tvalid || s_right_tready === 1'b1) begin
       if (s_right_tvalid) begin
         right_index++;
-        right_gap = draw_gap(right_flow, right_state, right_index, right_next_long);
+        right_gap = draw_gap(right_flow, right_state);
+        if (long_flow(right_flow) && right_index >= right_next_long) begin
+          right_next_long = right_index + draw(right_state, 256, 1536);
+          right_gap = draw(right_state, 300, 3000);
+        end
       end
       if (!sources_on || right_index >= count_of(1)) begin
         s_right_tvalid <= 1'b0;
