@@ -5,10 +5,13 @@ SYNTH_EXE ?= gatesyn
 SYNTH_SCRIPT := $(ROOT)/tools/synth.tcl
 SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
-# place and route, driven by the stock flow
+# Place and route, driven by the stock flow. The layout tool's default
+# legalizer, run again on a placed design, moves the logic out of the memory
+# channels (up to 560 um) for one new cell, so the hooks that legalize new
+# cells use the diamond legalizer, which moves only those.
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
-FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) INCREMENTAL_PLACEMENT_ARGS=-use_diamond_legalizer
 
 # tool versions for the stage signatures
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version 2>&1 | head -1; $(PNR_EXE) -version 2>&1 | head -1)
