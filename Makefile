@@ -23,26 +23,54 @@ SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 
 # partition views for the top
 VIEWS := $(BUILD)/sme_part/views
-PART_VIEWS := $(VIEWS)/sme_part.lef $(VIEWS)/sme_part_slow.lib $(VIEWS)/sme_part_fast.lib
+PART_VIEWS := $(VIEWS)/sme_part.lef $(VIEWS)/sme_part_slow.lib $(VIEWS)/sme_part_typ.lib $(VIEWS)/sme_part_fast.lib
 
-.PHONY: all synth floorplan place views flow-ci clean sme_part-check sme_top-check
-all: place
+# known misses of the project, which the route checks let through
+PENDING := $(ROOT)/signoff/pending
+
+.PHONY: all synth floorplan place cts route finish views flow-ci clean \
+  sme_part-check sme_top-check sme_part-route-check sme_top-route-check
+all: finish
 
 synth: sme_part-synth sme_top-synth
 floorplan: sme_part-floorplan sme_top-floorplan
 place: sme_part-place sme_top-place
+cts: sme_part-cts sme_top-cts
+route: sme_part-route sme_top-route
+finish: sme_part-finish sme_top-finish
 views: $(VIEWS)/views.done
 
-# CI runs the flow at full size at both levels, as far as it goes
+# CI runs both levels at full size as far as they go, through detailed
+# routing, and checks each routed level. A failed stage stops the stages
+# that need it, and a failed check fails the run at the end.
+FLOW_CI_PART := sme_part-synth sme_part-floorplan sme_part-place sme_part-cts sme_part-route
+FLOW_CI_TOP := sme_part-finish views sme_top-synth sme_top-floorplan sme_top-place sme_top-cts sme_top-route
 flow-ci:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory place || exit 1; \
-	echo "flow-ci: both levels placed in $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); status=0; \
+	run() { \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$1; then verdict=done; else verdict=FAILED; fi; \
+	  echo "flow-ci: $$1 $$verdict in $$(( $$(date +%s) - begin )) s"; \
+	  [ $$verdict = done ]; \
+	}; \
+	stages() { for goal in "$$@"; do run $$goal || return 1; done; }; \
+	if stages $(FLOW_CI_PART); then \
+	  run sme_part-route-check || status=1; \
+	  if stages $(FLOW_CI_TOP); then \
+	    run sme_top-route-check || status=1; \
+	  else \
+	    status=1; \
+	  fi; \
+	else \
+	  status=1; \
+	fi; \
+	echo "flow-ci: $$( [ $$status = 0 ] && echo passed || echo FAILED ) in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 # A stage's signature covers its input files, the settings of its section of
 # the level's config.mk and the tool versions. A stage runs again only when
 # the signature's content changes, whatever the files' dates.
-STAGE_SECTION = awk '/^\# (Synthesis|Floorplan|Placement|Views)$$/ { section = substr($$0, 3) } section == "" || section == "$(1)"' $(2)
+STAGE_SECTION = awk '/^\# (Synthesis|Floorplan|Placement|Clock tree|Routing|Finish|Views)$$/ { section = substr($$0, 3) } section == "" || section == "$(1)"' $(2)
 
 define signature
 	@mkdir -p $(dir $@)
@@ -71,15 +99,27 @@ logs = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
 FLOORPLAN_SCRIPTS := $(addprefix $(ROOT)/flow/,tracks.tcl fastroute.tcl rows.tcl column.tcl scan_swap.tcl)
 PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/,capture_place.tcl capture_release.tcl scan_stitch.tcl \
   repair_setup.tcl report_place.tcl picture.tcl fastroute.tcl column.tcl) $(ROOT)/scripts/check_floorplan.tcl
+SUMMARY_SCRIPTS := $(addprefix $(ROOT)/flow/,stage_summary.tcl clock_arrival.tcl)
+CTS_SCRIPTS := $(addprefix $(ROOT)/flow/,memory_clock_detach.tcl memory_clock.tcl cts_repair.tcl column.tcl) \
+  $(SUMMARY_SCRIPTS)
+ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/,route_prepare.tcl channel_routing.tcl partition_antennas.tcl grt_report.tcl) \
+  $(SUMMARY_SCRIPTS)
+FINISH_SCRIPTS := $(addprefix $(ROOT)/flow/,final_report.tcl picture.tcl) $(SUMMARY_SCRIPTS)
 
 # Stages of one level: synthesis, floorplan (with macros, power grid and
-# scan swap) and placement (with pins and scan stitching), a database each.
+# scan swap), placement (with pins and scan stitching), clock tree (with
+# the memories' branch and repair), routing (global with antenna repair,
+# then detailed) and finish (fill, final report with extraction, GDS and
+# picture), a database each.
 define LEVEL
 
 $(1)-synth: $(BUILD)/$(1)/stamps/synth.done
 $(1)-floorplan: $(BUILD)/$(1)/stamps/floorplan.done
 $(1)-place: $(BUILD)/$(1)/stamps/place.done
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+$(1)-cts: $(BUILD)/$(1)/stamps/cts.done
+$(1)-route: $(BUILD)/$(1)/stamps/route.done
+$(1)-finish: $(BUILD)/$(1)/stamps/finish.done
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish
 
 $(BUILD)/$(1)/stamps/synth.sig: FORCE $(2)
 	$$(call signature,Synthesis,$(ROOT)/flow/$(1)/config.mk,$(RTL) $(ROOT)/constraints/$(1)_func.sdc $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk $(3))
@@ -115,30 +155,71 @@ $(BUILD)/$(1)/stamps/place.done: $(BUILD)/$(1)/stamps/place.sig
 	@echo "== $(1): placement"
 	$$(call FLOW,$(1)) do-place
 	$$(call FLOW,$(1)) RUN_SCRIPT=$(ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report run > /dev/null
-	QT_QPA_PLATFORM=offscreen $$(call FLOW,$(1)) OPENROAD_EXE=$(OPENROAD) \
-	  RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture run > /dev/null
-	cp $(call reports,$(1))/3_place.png $(BUILD)/$(1)/$(1)_place.png
+	$$(call picture,$(1),3_place)
 	$$(call check,$(1),$(call results,$(1))/3_place.def)
 	@cat $(call reports,$(1))/3_place_summary.txt
 	@touch $$@
 
+$(BUILD)/$(1)/stamps/cts.sig: FORCE $(BUILD)/$(1)/stamps/place.done
+	$$(call signature,Clock tree,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc $(ROOT)/constraints/$(1)_func.sdc $(CTS_SCRIPTS))
+
+$(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.sig
+	@echo "== $(1): clock tree"
+	$$(call FLOW,$(1)) do-cts
+	@cat $(call reports,$(1))/4_cts_summary.txt
+	@touch $$@
+
+# The router writes a congestion report only where overflow is left, so
+# the old ones go first.
+$(BUILD)/$(1)/stamps/route.sig: FORCE $(BUILD)/$(1)/stamps/cts.done
+	$$(call signature,Routing,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc $(ROUTE_SCRIPTS))
+
+$(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.sig
+	@echo "== $(1): routing"
+	rm -f $(call reports,$(1))/congestion*.rpt
+	$$(call FLOW,$(1)) do-5_1_grt
+	@cat $(call reports,$(1))/5_1_grt_summary.txt
+	$$(call FLOW,$(1)) do-5_2_route
+	@touch $$@
+
+$(BUILD)/$(1)/stamps/finish.sig: FORCE $(BUILD)/$(1)/stamps/route.done $(6)
+	$$(call signature,Finish,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/5_2_route.odb $(call results,$(1))/5_1_grt.sdc $(FINISH_SCRIPTS) $(6))
+
+$(BUILD)/$(1)/stamps/finish.done: $(BUILD)/$(1)/stamps/finish.sig
+	@echo "== $(1): finish"
+	$$(call FLOW,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$$(call picture,$(1),6_final)
+	@cat $(call reports,$(1))/6_final_summary.txt
+	@touch $$@
+
+$(1)-route-check: $(BUILD)/$(1)/stamps/route.done
+	@$$(call FLOW,$(1)) PENDING_LIST=$(PENDING) RUN_SCRIPT=$(ROOT)/flow/check_route.tcl \
+	  RUN_LOG_NAME_STEM=5_check run > /dev/null 2>&1; status=$$$$?; \
+	  grep -E '^(PASS|FAIL|KNOWN|Route checks|No pending|Error)' $(call logs,$(1))/5_check.log; exit $$$$status
+
 endef
 
-$(eval $(call LEVEL,sme_part,,,,))
-$(eval $(call LEVEL,sme_top,$(VIEWS)/views.done,$(VIEWS)/sme_part_slow.lib,sme_part,$(VIEWS)/views.done $(PART_VIEWS)))
+# draw a level's DEF of one stage with the open tools
+picture = QT_QPA_PLATFORM=offscreen $(call FLOW,$(1)) OPENROAD_EXE=$(OPENROAD) PICTURE_STAGE=$(2) \
+  RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=$(2)_picture run > /dev/null && \
+  cp $(call reports,$(1))/$(2).png $(BUILD)/$(1)/$(1)_$(subst 3_,,$(subst 6_,,$(2))).png
 
-# Partition views for the top: abstract LEF and one timing view a corner,
-# each corner in a session of its own.
-$(BUILD)/sme_part/stamps/views.sig: FORCE $(BUILD)/sme_part/stamps/place.done
-	$(call signature,Views,$(ROOT)/flow/sme_part/config.mk,$(call results,sme_part)/3_place.odb $(call results,sme_part)/3_place.sdc $(ROOT)/constraints/sme_part_func.sdc $(ROOT)/flow/views.tcl)
+$(eval $(call LEVEL,sme_part,,,,,))
+$(eval $(call LEVEL,sme_top,$(VIEWS)/views.done,$(VIEWS)/sme_part_slow.lib,sme_part,$(VIEWS)/views.done $(PART_VIEWS),$(BUILD)/sme_part/stamps/finish.done))
+
+# Partition views for the top, from the routed and extracted partition:
+# abstract LEF and one timing view a corner, each corner in a session of
+# its own.
+$(BUILD)/sme_part/stamps/views.sig: FORCE $(BUILD)/sme_part/stamps/finish.done
+	$(call signature,Views,$(ROOT)/flow/sme_part/config.mk,$(call results,sme_part)/6_final.odb $(call results,sme_part)/6_final.spef $(ROOT)/constraints/sme_part_func.sdc $(ROOT)/flow/views.tcl)
 
 $(VIEWS)/views.done: $(BUILD)/sme_part/stamps/views.sig
 	@echo "== sme_part: views"
 	@mkdir -p $(VIEWS)
 	sed '/set_driving_cell/d' $(ROOT)/constraints/sme_part_func.sdc > $(VIEWS)/sme_part_views.sdc
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(call FLOW,sme_part) VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) FLOW_SCAN_FREE=0 \
-	    RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=3_views_$$corner run || exit 1; \
+	    RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner run || exit 1; \
 	done
 	@touch $@
 

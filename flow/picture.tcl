@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 source $::env(SCRIPTS_DIR)/util.tcl
 read_lef $::env(TECH_LEF)
@@ -6,7 +6,8 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/3_place.def
+set stage $::env(PICTURE_STAGE)
+read_def $::env(RESULTS_DIR)/$stage.def
 
-# draw cells, memories and the power grid
-save_image -width 1600 $::env(REPORTS_DIR)/3_place.png
+# draw cells, memories, wires and the power grid
+save_image -width 1600 $::env(REPORTS_DIR)/$stage.png

@@ -7,13 +7,15 @@ set corner $::env(VIEWS_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # The constraints without set_driving_cell, which would count the driver of
-# the clock port into every arc of the view.
+# the clock port into every arc of the view, timed through the built tree.
+set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # write_timing_model counts source latency into the view
 set_clock_latency -source 0 [all_clocks]

@@ -67,5 +67,34 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/repair_setup.tcl
 export SCAN_CHAINS = 2
 export STITCH_STRIP = 20
 
+# Clock tree
+export CLOCK_NAME = clk
+export PRE_CTS_TCL = $(FLOW_DIR)/memory_clock_detach.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# The memories hang on their own branch from the clock port, which runs
+# MEMORY_CLOCK_OFFSET ns ahead of the registers' mean at the slow corner,
+# and the repair after the tree keeps a hold margin for their inputs.
+export MEMORY_CLOCK_ROOT = sg13g2_buf_16
+export MEMORY_CLOCK_LEAF = sg13g2_buf_8
+export MEMORY_CLOCK_OFFSET = 0.9
+export MEMORY_CLOCK_TOLERANCE = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+
+# Global routing keeps no Metal5 in reserve, because the memory buses
+# leave their channels on it and it has no cell pins.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export ROUTE_METAL5_ADJUSTMENT = 0.0
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
+
+# Finish
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
+
 # Views
 export VIEWS_SDC = $(WORK_HOME)/views/sme_part_views.sdc

@@ -19,13 +19,16 @@ export SRAM_MASTER = RM_IHPSG13_1P_256x64_c2_bm_bist
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export PARTITION_MASTER = sme_part
 export PARTITION_VIEWS = $(PROJECT_DIR)/build/sme_part/views
+export PARTITION_GDS = $(PROJECT_DIR)/build/sme_part/results/ihp-sg13g2/sme_part/base/6_final.gds
+export PARTITION_SUMMARY = $(PROJECT_DIR)/build/sme_part/reports/ihp-sg13g2/sme_part/base/6_final_summary.txt
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef \
   $(PARTITION_VIEWS)/sme_part.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib \
   $(PARTITION_VIEWS)/sme_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib \
   $(PARTITION_VIEWS)/sme_part_fast.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib \
+  $(PARTITION_VIEWS)/sme_part_typ.lib
 export CORNERS = slow fast
 
 # signal and supply layers
@@ -76,3 +79,33 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/repair_setup.tcl
 export SCAN_CHAINS = 8
 export SCAN_PARTITIONS = u_part_sw u_part_nw u_part_se u_part_ne
 export STITCH_STRIP = 20
+
+# Clock tree
+export CLOCK_NAME = clk
+export PRE_CTS_TCL = $(FLOW_DIR)/memory_clock_detach.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# The memories hang on their own branch from the clock port, which runs
+# MEMORY_CLOCK_OFFSET ns ahead of the registers' mean at the slow corner,
+# and the repair after the tree keeps a hold margin for their inputs.
+export MEMORY_CLOCK_ROOT = sg13g2_buf_16
+export MEMORY_CLOCK_LEAF = sg13g2_buf_8
+export MEMORY_CLOCK_OFFSET = 0.9
+export MEMORY_CLOCK_TOLERANCE = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+
+# Global routing keeps no Metal5 in reserve, because the memory buses
+# leave their channels on it and it has no cell pins.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export ROUTE_METAL5_ADJUSTMENT = 0.0
+export PARTITION_DIODE = sg13g2_antennanp
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
+
+# Finish
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds $(PARTITION_GDS)

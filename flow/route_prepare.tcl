@@ -1,0 +1,6 @@
+# Global route preparation
+
+source $::env(FLOW_DIR)/channel_routing.tcl
+if {[info exists ::env(PARTITION_MASTER)]} {
+  source $::env(FLOW_DIR)/partition_antennas.tcl
+}
