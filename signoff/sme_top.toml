@@ -36,3 +36,30 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, released through the top's two-stage synchronizer"
+
+# Ports that the specification's budgets leave out, in the functional mode.
+# The clock and reset come from the chip's clock and reset generators.
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+
+# test ports, held in the functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
