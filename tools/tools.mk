@@ -13,5 +13,9 @@ PNR_EXE ?= /usr/local/bin/laypnr
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) INCREMENTAL_PLACEMENT_ARGS=-use_diamond_legalizer
 
+# Flat timing of the top runs in the layout tool, which reads the four
+# partitions' parasitics about ten times faster than OpenSTA's sta.
+TIMER_CMD = $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS)
+
 # tool versions for the stage signatures
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version 2>&1 | head -1; $(PNR_EXE) -version 2>&1 | head -1)
