@@ -5,7 +5,9 @@ SIGNOFF ?= signoff
 LEVELS := sme_part sme_top
 placed_def = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_place.def
 
-.PHONY: model bench four-state lanes signoff-ci early ci
+CHECK_THREADS ?= 4
+
+.PHONY: model bench four-state lanes signoff-ci early ci scan-flush four-state-reset flat-timing
 
 # reference model and its cases
 model:
@@ -38,6 +40,20 @@ early: place
 	  $(SIGNOFF) run signoff/$$level.toml --early $(call placed_def,$$level) \
 	    --out $(BUILD)/signoff-early/$$level || exit 1; \
 	done
+
+# scan chains of both routed levels, shifted in the simulator
+scan-flush:
+	$(PYTHON) scripts/scan_flush.py --threads $(CHECK_THREADS)
+
+# outputs known after a reset from an unknown state, in the four-state simulator
+four-state-reset:
+	THREADS=$(CHECK_THREADS) scripts/four_state.sh
+
+# Time the top flat with its four partitions, from the flow's results or,
+# with FLAT_FROM=signoff, from both levels' sign-off runs.
+FLAT_FROM ?= flow
+flat-timing:
+	TIMER="$(TIMER_CMD)" $(PYTHON) scripts/flat_timing.py --from $(FLAT_FROM) --pending $(PENDING)
 
 # everything that CI runs, with one closing count
 ci:

@@ -1,0 +1,99 @@
+// Scan shift bench
+
+`timescale 1ns/1ps
+
+module scan_flush;
+
+`ifdef SCAN_FLUSH_SME_TOP
+  localparam int CHAINS = 8;
+`else
+  localparam int CHAINS = 2;
+`endif
+
+  logic              clk = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  always #5 clk = ~clk;
+
+  // shift mode with the reset released and every other input low
+`ifdef SCAN_FLUSH_SME_TOP
+  sme_top dut (
+    .clk            (clk),
+    .rst_n          (1'b1),
+    .s_left_tdata   (64'd0),
+    .s_left_tvalid  (1'b0),
+    .s_left_tready  (),
+    .s_left_tlast   (1'b0),
+    .s_left_tuser   (2'd0),
+    .s_right_tdata  (64'd0),
+    .s_right_tvalid (1'b0),
+    .s_right_tready (),
+    .s_right_tlast  (1'b0),
+    .s_right_tuser  (1'b0),
+    .m_depth_tdata  (),
+    .m_depth_tvalid (),
+    .m_depth_tready (1'b0),
+    .m_depth_tlast  (),
+    .m_depth_tuser  (),
+    .scan_en        (1'b1),
+    .test_mode      (1'b1),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+`else
+  sme_part dut (
+    .clk             (clk),
+    .rst_n           (1'b1),
+    .dsp_left_valid  (1'b0),
+    .dsp_left_addr   (9'd0),
+    .dsp_left_data   (64'd0),
+    .dsp_right_valid (1'b0),
+    .dsp_right_addr  (9'd0),
+    .dsp_right_data  (64'd0),
+    .cmd_valid       (1'b0),
+    .cmd_conf_min    (8'd0),
+    .sts_last_pass   (),
+    .sts_idle        (),
+    .res_valid       (),
+    .res_data        (),
+    .res_last        (),
+    .res_credit      (1'b0),
+    .scan_en         (1'b1),
+    .test_mode       (1'b1),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+`endif
+
+  // Record each output at the falling edge, then present the next input
+  // bit, so that a chain of N flops shows an input bit N lines later.
+  initial begin
+    string             pattern_name;
+    string             record_name;
+    int                pattern_file;
+    int                record_file;
+    int                cycles = 0;
+    logic [CHAINS-1:0] bits;
+
+    if (!$value$plusargs("pattern=%s", pattern_name) || !$value$plusargs("record=%s", record_name))
+      $fatal(1, "usage: +pattern=FILE +record=FILE");
+    pattern_file = $fopen(pattern_name, "r");
+    record_file = $fopen(record_name, "w");
+    if (pattern_file == 0 || record_file == 0)
+      $fatal(1, "cannot open %s or %s", pattern_name, record_name);
+
+    while ($fscanf(pattern_file, "%b\n", bits) == 1) begin
+      @(negedge clk);
+      $fwrite(record_file, "%b\n", scan_out);
+      scan_in = bits;
+      cycles++;
+      if (cycles % 1000 == 0)
+        $display("scan flush: %0d cycles", cycles);
+    end
+    $fclose(record_file);
+    $display("scan flush: shifted %0d cycles", cycles);
+    $finish;
+  end
+
+endmodule
