@@ -47,9 +47,11 @@ set_output_delay {*}$outside -min 0.0 [get_ports {m_depth_tdata* m_depth_tvalid 
 set_input_delay {*}$outside -max 3.2 [get_ports m_depth_tready]
 set_input_delay {*}$outside -min 0.0 [get_ports m_depth_tready]
 
-# reset, released by the top's synchronizer
-set_input_delay {*}$outside -max 2.6 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+# Reset is asynchronous. Its release reaches only the first two stages of the
+# top's reset synchronizer in this mode, so its delay is bounded instead of
+# timed against the clock, and it has no hold check.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # scan, 40 % of the period
 set_input_delay {*}$outside -max 2.6 [get_ports {scan_en test_mode scan_in*}]

@@ -38,15 +38,14 @@ modes = ["func"]
 reason = "asynchronous assertion, released through the top's two-stage synchronizer"
 
 # Ports that the specification's budgets leave out, in the functional mode.
-# The clock and reset come from the chip's clock and reset generators.
+# The clock and the asynchronous reset come from the chip's clock and reset
+# generators.
 [[timing.port]]
 name = "clk"
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 2.6]
 driver = "sg13g2_buf_4"
 
 # test ports, held in the functional mode
