@@ -19,3 +19,13 @@ TIMER_CMD = $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS)
 
 # tool versions for the stage signatures
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version 2>&1 | head -1; $(PNR_EXE) -version 2>&1 | head -1)
+
+# Equivalence of the final netlists with the RTL. Scan is compared in the
+# functional mode alone: the scan outputs go from both designs, and the
+# partitions' scan inputs at the top take the RTL's nets, since only the
+# layout stitches the chains through them.
+EQUIV_EXE ?= eqcheck
+EQUIV_BUDGET_S ?= 600
+EQUIV_CMD = $(PYTHON) $(ROOT)/tools/equiv.py --gatesyn $(SYNTH_EXE) --eqcheck $(EQUIV_EXE) \
+  --synth-script $(SYNTH_SCRIPT) --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET_S) \
+  --clocks clk --constants "scan_en=0 test_mode=0" --removed-ports scan_out --box-pins scan_in
