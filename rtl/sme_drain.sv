@@ -48,11 +48,13 @@ module sme_drain (
   // read issue against credits
   logic       active;
   logic       issue_last;
-  logic       pipe_valid [1:STAGES];
-  logic       pipe_last [1:STAGES];
+  logic       pipe_valid [STAGES:0];
+  logic       pipe_last [STAGES:0];
 
   assign drain_read = active & credit_ready;
   assign issue_last = drain_x == 9'd511;
+  assign pipe_valid[0] = drain_read;
+  assign pipe_last[0] = issue_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,9 +78,7 @@ module sme_drain (
         pipe_last[k] <= 1'b0;
       end
     end else begin
-      pipe_valid[1] <= drain_read;
-      pipe_last[1] <= issue_last;
-      for (int k = 2; k <= STAGES; k++) begin
+      for (int k = 1; k <= STAGES; k++) begin
         pipe_valid[k] <= pipe_valid[k-1];
         pipe_last[k] <= pipe_last[k-1];
       end

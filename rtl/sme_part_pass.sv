@@ -53,11 +53,11 @@ module sme_part_pass
   logic                 pass_end;
   logic                 lead_point;
 
-  logic                 stage_valid [0:REACH];
-  logic                 stage_last_pass [0:REACH];
-  logic [8:0]           stage_x [0:ENTRY];
-  logic [6:0]           stage_d0 [0:ENTRY];
-  logic                 stage_pass0 [0:ENTRY];
+  logic                 stage_valid [REACH:0];
+  logic                 stage_last_pass [REACH:0];
+  logic [8:0]           stage_x [ENTRY:0];
+  logic [6:0]           stage_d0 [ENTRY:0];
+  logic                 stage_pass0 [ENTRY:0];
   logic                 stage_zero [ZERO_STAGE:ENTRY];
 
   // pass counters

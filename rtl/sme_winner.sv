@@ -64,35 +64,35 @@ module sme_winner
   end
 
   // stage inputs and registers
-  logic               in_valid [0:DEPTH-1];
-  logic [8:0]         in_x [0:DEPTH-1];
-  logic [6:0]         in_d0 [0:DEPTH-1];
-  logic               in_pass0 [0:DEPTH-1];
-  logic               in_last_pass [0:DEPTH-1];
-  logic signed [16:0] in_best [0:DEPTH-1];
-  logic [6:0]         in_bd [0:DEPTH-1];
-  logic signed [16:0] in_prev [0:DEPTH-1];
-  logic [16:0]        in_a [0:DEPTH-1];
-  logic               in_a_raw [0:DEPTH-1];
-  logic [16:0]        in_b [0:DEPTH-1];
-  logic               in_b_raw [0:DEPTH-1];
-  logic               in_pending [0:DEPTH-1];
-  logic               in_invalid [0:DEPTH-1];
+  logic               in_valid [DEPTH-1:0];
+  logic [8:0]         in_x [DEPTH-1:0];
+  logic [6:0]         in_d0 [DEPTH-1:0];
+  logic               in_pass0 [DEPTH-1:0];
+  logic               in_last_pass [DEPTH-1:0];
+  logic signed [16:0] in_best [DEPTH-1:0];
+  logic [6:0]         in_bd [DEPTH-1:0];
+  logic signed [16:0] in_prev [DEPTH-1:0];
+  logic [16:0]        in_a [DEPTH-1:0];
+  logic               in_a_raw [DEPTH-1:0];
+  logic [16:0]        in_b [DEPTH-1:0];
+  logic               in_b_raw [DEPTH-1:0];
+  logic               in_pending [DEPTH-1:0];
+  logic               in_invalid [DEPTH-1:0];
 
-  logic               st_valid [0:DEPTH-1];
-  logic [8:0]         st_x [0:DEPTH-1];
-  logic [6:0]         st_d0 [0:DEPTH-1];
-  logic               st_pass0 [0:DEPTH-1];
-  logic               st_last_pass [0:DEPTH-1];
-  logic signed [16:0] st_best [0:DEPTH-1];
-  logic [6:0]         st_bd [0:DEPTH-1];
-  logic signed [16:0] st_prev [0:DEPTH-1];
-  logic [16:0]        st_a [0:DEPTH-1];
-  logic               st_a_raw [0:DEPTH-1];
-  logic [16:0]        st_b [0:DEPTH-1];
-  logic               st_b_raw [0:DEPTH-1];
-  logic               st_pending [0:DEPTH-1];
-  logic               st_invalid [0:DEPTH-1];
+  logic               st_valid [DEPTH-1:0];
+  logic [8:0]         st_x [DEPTH-1:0];
+  logic [6:0]         st_d0 [DEPTH-1:0];
+  logic               st_pass0 [DEPTH-1:0];
+  logic               st_last_pass [DEPTH-1:0];
+  logic signed [16:0] st_best [DEPTH-1:0];
+  logic [6:0]         st_bd [DEPTH-1:0];
+  logic signed [16:0] st_prev [DEPTH-1:0];
+  logic [16:0]        st_a [DEPTH-1:0];
+  logic               st_a_raw [DEPTH-1:0];
+  logic [16:0]        st_b [DEPTH-1:0];
+  logic               st_b_raw [DEPTH-1:0];
+  logic               st_pending [DEPTH-1:0];
+  logic               st_invalid [DEPTH-1:0];
 
   // entry from the record read
   assign in_valid[0] = entry_valid;
