@@ -58,3 +58,18 @@ flat-timing:
 # everything that CI runs, with one closing count
 ci:
 	scripts/ci.sh
+
+# Prove the final netlist of each level equal to the RTL, the partition as a
+# black box at the top, after the flow has finished both. A level that
+# can't be proved fails.
+.PHONY: equiv
+EQUIV_NETLIST_sme_part ?= $(call results,sme_part)/6_final.v
+EQUIV_NETLIST_sme_top ?= $(call results,sme_top)/6_final.v
+equiv_level = $(EQUIV_CMD) --top $(1) --netlist $(EQUIV_NETLIST_$(1)) \
+  --flow-synth $(call results,$(1))/1_2_yosys.v --rtl "$(RTL)" --sdc $(ROOT)/constraints/$(1)_func.sdc \
+  --macro-libs "$(SRAM_SLOW_LIB) $(2)" --macro-lefs "$(SRAM_LEF)" --boxes "$(3)" --out $(BUILD)/equiv/$(1)
+equiv: finish
+	@failed=0; \
+	$(call equiv_level,sme_part,,) || failed=$$((failed + 1)); \
+	$(call equiv_level,sme_top,$(VIEWS)/sme_part_slow.lib,sme_part) || failed=$$((failed + 1)); \
+	echo "equiv: $$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
