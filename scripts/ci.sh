@@ -30,10 +30,14 @@ step() {
 
 step model make model
 step bench make bench
+step four-state-reset make four-state-reset
 step lanes make lanes
 step signoff make signoff-ci
 step flow make flow-ci
 step early make early
+step equiv make equiv
+step scan-flush make scan-flush
+step flat-timing make flat-timing
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
