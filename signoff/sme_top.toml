@@ -27,9 +27,15 @@ sdc = ["constraints/sme_top_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part_*/scan_in*"]
 stage = "layout"
-reason = "scan flip-flops, chains and lockup latches are inserted by the layout flow; the RTL passes the partitions' scan ports through"
+reason = "scan flip-flops, chains and lockup latches are inserted by the layout flow; the RTL passes the partitions' scan ports through, and the flow puts a spine segment in front of each"
+
+# one lockup latch where each top chain enters a partition
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between the spine's segment and a partition's chain, open while the clock is low"
 
 [[crossing]]
 scheme = "reset"
