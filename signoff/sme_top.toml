@@ -26,10 +26,10 @@ name = "shift"
 sdc = ["constraints/sme_top_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part_*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_part_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops, chains and lockup latches are inserted by the layout flow; the RTL passes the partitions' scan ports through, and the flow puts a spine segment in front of each"
+reason = "scan flip-flops, chains and lockup latches are inserted by the layout flow. The RTL passes the partitions' scan inputs through from the ports, and the flow puts a spine segment and a lockup latch in front of each; with scan_en at 0 they reach only the scan data pins of the partitions' first flip-flops, so they are held in the comparison"
 
 # one lockup latch where each top chain enters a partition
 [[allow]]
