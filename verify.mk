@@ -27,7 +27,7 @@ lanes:
 
 # Run the sign-off groups that CI needs, each level into its own folder, since
 # a run empties its folder first.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 signoff-ci:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_CI_CHECKS) \

@@ -337,14 +337,14 @@ Memory                          784.48 x 118.78 um, 0.0932 mm2
 Memory pair                     2 x 118.78 + 60.48 = 298.04 um, pairs 8.16 um apart
 Keep-out around each memory     3.78 um
 Partition core                  242 rows, 914.76 um, one row of margin above and below
-Partition                       1433.28 x 922.32 um, 1.322 mm2
+Partition                       1432.32 x 922.32 um, 1.321 mm2
 Memories in the partition       6 x 0.0932 = 0.559 mm2
-Utilization                     (0.559 + 0.410) / 1.322 = 73%, at least 66%
+Utilization                     (0.559 + 0.427) / 1.321 = 75% after routing, at least 66%
 =============================== ====================================================
 
 The height follows from the column, and the width from the utilization:
 (0.559 mm2 of memories + 0.410 mm2 of placed cells) / 0.74 / 914.76 um gives
-1433 um, after trial synthesis gave 18,400 cells at a mean of 17.3 um2 and
+1432 um, after trial synthesis gave 18,400 cells at a mean of 17.3 um2 and
 placement added buffers, scan and repair.
 
 Top
@@ -364,10 +364,10 @@ edge and the output leaves on the east edge.
 Item                            Size
 =============================== ====================================================
 Spine                           (0.722 mm2 of cells + 0.373 mm2 of memories) / 0.70
-                                / 2888.64 um = 544.32 um tall
-Die                             2 x 1433.28 + 20.16 = 2888.64 um wide,
+                                / 2886.72 um = 544.32 um tall
+Die                             2 x 1432.32 + 20.16 + 2 x 0.96 = 2886.72 um wide,
                                 2 x 922.32 + 544.32 + margins = 2396.52 um tall
-Outline                         6.92 mm2, 1.21:1
+Outline                         6.92 mm2, 1.20:1
 =============================== ====================================================
 
 The outline misses the planned aspect ratio of about 1.4:1. The memory column
@@ -432,3 +432,12 @@ partition ``sme_part`` ``signoff/sme_part.toml`` Metal1 to Metal5 TopMetal1
 The partition instances are ``u_part_sw``, ``u_part_nw``, ``u_part_se`` and
 ``u_part_ne``. The partition has one constraint set and one port budget table
 for all four placements.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a306bbf. Every later change of ``rtl/`` needs a
+reason from a report, a review or a failing test, written in its commit
+message. At the freeze the routed top measures 2886.72 x 2396.52 um
+(6.92 mm2), each partition 1432.32 x 922.32 um at 75.3% utilization, and the
+channel between the west and east partitions is 20.16 um.
