@@ -8,13 +8,14 @@ that covers it. Rows N1 and N2 come from a second reading of the plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 27 25
+   :widths: 5 28 7 22 20 18
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - The row copy overwrites right pixels that the last pass still reads. At
        L = 4 the last pass reads right pixel y at cycle y + 124, so a copy that
@@ -27,6 +28,7 @@ that covers it. Rows N1 and N2 come from a second reading of the plan.
      - Address-level assertion in the partition (write after the last read).
        Bench run ``shift126``: right view equal to the left shifted by 126,
        followed by a random row, checked word by word against the model.
+     - Assertions never fired; ``shift126`` passes (commit a306bbf).
    * - R2
      - The 64-bit winner record cannot hold its fields at full precision
        (about 76 bits).
@@ -36,6 +38,7 @@ that covers it. Rows N1 and N2 come from a second reading of the plan.
        ("Winner record").
      - Model tests of the encoding at extreme scores. Every bench run compares
        every depth word with the model.
+     - 24 model tests pass; every bench run matches the model word for word.
    * - R3
      - A 32-bit drain word cannot carry disparity, drops, flag and confidence
        inputs, and quantizing them loses the fraction.
@@ -44,6 +47,7 @@ that covers it. Rows N1 and N2 come from a second reading of the plan.
        confidence itself.
      - Bench run ``small_drops`` (drops below 512), bit-exact against the
        model. Workload run: ``pass_overhead_pct`` at most 5.
+     - ``small_drops`` passes; pass overhead 3.29%.
    * - R4
      - A configuration change at a frame start reaches the last rows of the
        previous frame, which are still in the partitions.
@@ -52,6 +56,7 @@ that covers it. Rows N1 and N2 come from a second reading of the plan.
        left normalizer takes ``texture_min`` at the frame start.
      - Bench run ``config``: two frames with different configurations, the
        configuration beat sent during the first frame's last row.
+     - ``config`` passes.
    * - R5
      - At L = 3 the last pass reaches d = 128, which wraps to 0.
      - medium
@@ -60,6 +65,7 @@ that covers it. Rows N1 and N2 come from a second reading of the plan.
      - Own test that builds L = 2, 3 and 4 on the ``shift128`` case and
        requires identical output. Model test of the pass-by-pass evaluation
        against the sequential definition.
+     - All three builds pass ``shift128``.
    * - R6
      - With the idle partition's clock gated after reset, its reset
        synchronizer sees no edge, and the first row copy is lost.
@@ -69,18 +75,21 @@ that covers it. Rows N1 and N2 come from a second reading of the plan.
        waits for it.
      - Assertions in the partition and the dispatcher. Bench run ``reset``
        with a beat offered in the first cycle after release.
+     - ``reset`` passes; random-start runs 176 of 176; four-state reset check 11 of 11.
    * - R7
      - A 28 um channel between a memory pair can neither hold nor route its
        logic.
      - high
      - Channels of about 60 um, every bus leaving at the channel's end.
      - Global route of the placed partition and top with a congestion report.
+     - Partition: no overflow, routed clean. Top: 236 overflowing global-route edges beside the right staging pair, routed clean (run route-1).
    * - R8
      - The outline exceeds 7 mm2 at the plan's own figures.
      - medium
      - Partitions packed above 66% as far as routing allows. The outline
        follows the first synthesis.
      - Floorplan check in CI: die area, partition utilization, channel width.
+     - 6.92 mm2, partitions at 75.3%, channel 20.16 um; aspect ratio 1.20:1 is open.
    * - R9
      - Macro input hold fails at both corners with a 0.4 ns early memory
        clock.
@@ -90,6 +99,7 @@ that covers it. Rows N1 and N2 come from a second reading of the plan.
        rest.
      - Placed-partition timing with propagated clocks at both corners: hold at
        every memory pin, and the number of hold cells.
+     - Partition memory pins: worst hold +0.34 ns slow, +0.13 ns fast, 181 hold cells (run route-1).
    * - N1
      - After a reset in mid-traffic the two views can stay paired from
        different frames, if the streams were skewed across a frame boundary
@@ -101,6 +111,7 @@ that covers it. Rows N1 and N2 come from a second reading of the plan.
        frame is dropped (interface, "Input streams").
      - Bench run ``reset``: left already in the next frame, right with
        leftover beats of the old frame after the release.
+     - ``reset`` passes.
    * - N2
      - The register stages named for the row copy add up to 6 cycles against
        the limit of 5.
@@ -113,3 +124,4 @@ that covers it. Rows N1 and N2 come from a second reading of the plan.
        register drives the memory's write inputs through the bank
        multiplexer alone, so the write follows one edge later by
        construction. Every bench run checks the copied rows word by word.
+     - The assertion never fired in any run.
