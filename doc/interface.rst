@@ -122,14 +122,14 @@ high until ``tready`` is seen, and the word does not change while it waits.
 ``m_depth_tdata``, ``m_depth_tlast`` and ``m_depth_tuser`` are zero, and they
 hold the last word while ``m_depth_tvalid`` is low.
 
-============= ====== ============================================================
-Field         Bits   Meaning
-============= ====== ============================================================
-``disparity`` 11:0   Disparity in pixels, unsigned, 7 integer and 5 fraction bits
-``confidence`` 19:12 Peak sharpness, 0 to 255
-``valid``     20     The word holds a usable depth
-reserved      31:21  Zero
-============= ====== ============================================================
+============== ====== ============================================================
+Field          Bits   Meaning
+============== ====== ============================================================
+``disparity``  11:0   Disparity in pixels, unsigned, 7 integer and 5 fraction bits
+``confidence`` 19:12  Peak sharpness, 0 to 255
+``valid``      20     The word holds a usable depth
+reserved       31:21  Zero
+============== ====== ============================================================
 
 ``m_depth_tlast`` is set on the word of pixel 511 of each row.
 ``m_depth_tuser`` is set on the word of pixel 0 of a row that started a frame.

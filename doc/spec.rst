@@ -104,18 +104,18 @@ larger ones keep 7 significant bits, truncated.
 
 The record is 64 bits wide:
 
-========= ====== ==========================================
-Bits      Field  Content
-========= ====== ==========================================
-16:0      best   Best score, signed
-23:17     bd     Disparity of the best score
-40:24     prev   Score of the last candidate taken, signed
-50:41     a      Encoded drop a
-60:51     b      Encoded drop b
+========= ======= ==========================================
+Bits      Field   Content
+========= ======= ==========================================
+16:0      best    Best score, signed
+23:17     bd      Disparity of the best score
+40:24     prev    Score of the last candidate taken, signed
+50:41     a       Encoded drop a
+60:51     b       Encoded drop b
 61        pending b is not known yet
 62        invalid Pixel 0 or a left zero pixel
-63        zero   Always 0
-========= ====== ==========================================
+63        zero    Always 0
+========= ======= ==========================================
 
 In an invalid record only the flag is defined, since its depth word is zero.
 
