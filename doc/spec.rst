@@ -422,12 +422,12 @@ the ungated clock, so a copy into an idle partition is always captured.
 Levels
 ------
 
-========= ============ ===================== ================ ================
-Level     Module       Configuration         Signal layers    Supply layers
-========= ============ ===================== ================ ================
-top       ``sme_top``  ``signoff/sme_top.toml``  Metal1 to Metal5 TopMetal1, TopMetal2
-partition ``sme_part`` ``signoff/sme_part.toml`` Metal1 to Metal5 TopMetal1
-========= ============ ===================== ================ ================
+========= ============ ========================== ================ ===================
+Level     Module       Configuration              Signal layers    Supply layers
+========= ============ ========================== ================ ===================
+top       ``sme_top``  ``signoff/sme_top.toml``   Metal1 to Metal5 TopMetal1, TopMetal2
+partition ``sme_part`` ``signoff/sme_part.toml``  Metal1 to Metal5 TopMetal1
+========= ============ ========================== ================ ===================
 
 The partition instances are ``u_part_sw``, ``u_part_nw``, ``u_part_se`` and
 ``u_part_ne``. The partition has one constraint set and one port budget table
