@@ -51,10 +51,10 @@ The pixel is a zero pixel when N <= 4 x T, where T is ``texture_min`` of the
 frame's configuration for the left view and 0 for the right view. A zero pixel
 is written as all zeros. Otherwise each sample is
 
-  n[k] = sign(t[k]) x floor((254 |t[k]| + N) / (2N))
+  n[k] = sign(t[k]) x floor((254 abs(t[k]) + N) / (2N))
 
 which rounds 127 t[k] / N to the nearest integer, halves away from zero.
-Because |t[k]| <= N, n[k] lies in -127 to 127. A pixel that is not a zero pixel
+Because abs(t[k]) <= N, n[k] lies in -127 to 127. A pixel that is not a zero pixel
 has at least one sample that is not zero, so a partition recognizes a zero
 pixel as the value 0.
 
@@ -67,7 +67,7 @@ R(y) = 0 for y < 0. For pixel x and disparity d:
 * D(x, d) = sum over k of L(x)[k] x R(x - d)[k], with D(-1, d) = D(512, d) = 0
 * S(x, d) = D(x - 1, d) + D(x, d) + D(x + 1, d), clamped to -65536 to 65535
 
-The clamp keeps S in 17 bits. The largest |S| that normalized pixels can
+The clamp keeps S in 17 bits. The largest magnitude of S that normalized pixels can
 reach is 58,524 (three times the 19,508 of the pixel 0, 0, 0, 0, 0, 1, 1, 1,
 whose N is 10), found by the model's exhaustive search, so the clamp acts
 only on inputs that a normalizer can't produce. The largest drop is then
@@ -128,7 +128,7 @@ Otherwise, with A = dec(a), B = dec(b), a_edge = (bd = 0) and
 b_edge = pending:
 
 * frac = 0 if a_edge or b_edge, else
-  sign(A - B) x floor((32 |A - B| + (A + B)) / (2 (A + B))),
+  sign(A - B) x floor((32 abs(A - B) + (A + B)) / (2 (A + B))),
   which is 16 (A - B) / (A + B) rounded, in -16 to 16
 * disparity = 32 bd + frac, in 0 to 4048
 * C = A + B if neither edge, 2B if only a_edge, 2A if only b_edge, 0 if both
