@@ -199,6 +199,15 @@ $(1)-route-check: $(BUILD)/$(1)/stamps/route.done
 
 endef
 
+# Draw both routed levels small for the documents, as runs/LEVEL.png.
+.PHONY: pictures
+pictures: finish
+	for level in sme_part sme_top; do \
+	  QT_QPA_PLATFORM=offscreen $(call FLOW,$$level) OPENROAD_EXE=$(OPENROAD) PICTURE_STAGE=6_final \
+	    PICTURE_WIDTH=640 PICTURE_FILE=$(ROOT)/runs/$$level.png \
+	    RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_small_picture run > /dev/null || exit 1; \
+	done
+
 # draw a level's DEF of one stage with the open tools
 picture = QT_QPA_PLATFORM=offscreen $(call FLOW,$(1)) OPENROAD_EXE=$(OPENROAD) PICTURE_STAGE=$(2) \
   RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=$(2)_picture run > /dev/null && \

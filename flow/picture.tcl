@@ -10,4 +10,12 @@ set stage $::env(PICTURE_STAGE)
 read_def $::env(RESULTS_DIR)/$stage.def
 
 # draw cells, memories, wires and the power grid
-save_image -width 1600 $::env(REPORTS_DIR)/$stage.png
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+set file $::env(REPORTS_DIR)/$stage.png
+if {[info exists ::env(PICTURE_FILE)]} {
+  set file $::env(PICTURE_FILE)
+}
+save_image -width $width $file
