@@ -73,3 +73,12 @@ equiv: finish
 	$(call equiv_level,sme_part,,) || failed=$$((failed + 1)); \
 	$(call equiv_level,sme_top,$(VIEWS)/sme_part_slow.lib,sme_part) || failed=$$((failed + 1)); \
 	echo "equiv: $$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Rebuild both levels to GDS, run the whole sign-off of the partition and then
+# of the top (whose levels check reads the partition's run), and the project's
+# own checks.
+.PHONY: signoff
+signoff: finish
+	$(SIGNOFF) run signoff/sme_part.toml
+	$(SIGNOFF) run signoff/sme_top.toml
+	$(MAKE) --no-print-directory equiv scan-flush four-state-reset flat-timing
