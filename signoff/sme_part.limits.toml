@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline, from RTL freeze: memories (559,083 um2) and placed cells
+# (426,725 um2) at 66% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1494000

@@ -57,3 +57,15 @@ max = 8.4
 [[goal]]
 figure = "bench_pass_overhead_pct"
 max = 5.0
+
+# outline, from RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
+
+# a rectangle near 1.4:1
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.35
+max = 1.45
