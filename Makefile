@@ -87,9 +87,14 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD ?= /usr/local/bin/openroad
 
 # Check a placed DEF against the specification's floorplan and scan limits.
+# The top's check also composes the partition's memory orientations, from
+# its routed layout, with each instance's.
 check = $(call FLOW,$(1)) OPENROAD_EXE=$(OPENROAD) CHECK_DEF=$(2) \
-  CHECK_UTILIZATION=0.66 CHECK_CHANNEL=40 \
+  CHECK_UTILIZATION=0.66 CHECK_CHANNEL=40 $(CHECK_OUTLINE_$(1)) \
   RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check run
+CHECK_OUTLINE_sme_part = CHECK_DIE_AREA=1494000
+CHECK_OUTLINE_sme_top = CHECK_DIE_AREA=7000000 CHECK_ASPECT="1.35 1.45" \
+  CHECK_PART_DEF=$(call results,sme_part)/6_final.def CHECK_PART_MEMORIES=6
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 reports = $(BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base

@@ -23,21 +23,25 @@ foreach memory [$block getInsts] {
   set box [$memory getBBox]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-  # the two rows next to the pin edge, past the keep-out
-  if {[$memory getOrient] eq "R0"} {
+  # the two rows next to a south or north pin edge, past the keep-out; a
+  # west or east pin edge takes the row at each pin's height instead
+  set orient [$memory getOrient]
+  set rows {}
+  if {$orient eq "R0"} {
     set first [expr {[$box yMin] - $halo}]
     set first [expr {$first - (($first - [[$block getCoreArea] yMin]) % $row_height) - $row_height}]
     set rows [list $first [expr {$first - $row_height}]]
-  } else {
+  } elseif {$orient eq "MX"} {
     set first [expr {[$box yMax] + $halo}]
     set offset [expr {($first - [[$block getCoreArea] yMin]) % $row_height}]
     if {$offset != 0} {
       set first [expr {$first + $row_height - $offset}]
     }
     set rows [list $first [expr {$first + $row_height}]]
+  } elseif {$orient ni {R90 MXR90}} {
+    error "memory [$memory getName]: no capture placement for orientation $orient"
   }
 
-  set bit 0
   foreach iterm [$memory getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
@@ -49,12 +53,34 @@ foreach memory [$block getInsts] {
     if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL"} continue
     set flop [[lindex $loads 0] getInst]
     if {[[[lindex $loads 0] getMTerm] getName] ne "D" || ![string match sg13g2_sdfrbp* [[$flop getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set width [[$flop getMaster] getWidth]
+
+    # beside a west or east pin edge, the row at the pin's height just past
+    # the keep-out
+    if {$orient in {R90 MXR90}} {
+      set base [[$block getCoreArea] yMin]
+      set row [row_at [expr {$base + (($pin_y - $base) / $row_height) * $row_height}]]
+      if {$row eq "NULL"} continue
+      set site [[$row getSite] getWidth]
+      if {$orient eq "R90"} {
+        set x [expr {[$box xMax] + $halo}]
+        set x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin] + $site - 1) / $site) * $site}]
+      } else {
+        set x [expr {[$box xMin] - $halo - $width}]
+        set x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / $site) * $site}]
+      }
+      $flop setOrient [$row getOrient]
+      $flop setLocation $x [[$row getBBox] yMin]
+      $flop setPlacementStatus FIRM
+      lappend ::capture_flops $flop
+      continue
+    }
 
     # centre the flop on the pin, alternating rows by bit
     set row [row_at [lindex $rows [expr {[scan [regsub {.*\[(\d+)\]} [[$iterm getMTerm] getName] {\1}] %d] % 2}]]]
     if {$row eq "NULL"} continue
     set site [[$row getSite] getWidth]
-    lassign [$iterm getAvgXY] found pin_x pin_y
     set x [expr {$pin_x - [[$flop getMaster] getWidth] / 2}]
     set x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / $site) * $site}]
     $flop setOrient [$row getOrient]

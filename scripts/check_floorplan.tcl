@@ -98,11 +98,20 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set level $::env(DESIGN_NAME)
 
-# die area and aspect ratio
+# die area and aspect ratio (width over height)
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
+set area [expr {$width * $height}]
 puts [format "die %.2f x %.2f um, %.3f mm2, aspect ratio %.3f" $width $height \
-  [expr {$width * $height / 1e6}] [expr {max($width, $height) / min($width, $height)}]]
+  [expr {$area / 1e6}] [expr {$width / $height}]]
+verdict die-area [expr {$area <= $::env(CHECK_DIE_AREA)}] \
+  [format "%.0f um2, at most %.0f" $area $::env(CHECK_DIE_AREA)]
+if {[info exists ::env(CHECK_ASPECT)]} {
+  lassign $::env(CHECK_ASPECT) low high
+  set ratio [expr {$width / $height}]
+  verdict aspect-ratio [expr {$ratio >= $low && $ratio <= $high}] \
+    [format "%.3f, from %.2f to %.2f" $ratio $low $high]
+}
 
 # memories and partitions
 set memories {}
@@ -140,30 +149,121 @@ foreach inst $memories {
 verdict keep-outs [expr {[llength $memories] > 0 && [llength $missing] == 0}] \
   "[expr {[llength $memories] - [llength $missing]}] of [llength $memories] memories have a halo"
 
-# Memories form face-to-face pairs: sorted from the top in each column, the
-# upper one R0 with its pins down, the lower one MX with its pins up.
-set columns {}
-foreach inst $memories {
-  dict lappend columns [[$inst getBBox] xMin] $inst
+# Orientations as matrices on column vectors, and their products.
+set orientations {
+  R0 {1 0 0 1} R90 {0 -1 1 0} R180 {-1 0 0 -1} R270 {0 1 -1 0}
+  MX {1 0 0 -1} MY {-1 0 0 1} MXR90 {0 1 1 0} MYR90 {0 -1 -1 0}
 }
-set pairs_ok [expr {[llength $memories] > 0 && [llength $memories] % 2 == 0}]
-dict for {x stack} $columns {
-  set stack [lsort -command {apply {{a b} {
-    expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $stack]
-  if {[llength $stack] % 2 != 0} {
+proc matrix {orient} {
+  if {![dict exists $::orientations $orient]} {
+    error "unknown orientation $orient"
+  }
+  return [dict get $::orientations $orient]
+}
+proc times {a b} {
+  lassign $a a11 a12 a21 a22
+  lassign $b b11 b12 b21 b22
+  return [list [expr {$a11 * $b11 + $a12 * $b21}] [expr {$a11 * $b12 + $a12 * $b22}] \
+    [expr {$a21 * $b11 + $a22 * $b21}] [expr {$a21 * $b12 + $a22 * $b22}]]
+}
+proc apply_to {m vector} {
+  lassign $m m11 m12 m21 m22
+  lassign $vector x y
+  return [list [expr {$m11 * $x + $m12 * $y}] [expr {$m21 * $x + $m22 * $y}]]
+}
+proc side {vector} {
+  lassign $vector x y
+  if {abs($x) > abs($y)} {
+    return [expr {$x > 0 ? "east" : "west"}]
+  }
+  return [expr {$y > 0 ? "north" : "south"}]
+}
+
+# Check one pair of memories: each one's pin edge (south in R0) must face
+# the other memory across a channel, and bit 0 must lie at the same end of
+# both pin edges (DIN[0] at the west end in R0). Orientations and offsets
+# are given in the die's frame, already composed with the instance's.
+proc check_pair {label first second} {
+  lassign $first name_a orient_a centre_a
+  lassign $second name_b orient_b centre_b
+  set toward [list [expr {[lindex $centre_b 0] - [lindex $centre_a 0]}] \
+    [expr {[lindex $centre_b 1] - [lindex $centre_a 1]}]]
+  set back [list [expr {-[lindex $toward 0]}] [expr {-[lindex $toward 1]}]]
+  set pins_a [side [apply_to $orient_a {0 -1}]]
+  set pins_b [side [apply_to $orient_b {0 -1}]]
+  set bits_a [side [apply_to $orient_a {1 0}]]
+  set bits_b [side [apply_to $orient_b {1 0}]]
+  set ok [expr {$pins_a eq [side $toward] && $pins_b eq [side $back] && $bits_a eq $bits_b}]
+  puts "  $label: $name_a pins $pins_a, $name_b pins $pins_b, bits rising $bits_a and $bits_b: [expr {$ok ? {faced} : {NOT faced}}]"
+  return $ok
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Memories form face-to-face pairs, each named by a pattern of COLUMN_PAIRS.
+set pairs_ok [expr {[llength $memories] > 0}]
+set paired 0
+set faced 0
+foreach pattern $::env(COLUMN_PAIRS) {
+  set pair [lmap inst $memories {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+  if {[llength $pair] != 2} {
+    puts "  pair $pattern: [llength $pair] memories, not 2"
+    set pairs_ok 0
+    continue
+  }
+  set ends [lmap inst $pair {list [$inst getName] [matrix [$inst getOrient]] [centre [$inst getBBox]]}]
+  if {[check_pair "pair $pattern" {*}$ends]} {
+    incr faced 2
+  } else {
     set pairs_ok 0
   }
-  foreach {upper lower} $stack {
-    if {$lower eq ""} break
-    set channel [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
-    set faced [expr {[$upper getOrient] eq "R0" && [$lower getOrient] eq "MX"}]
-    puts "  pair at x [um $x]: [$upper getName] [$upper getOrient], [$lower getName] [$lower getOrient], channel [um $channel] um"
-    if {!$faced || $channel <= 0} {
-      set pairs_ok 0
+  incr paired 2
+}
+if {$paired != [llength $memories]} {
+  puts "  [expr {[llength $memories] - $paired}] memories belong to no pair"
+  set pairs_ok 0
+}
+verdict memory-pairs $pairs_ok "$faced of [llength $memories] memories in face-to-face pairs"
+
+# At the top, the partition's own pairs in each placed instance: compose the
+# memories' orientations in the partition's layout with the instance's, and
+# take the offsets between them through the instance's orientation.
+if {[llength $partitions] > 0} {
+  set part_pairs {}
+  set stream [open $::env(CHECK_PART_DEF)]
+  set text [read $stream]
+  close $stream
+  foreach {all name master x y orient} [regexp -all -inline \
+    {-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $text] {
+    if {$master ne $::env(SRAM_MASTER)} continue
+    set def_orient [dict get {N R0 W R90 S R180 E R270 FS MX FN MY FW MXR90 FE MYR90} $orient]
+    set key [regsub {g_bank\\?\[\d+\\?\]} $name {g_bank}]
+    dict lappend part_pairs $key [list $name $def_orient $x $y]
+  }
+  set sram [[ord::get_db] findMaster $::env(SRAM_MASTER)]
+  set found [llength [concat {*}[dict values $part_pairs]]]
+  set part_ok [expr {$found == $::env(CHECK_PART_MEMORIES)}]
+  puts "  partition layout $::env(CHECK_PART_DEF): $found memories in [dict size $part_pairs] groups"
+  foreach inst $partitions {
+    set outer [matrix [$inst getOrient]]
+    dict for {key group} $part_pairs {
+      set ends {}
+      foreach memory $group {
+        lassign $memory name orient x y
+        set inner [matrix $orient]
+        set size [apply_to $inner [list [$sram getWidth] [$sram getHeight]]]
+        set middle [list [expr {$x + abs([lindex $size 0]) / 2.0}] [expr {$y + abs([lindex $size 1]) / 2.0}]]
+        lappend ends [list "[$inst getName]/$name" [times $outer $inner] [apply_to $outer $middle]]
+      }
+      if {[llength $ends] != 2 || ![check_pair "[$inst getName] pair $key" {*}$ends]} {
+        set part_ok 0
+      }
     }
   }
+  verdict partition-memory-pairs $part_ok "the partition's pairs faced in all [llength $partitions] instances"
 }
-verdict memory-pairs $pairs_ok "[llength $memories] memories in face-to-face pairs"
 
 # signal layers
 set tech [[ord::get_db] getTech]

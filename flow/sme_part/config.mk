@@ -40,18 +40,23 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export STRAP_PITCH = 75.6
-export MEMORY_STRAP_PITCH = 40.0
+# Metal5 straps over every fourth supply bar of each net on the memories
+export MEMORY_STRAP_BARS = 4
+export MEMORY_STRAP_WIDTH = 2.0
+export MEMORY_GRID_HALO = 1.0
 
 # Utilization of the placed partition, cells and memories over its area,
 # and the growth of the cell area from synthesis to placement that sizes it.
 export PARTITION_UTILIZATION = 0.74
 export PLACEMENT_GROWTH = 0.06
 
-# Memory column: pairs from the spine edge down, each named by a pattern of
-# its instances, and the pair channel and the gap between pairs in rows.
-export COLUMN_PAIRS = *left* *right* *win*
-export CHANNEL_ROWS = 16
-export PAIR_GAP_ROWS = 2
+# Memory group: pairs from the west edge, each named by a pattern of its
+# instances, the channel inside a pair and the gap between pairs in um, and
+# the rows between the memories and the spine edge.
+export COLUMN_PAIRS = *right* *win* *left*
+export PAIR_CHANNEL = 45.0
+export PAIR_GAP = 8.0
+export SPINE_STRIP_ROWS = 15
 export MACRO_HALO = 3.78
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 

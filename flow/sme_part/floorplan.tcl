@@ -33,10 +33,12 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area * (1.0 + $::env(PLACEMENT_GROWTH))}]
 
-# Take the height from the memory column and the width from the area at the
-# target utilization.
-set pairs [llength $::env(COLUMN_PAIRS)]
-set height [stack_height $pairs [$sram getHeight] $row $::env(CHANNEL_ROWS) $::env(PAIR_GAP_ROWS)]
+# Take the height from the turned memories, which stand upright in the south
+# with a keep-out above and below, and a strip of rows along the spine edge
+# for the pins and the row copy's capture registers. Take the width from the
+# area at the target utilization.
+set macro_rows [expr {([$sram getWidth] + 2 * [ord::microns_to_dbu $::env(MACRO_HALO)] + $row - 1) / $row}]
+set height [expr {($macro_rows + $::env(SPINE_STRIP_ROWS)) * $row}]
 set area [expr {($cell_area + $macro_area) / $::env(PARTITION_UTILIZATION)}]
 set width [expr {int(ceil($area / $height / $site_width)) * $site_width}]
 
