@@ -15,8 +15,8 @@ proc um {value} {
   return [format %.2f [ord::dbu_to_microns $value]]
 }
 
-# Pins named pin, and ports, that a net reaches directly or through buffers
-# and pairs of inverters, which placement adds and moves loads behind. A pin
+# Pins named pin, and ports, that a net reaches directly or through buffers,
+# delay cells and pairs of inverters, which placement adds and moves loads behind. A pin
 # reached through an odd number of inverters counts as not reached.
 proc reached {net pin} {
   set found {}
@@ -40,7 +40,7 @@ proc reached {net pin} {
         if {!$inverted} {
           lappend found $iterm
         }
-      } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]} {
+      } elseif {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend queue [list $output $inverted]
@@ -235,7 +235,7 @@ if {[llength $partitions] > 0} {
   set stream [open $::env(CHECK_PART_DEF)]
   set text [read $stream]
   close $stream
-  foreach {all name master x y orient} [regexp -all -inline \
+  foreach {all name master x y orient} [regexp -all -inline -- \
     {-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $text] {
     if {$master ne $::env(SRAM_MASTER)} continue
     set def_orient [dict get {N R0 W R90 S R180 E R270 FS MX FN MY FW MXR90 FE MYR90} $orient]
@@ -380,7 +380,14 @@ if {$level eq "sme_part"} {
     set closed 0
     if {$latch ne ""} {
       set into [[$latch findITerm Q] getNet]
-      set entered [expr {$into ne "NULL" && [[$part findITerm "scan_in\[$part_chain\]"] getNet] eq $into}]
+      set entered 0
+      if {$into ne "NULL"} {
+        foreach iterm [net_loads $into "scan_in\[$part_chain\]"] {
+          if {[$iterm getInst] eq $part} {
+            set entered 1
+          }
+        }
+      }
       set back [[$part findITerm "scan_out\[$part_chain\]"] getNet]
       set closed [expr {$back ne "NULL" && [has_bterm $back "scan_out\[$chain\]"]}]
     }

@@ -1,12 +1,17 @@
 # Partition pins
 
-# Put every signal pin on the spine edge (north in R0), along its whole
-# width, so that the row copy's pins stand above the memory channels and the
-# other buses above the logic area.
+# Put every signal pin on the spine edge (north in R0), above the logic
+# area east of the memory column and its keep-out.
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set begin [ord::dbu_to_microns [expr {[$die xMin] + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]]
-set end [ord::dbu_to_microns [expr {[$die xMax] - 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]]
+set column_east [$die xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+  }
+}
+set begin [expr {[ord::dbu_to_microns $column_east] + $::env(MACRO_HALO)}]
+set end [ord::dbu_to_microns [$die xMax]]
 
 set names {}
 foreach bterm [$block getBTerms] {

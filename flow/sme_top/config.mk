@@ -49,21 +49,34 @@ export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export STRAP_PITCH = 75.6
 export MEMORY_STRAP_PITCH = 40.0
+# Pitch of each net's TopMetal1 straps in the spine, spacing of the two nets'
+# straps at each end of a stretch of rows, their clearance from a memory's
+# keep-out, and cuts of each via up from a rail
+export SPINE_STRAP_PITCH = 75.6
+export STRAP_END_GAP = 6.0
+export STRAP_CLEARANCE = 20.0
+export STACK_CUTS = 2
 
 # Utilization of the spine's cells and memories, and the growth of the cell
 # area from synthesis to placement, which size the spine's height.
-export SPINE_UTILIZATION = 0.70
+export SPINE_UTILIZATION = 0.67
 export PLACEMENT_GROWTH = 0.06
 
 # Partitions in two rows around the spine, the channel between the west and
-# east ones, and the staging pairs, each in line with a column of partition
-# memories and set in from it so that the input pins on the west edge reach
-# the spine's rows.
+# east ones, and the staging pairs, each in line with the memory group of a
+# column of partitions. The left pair is set in from the west edge, so that
+# the wiring of the input pins passes it there, and the right pair keeps the
+# least inset, so that the buses to the east partitions' pins pass its east
+# end.
 export PARTITION_CHANNEL = 20.16
 export COLUMN_PAIRS = *left* *right*
-export STAGING_INSET = 30.0
-export CHANNEL_ROWS = 16
-export PAIR_GAP_ROWS = 2
+export STAGING_INSET = 60.0 60.0
+# Channel rows of each pair. The left pair's buses, about 152 nets, leave
+# its channel at the east end alone, so that channel is 20 rows (75.6 um,
+# 312 tracks on Metal3 and Metal5). The right pair's buses leave at both
+# ends, and its channel of 16 rows leaves the bands beside it 7.56 um more.
+export CHANNEL_ROWS = 20 20
+export MOUTH_CORRIDOR = 30.0
 export MACRO_HALO = 3.78
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 

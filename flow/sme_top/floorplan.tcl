@@ -40,7 +40,7 @@ set cell_area [expr {$cell_area * (1.0 + $::env(PLACEMENT_GROWTH))}]
 # never lower than a staging pair with a row of margin above and below.
 set channel [ord::microns_to_dbu $::env(PARTITION_CHANNEL)]
 set width [expr {2 * [$partition getWidth] + $channel}]
-set pair [stack_height 1 [$sram getHeight] $row $::env(CHANNEL_ROWS) 0]
+set pair [stack_height 1 [$sram getHeight] $row [tcl::mathfunc::max {*}$::env(CHANNEL_ROWS)] 0]
 set spine [expr {($cell_area + $macro_area) / $::env(SPINE_UTILIZATION) / $width}]
 set spine [expr {max(int(ceil($spine / $row)) * $row, $pair + 2 * $row)}]
 set height [expr {2 * [$partition getHeight] + $spine}]

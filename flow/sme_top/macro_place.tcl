@@ -34,19 +34,20 @@ foreach inst [$block getInsts] {
   puts "Partition [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns [[$inst getBBox] yMin]] [$inst getOrient]"
 }
 
-# Centre each staging pair in the spine, in line with the memory column of
-# the partitions below it and set in by STAGING_INSET.
+# Centre each staging pair in the spine, in line with the memory group of
+# the partitions below it and set in by its entry of STAGING_INSET.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set inset [ord::microns_to_dbu [expr {$::env(STAGING_INSET) + $::env(MACRO_HALO)}]]
-set inset [expr {(($inset + $site_width - 1) / $site_width) * $site_width}]
-set pair [stack_height 1 [$sram getHeight] $row $::env(CHANNEL_ROWS) 0]
-set top [expr {$spine_bottom + (($spine_top - $spine_bottom + $pair) / 2 / $row) * $row}]
-set edges [stack_pairs $spine_bottom $top 1 [$sram getHeight] $row $::env(CHANNEL_ROWS) 0]
-foreach pattern $::env(COLUMN_PAIRS) x [list [$core xMin] $east] {
+foreach pattern $::env(COLUMN_PAIRS) x [list [$core xMin] $east] inset $::env(STAGING_INSET) \
+  channel $::env(CHANNEL_ROWS) {
+  set height [stack_height 1 [$sram getHeight] $row $channel 0]
+  set top [expr {$spine_bottom + (($spine_top - $spine_bottom + $height) / 2 / $row) * $row}]
+  set edges [stack_pairs $spine_bottom $top 1 [$sram getHeight] $row $channel 0]
   set pair [find_memories $pattern]
   if {[llength $pair] != 2} {
     error "memory pair $pattern: found [llength $pair] memories, not 2"
   }
+  set inset [ord::microns_to_dbu [expr {$inset + $::env(MACRO_HALO)}]]
+  set inset [expr {(($inset + $site_width - 1) / $site_width) * $site_width}]
   place_pair $pair [expr {$x + $inset}] {*}[lindex $edges 0]
 }
 
@@ -55,4 +56,48 @@ foreach pattern $::env(COLUMN_PAIRS) x [list [$core xMin] $east] {
 foreach y [list [$core yMin] $spine_top] {
   set west_edge [expr {[$core xMin] + $width}]
   odb::dbBlockage_create $block $west_edge $y $east [expr {$y + $height}]
+}
+
+# Keep the global placer out of the channel of each staging pair, where only
+# the read capture flops belong, and out of the bands above and below the
+# left pair, which hold no logic of their own. The channels carry the pairs'
+# buses to both ends; filled with cells, the right one overflowed the global
+# route by some 400 tracks at its east end.
+proc soft_blockage {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+  $blockage setSoft
+}
+foreach pattern $::env(COLUMN_PAIRS) {
+  lassign [lmap inst [find_memories $pattern] {$inst getBBox}] upper lower
+  soft_blockage [expr {[$upper xMin] - $halo}] [expr {[$lower yMax] + $halo}] \
+    [expr {[$upper xMax] + $halo}] [expr {[$upper yMin] - $halo}]
+}
+lassign [lmap inst [find_memories [lindex $::env(COLUMN_PAIRS) 0]] {$inst getBBox}] upper lower
+set x0 [expr {[$upper xMin] - $halo}]
+set x1 [expr {[$upper xMax] + $halo}]
+soft_blockage $x0 [expr {$spine_bottom + $halo}] $x1 [expr {[$lower yMin] - $halo}]
+soft_blockage $x0 [expr {[$upper yMax] + $halo}] $x1 [expr {$spine_top - $halo}]
+
+# Keep cells out of the strip between the west edge and the left pair, beside
+# each memory. It is too narrow for the vertical wiring of the cells that the
+# placer otherwise puts there.
+foreach box [list $upper $lower] {
+  odb::dbBlockage_create $block [$core xMin] [expr {[$box yMin] - $halo}] [$box xMin] [expr {[$box yMax] + $halo}]
+}
+
+# Keep the global placer out of a corridor beside each channel mouth, over
+# the pair's whole height, where the buses that leave the channel turn north
+# and south. Filled with logic, the corridor at the right pair's east end
+# overflowed the global route on Metal2 and Metal4.
+foreach pattern $::env(COLUMN_PAIRS) {
+  lassign [lmap inst [find_memories $pattern] {$inst getBBox}] upper lower
+  set corridor [ord::microns_to_dbu $::env(MOUTH_CORRIDOR)]
+  set y0 [expr {[$lower yMin] - $halo}]
+  set y1 [expr {[$upper yMax] + $halo}]
+  set east [expr {[$upper xMax] + $halo}]
+  soft_blockage $east $y0 [expr {$east + $corridor}] $y1
+  set west [expr {[$upper xMin] - $halo}]
+  if {$west - $corridor > [$core xMin] + $corridor} {
+    soft_blockage [expr {$west - $corridor}] $y0 $west $y1
+  }
 }
