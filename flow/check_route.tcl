@@ -43,7 +43,7 @@ verdict constrained unconstrained_endpoints [expr {[llength $lines] == 0}] \
 # slack at each corner
 foreach corner $::env(CORNERS) {
   foreach side {max min} name {setup hold} {
-    set slack [corner_slack $side $corner]
+    set slack [tcl::mathfunc::min {*}[dict values [group_slacks $side $corner]]]
     verdict slack $name/func/$corner [expr {$slack >= 0}] [format "%.3f ns" $slack]
   }
   with_output_to_variable text {

@@ -2,22 +2,23 @@
 
 source $::env(FLOW_DIR)/clock_arrival.tcl
 
-# Worst slack of one side (max or min) at one corner, over all path groups.
-proc corner_slack {side corner} {
-  set kind [expr {$side eq "max" ? "-max_delay" : "-min_delay"}]
+# Worst slack of each path group on one side (max or min) at one corner. A
+# group's name can hold spaces, such as the "path delay" group of the
+# set_max_delay exceptions.
+proc group_slacks {side corner} {
   with_output_to_variable text {
-    report_check_types -scenes $corner $kind -format slack_only
+    report_checks -path_delay $side -scenes $corner -format slack_only
   }
-  set worst ""
+  set slacks [dict create]
   foreach line [split $text "\n"] {
-    if {[regexp {^\S+\s+(-?[0-9.]+)\s*$} $line -> slack]} {
-      set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+    if {[regexp {^(\S.*\S)\s+(-?[0-9.]+)\s*$} $line -> group slack]} {
+      dict set slacks $group $slack
     }
   }
-  if {$worst eq ""} {
+  if {[dict size $slacks] == 0} {
     error "no $side slack at $corner"
   }
-  return $worst
+  return $slacks
 }
 
 # Worst slack and failing count of the checks at some pins, one corner.
@@ -109,10 +110,15 @@ proc write_stage_summary {stage} {
   puts $summary [format "cell_area_um2 %.0f" $cell_area]
   puts $summary [format "utilization %.4f" [expr {($cell_area + $macro_area) / $die_area}]]
 
-  # slack at each corner
+  # slack at each corner, worst and of each path group
   foreach corner $::env(CORNERS) {
-    puts $summary [format "setup_wns_%s_ns %.3f" $corner [corner_slack max $corner]]
-    puts $summary [format "hold_wns_%s_ns %.3f" $corner [corner_slack min $corner]]
+    foreach side {max min} check {setup hold} {
+      set slacks [group_slacks $side $corner]
+      puts $summary [format "%s_wns_%s_ns %.3f" $check $corner [tcl::mathfunc::min {*}[dict values $slacks]]]
+      dict for {group slack} $slacks {
+        puts $summary [format "%s_slack_%s_ns \"%s\" %.3f" $check $corner $group $slack]
+      }
+    }
   }
   report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack \
     -fields {slew cap fanout} > $reports/${stage}_setup.rpt

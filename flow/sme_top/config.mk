@@ -121,4 +121,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 # Finish
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+# The stock report's drop analysis is off (empty supply lists). The final
+# report solves the grid itself with the kit's layer resistances, fed at the
+# supply pins on DROP_SOURCE_LAYER, with every net but the clocks at
+# DROP_ACTIVITY transitions a clock period.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export DROP_NETS_VOLTAGES = VDD 1.2 VSS 0.0
+export DROP_SOURCE_LAYER = TopMetal2
+export DROP_ACTIVITY = 0.2
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds $(PARTITION_GDS)
