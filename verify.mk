@@ -7,7 +7,7 @@ placed_def = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_place.def
 
 CHECK_THREADS ?= 4
 
-.PHONY: model bench four-state lanes signoff-ci early ci scan-flush four-state-reset flat-timing
+.PHONY: model bench four-state lanes signoff-ci early ci scan-flush four-state-reset flat-timing flat-timing-ci
 
 # reference model and its cases
 model:
@@ -49,11 +49,27 @@ scan-flush:
 four-state-reset:
 	THREADS=$(CHECK_THREADS) scripts/four_state.sh
 
-# Time the top flat with its four partitions, from the flow's results or,
-# with FLAT_FROM=signoff, from both levels' sign-off runs.
-FLAT_FROM ?= flow
+# Time the top flat with its four partitions, from both levels' sign-off
+# runs (the netlist and the slow and fast extractions of each), and write the
+# partition's port table, runs/flat_ports.csv and .rst. FLAT_NOTE adds a
+# sentence to the table.
+FLAT_TOP_RUN ?= $(BUILD)/signoff/sme_top
+FLAT_PART_RUN ?= $(BUILD)/signoff/sme_part
+FLAT_OUT ?= $(BUILD)/checks/flat_timing
+FLAT_TABLE ?= $(ROOT)/runs/flat_ports
+FLAT_NOTE ?=
 flat-timing:
-	TIMER="$(TIMER_CMD)" $(PYTHON) scripts/flat_timing.py --from $(FLAT_FROM) --pending $(PENDING)
+	TIMER="$(TIMER_CMD)" $(PYTHON) scripts/flat_timing.py --top-run $(FLAT_TOP_RUN) --part-run $(FLAT_PART_RUN) \
+	  --views $(VIEWS) --out $(FLAT_OUT) --table $(FLAT_TABLE) --note "$(FLAT_NOTE)" --pending $(PENDING)
+
+# CI has no whole sign-off run, so it extracts both levels as the sign-off
+# does and keeps its table under build/.
+flat-timing-ci:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only parasitics --out $(BUILD)/signoff-parasitics/$$level || exit 1; \
+	done
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(BUILD)/signoff-parasitics/sme_top \
+	  FLAT_PART_RUN=$(BUILD)/signoff-parasitics/sme_part FLAT_TABLE=$(BUILD)/checks/flat_ports
 
 # everything that CI runs, with one closing count
 ci:

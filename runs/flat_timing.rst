@@ -8,6 +8,21 @@ corner a session. The parasitics are the flow's own extraction, one set for
 both corners. This is the first flat run, which the rebudget of the
 partition's ports starts from.
 
+``make flat-timing`` has since changed its method, and the figures below are
+not reproduced by it. It now reads both levels' sign-off runs, setup with
+the slow corner's maximum-RC extraction and hold with the fast corner's
+minimum-RC one, and the standard cells from the flow's platform, as the flow
+and the sign-off command do. The top's port delays count from the mean clock
+arrival at the spine's own registers, found with the partitions standing in
+as macros as the sign-off command times the top, and no longer from the mean
+over every register. On the sign-off layouts of 599f868 the new reference
+moves the hold slack at the top's input ports by only 6 ps (at
+``s_left_tdata[9]`` from 0.094 ns to 0.088 ns). The cell library moves it
+far more: with the kit's later revision of the cells, the same run misses
+hold by 0.088 ns at ``scan_in[1]``, and with the platform's it meets hold
+with 0.080 ns to spare. The partition's per-port figures are in
+``flat_ports.rst``.
+
 =============== ================= =========== ====================
 Mode, check     Worst slack (ns)  TNS (ns)    Failing endpoints
 =============== ================= =========== ====================

@@ -37,7 +37,7 @@ step flow make flow-ci
 step early make early
 step equiv make equiv
 step scan-flush make scan-flush
-step flat-timing make flat-timing
+step flat-timing make flat-timing-ci
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

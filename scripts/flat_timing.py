@@ -5,9 +5,11 @@ import argparse
 import csv
 import fnmatch
 import os
+import re
 import shlex
 import subprocess
 import sys
+import textwrap
 import time
 from pathlib import Path
 
@@ -16,33 +18,35 @@ BUILD = ROOT / "build"
 SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
 CHECKS = {"slow": "setup", "fast": "hold"}
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+STEPS = ["part", "spine", "flat"]
+PRODUCTS = {"part": ["part"], "spine": ["sdc"], "flat": ["rows", "ports"]}
 GROUPS = ["dsp_left", "dsp_right", "cmd", "sts", "res", "res_credit", "rst_n", "scan"]
+PARTITIONS = ["u_part_sw", "u_part_nw", "u_part_se", "u_part_ne"]
 SESSION_TIMEOUT = 1200
+
+# A bus whose bits lie closer than this in slack and outside delay takes one
+# row. It is half the 0.1 ns step of the partition's port budgets.
+BIT_SPREAD = 0.05
+
+# These once named one extraction for both corners, so a leftover setting
+# fails instead of being ignored.
+RETIRED = {"FLAT_TOP_SPEF": "FLAT_TOP_RUN", "FLAT_PART_SPEF": "FLAT_PART_RUN", "FLAT_FROM": "FLAT_TOP_RUN"}
 
 
 def say(text):
     print(text, flush=True)
 
 
-def inputs(source, corner):
-    """Netlists and parasitics of one corner, from the flow or from sign-off."""
-    if source == "flow":
-        files = {}
-        for level, name in (("sme_top", "TOP"), ("sme_part", "PART")):
-            results = BUILD / level / "results" / "ihp-sg13g2" / level / "base"
-            files[f"FLAT_{name}_NETLIST"] = results / "6_final.v"
-            files[f"FLAT_{name}_SPEF"] = results / "6_final.spef"
-    elif source == "signoff":
-        files = {}
-        for level, name in (("sme_top", "TOP"), ("sme_part", "PART")):
-            run = BUILD / "signoff" / level
-            files[f"FLAT_{name}_NETLIST"] = run / "layout" / "final.v"
-            files[f"FLAT_{name}_SPEF"] = run / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef"
-    else:
-        raise ValueError(f"unknown source {source}: flow or signoff")
-    for name in files:
-        if os.environ.get(name):
-            files[name] = Path(os.environ[name])
+def inputs(top_run, part_run, views, corner):
+    """Netlists, extractions and the partition's timing view of one corner."""
+    extraction = f"{SIGNOFF_CORNERS[corner]}.spef"
+    files = {
+        "FLAT_TOP_NETLIST": Path(os.environ.get("FLAT_TOP_NETLIST") or top_run / "layout" / "final.v"),
+        "FLAT_TOP_SPEF": top_run / "parasitics" / extraction,
+        "FLAT_PART_NETLIST": Path(os.environ.get("FLAT_PART_NETLIST") or part_run / "layout" / "final.v"),
+        "FLAT_PART_SPEF": part_run / "parasitics" / extraction,
+        "FLAT_PART_LIB": views / f"sme_part_{corner}.lib",
+    }
     return {name: str(path) for name, path in files.items()}
 
 
@@ -81,12 +85,235 @@ def misses(path):
     return sections
 
 
+def number(text):
+    try:
+        return float(text)
+    except ValueError:
+        return None
+
+
+def commit():
+    try:
+        head = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"], capture_output=True,
+                              text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown commit"
+    return f"commit {head}" + (" with uncommitted changes" if changed else "")
+
+
+def shown(path):
+    """A path inside the repository relative to it, any other in full."""
+    path = Path(os.path.abspath(path))
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
+
+
+def read_rows(path):
+    """The design's and each port group's worst path of one session."""
+    rows = []
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) not in (5, 6) or (fields[1] != "none" and number(fields[1]) is None) or \
+                (fields[0] == "design") != (len(fields) == 6):
+            raise ValueError(f"unparsed line in {path}: {line!r}")
+        rows.append({"group": fields[0], "slack": fields[1], "instance": fields[2], "startpoint": fields[3],
+                     "endpoint": fields[4], "tns": fields[5] if len(fields) > 5 else ""})
+    return rows
+
+
+def read_partition(path):
+    """Reference register and ports that the partition session listed."""
+    reference = None
+    ports = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "reference" and len(fields) == 3:
+            reference = fields[1]
+        elif fields[0] == "port" and len(fields) == 3 and fields[2] in ("input", "output"):
+            ports[fields[1]] = fields[2]
+        else:
+            raise ValueError(f"unparsed line in {path}: {line!r}")
+    if reference is None or not ports:
+        raise ValueError(f"no reference or no ports in {path}")
+    return reference, ports
+
+
+def read_ports(path, ports):
+    """Each instance's slack and outside delay at every partition port."""
+    found = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] not in PARTITIONS or fields[1] not in ports:
+            raise ValueError(f"unparsed line in {path}: {line!r}")
+        instance, port, direction, slack, outside = fields
+        if direction != ports[port]:
+            raise ValueError(f"{instance}/{port} is an {direction} in {path}, an {ports[port]} in the partition")
+        if (instance, port) in found:
+            raise ValueError(f"{instance}/{port} twice in {path}")
+        if slack == "constant" and outside in ("0", "1"):
+            found[(instance, port)] = ("constant", outside)
+        elif slack == "none" and outside == "-":
+            found[(instance, port)] = ("none", None)
+        elif number(slack) is not None and number(outside) is not None:
+            found[(instance, port)] = (number(slack), number(outside))
+        else:
+            raise ValueError(f"unparsed line in {path}: {line!r}")
+    absent = [f"{instance}/{port}" for instance in PARTITIONS for port in ports if (instance, port) not in found]
+    if absent:
+        raise ValueError(f"{len(absent)} partition pins missing from {path}, first {absent[0]}")
+    return found
+
+
+def worst_of(cells, check):
+    """Worst slack and outside delay over instances or bits, each cell a state and figures."""
+    timed = [cell for cell in cells if cell["state"].startswith("timed")]
+    states = {cell["state"] for cell in cells}
+    if not timed:
+        return {"state": states.pop() if len(states) == 1 else "no path"}
+    low = min(timed, key=lambda cell: cell["slack"])
+    pick = max if check == "setup" else min
+    far = pick(timed, key=lambda cell: cell["outside"])
+    return {"state": states.pop() if len(states) == 1 else f"timed in {len(timed)} of {len(cells)}",
+            "slack": low["slack"], "slack_instance": low["slack_instance"],
+            "outside": far["outside"], "outside_instance": far["outside_instance"]}
+
+
+def instance_cells(found, port):
+    cells = []
+    for instance in PARTITIONS:
+        slack, outside = found[(instance, port)]
+        if slack == "constant":
+            cells.append({"state": f"constant {outside}"})
+        elif slack == "none":
+            cells.append({"state": "no path"})
+        else:
+            cells.append({"state": "timed", "slack": slack, "slack_instance": instance,
+                          "outside": outside, "outside_instance": instance})
+    return cells
+
+
+def buses(ports):
+    """Ports by bus, each with its bits from the highest, in the partition's order."""
+    grouped = {}
+    for name in ports:
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+        grouped.setdefault(base, []).append((bit, name))
+    order = sorted(grouped, key=lambda base: (ports[grouped[base][0][1]] != "input", base))
+    return {base: [name for _, name in sorted(grouped[base], key=lambda pair: -1 if pair[0] is None else -pair[0])]
+            for base in order}
+
+
+def port_table(measured, ports):
+    """Rows of the port table: a bus as one row, or each bit where the bits differ, and the buses kept whole."""
+    columns = [(mode, CHECKS[corner]) for mode, corner in SESSIONS]
+    rows = []
+    whole = {}
+    for base, bits in buses(ports).items():
+        if len(bits) > 1 or bits[0] != base:
+            spreads = []
+            for mode, check in columns:
+                cells = [measured[(mode, check)][bit] for bit in bits]
+                if len({cell["state"] for cell in cells}) > 1:
+                    spreads = None
+                    break
+                if cells[0]["state"].startswith("timed"):
+                    spreads += [max(cell[field] for cell in cells) - min(cell[field] for cell in cells)
+                                for field in ("slack", "outside")]
+            if spreads is not None and max(spreads, default=0.0) <= BIT_SPREAD:
+                high, low = (re.search(r"\[(\d+)\]$", bit).group(1) for bit in (bits[0], bits[-1]))
+                whole[base] = (f"{base}[{high}:{low}]", max(spreads, default=0.0))
+        for mode, check in columns:
+            if base in whole:
+                cell = worst_of([measured[(mode, check)][bit] for bit in bits], check)
+                rows.append(dict(cell, port=whole[base][0], direction=ports[bits[0]], mode=mode, check=check,
+                                 spread=f"{whole[base][1]:.3f}"))
+                continue
+            for bit in bits:
+                rows.append(dict(measured[(mode, check)][bit], port=bit, direction=ports[bit], mode=mode,
+                                 check=check, spread=""))
+    return rows, whole
+
+
+def write_table(rows, whole, measured, ports, prefix, sources):
+    """The port table as CSV, and a short page of each bus's worst figures."""
+    origin, run, note = sources
+    corner_of = {check: corner for corner, check in CHECKS.items()}
+    with open(f"{prefix}.csv", "w", newline="") as output:
+        for line in [f"Generated by scripts/flat_timing.py (make flat-timing) from {origin}", *run, note]:
+            if line:
+                output.write(f"# {line}\n")
+        writer = csv.writer(output, lineterminator="\n")
+        writer.writerow(["port", "direction", "mode", "check", "corner", "slack_ns", "slack_instance",
+                         "outside_ns", "outside_instance", "bit_spread_ns", "state"])
+        for row in rows:
+            timed = row["state"].startswith("timed")
+            writer.writerow([row["port"], row["direction"], row["mode"], row["check"], corner_of[row["check"]],
+                             f"{row['slack']:.3f}" if timed else "", row.get("slack_instance", ""),
+                             f"{row['outside']:.3f}" if timed else "", row.get("outside_instance", ""),
+                             row["spread"], row["state"]])
+
+    def figures(cell):
+        if not cell["state"].startswith("timed"):
+            return [cell["state"], "", ""]
+        return [f"{cell['slack']:.3f}", cell["slack_instance"], f"{cell['outside']:.3f}"]
+
+    heads = ["Port", "Direction", "Setup (ns)", "Instance", "Outside (ns)", "Hold (ns)", "Instance", "Outside (ns)"]
+    text = ["Partition port timing", "=====================", "",
+            *textwrap.wrap(f"This page and ``{Path(prefix).name}.csv``, which holds every row, were generated "
+                           f"by ``scripts/flat_timing.py`` (``make flat-timing``) from {origin}, and each run "
+                           "replaces both. This run read the following inputs:", 78), ""]
+    text += [f"* {line}" for line in run]
+    if note:
+        text += ["", *textwrap.wrap(note, 78)]
+    text += ["", "The page gives the timing of each port of the partition ``sme_part`` in the",
+             "flat run of ``sme_top`` with its four placed instances.",
+             "Each row gives the worst slack through a port over the four instances, setup",
+             "at the slow corner and hold at the fast corner, with the instance that sets it.",
+             "The outside delay is the worst over the instances. For an input it is the",
+             "arrival at the partition pin, and for an output the time from the pin to the",
+             "capturing edge less the clock uncertainty. Both count from the clock at the",
+             "partition's own reference register in that instance, as the partition's",
+             "constraints do. An input budget must be at least the setup figure and its",
+             "minimum at most the hold figure, and likewise for outputs.", "",
+             f"A bus takes one row of the CSV file when its bits lie within {BIT_SPREAD:.2f} ns of",
+             "each other in slack and in outside delay, in both modes and both checks.",
+             "Otherwise each bit has a row there, and this page gives the bus's worst",
+             "figures, marked ``[*]``."]
+    for mode, title in (("func", "Functional mode"), ("shift", "Shift mode")):
+        table = []
+        for base, bits in buses(ports).items():
+            label = whole[base][0] if base in whole else (base if bits == [base] else f"{base}[*]")
+            cells = [worst_of([measured[(mode, check)][bit] for bit in bits], check) for check in ("setup", "hold")]
+            table.append([f"``{label}``", ports[bits[0]], *figures(cells[0]), *figures(cells[1])])
+        widths = [max(len(cells[index]) for cells in table + [heads]) for index in range(len(heads))]
+        rule = " ".join("=" * width for width in widths)
+        text += ["", title, "-" * len(title), "", rule,
+                 " ".join(head.ljust(width) for head, width in zip(heads, widths)).rstrip(), rule]
+        text += [" ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip() for cells in table]
+        text += [rule]
+    Path(f"{prefix}.rst").write_text("\n".join(text) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flat timing of sme_top with its four sme_part instances.")
-    parser.add_argument("--from", dest="source", default=os.environ.get("FLAT_FROM", "flow"),
-                        help="flow (6_final of each level) or signoff (layout/final.v and parasitics/CORNER.spef)")
+    parser.add_argument("--top-run", type=Path, default=Path(os.environ.get("FLAT_TOP_RUN") or
+                                                             BUILD / "signoff" / "sme_top"),
+                        help="the top's sign-off run folder (layout/final.v, parasitics/CORNER.spef)")
+    parser.add_argument("--part-run", type=Path, default=Path(os.environ.get("FLAT_PART_RUN") or
+                                                              BUILD / "signoff" / "sme_part"),
+                        help="the partition's sign-off run folder")
+    parser.add_argument("--views", type=Path, default=Path(os.environ.get("FLAT_PART_VIEWS") or
+                                                           BUILD / "sme_part" / "views"),
+                        help="folder of the partition's timing views, sme_part_slow.lib and sme_part_fast.lib")
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff" / "pending")
-    parser.add_argument("--out", type=Path, default=BUILD / "checks" / "flat_timing")
+    parser.add_argument("--out", type=Path, default=Path(os.environ.get("FLAT_OUT") or
+                                                         BUILD / "checks" / "flat_timing"))
+    parser.add_argument("--table", type=Path, default=ROOT / "runs" / "flat_ports",
+                        help="port table, written as TABLE.csv and TABLE.rst")
+    parser.add_argument("--note", default=os.environ.get("FLAT_NOTE", ""),
+                        help="a sentence for the port table's header, such as what the layouts are")
     args = parser.parse_args()
 
     timer = shlex.split(os.environ.get("TIMER", ""))
@@ -94,44 +321,83 @@ def main():
         say("no timer command: run 'make flat-timing', or set TIMER")
         say("0 passed, 1 failed")
         return 1
+    if not os.environ.get("PLATFORM_DIR"):
+        say("FAIL no PLATFORM_DIR, the flow's platform that the cell libraries come from: run 'make flat-timing'")
+        say("0 passed, 1 failed")
+        return 1
+    retired = [name for name in RETIRED if os.environ.get(name)]
+    for name in retired:
+        say(f"FAIL {name} is no longer read, because the slow and fast corners take their own extractions: "
+            f"point {RETIRED[name]} at a sign-off run folder instead")
+    top_run, part_run, views = (Path(os.path.abspath(path)) for path in (args.top_run, args.part_run, args.views))
+    missing = sorted({path for corner in CHECKS for path in inputs(top_run, part_run, views, corner).values()
+                      if not Path(path).is_file()})
+    for path in missing:
+        say(f"FAIL missing input {path}")
+    if missing:
+        say("make signoff writes both run folders, and make views the partition's timing views")
+    if retired or missing:
+        say("0 passed, 1 failed")
+        return 1
     args.out.mkdir(parents=True, exist_ok=True)
     started = time.time()
+    say(f"top {shown(top_run)}, partition {shown(part_run)}, partition timing views {shown(views)}")
+    say("The top's port delays count from the spine's own mean clock arrival, over its registers alone with the "
+        "partitions as macros, as sign-off times the top. Each partition's outside delays count from the "
+        "partition's own reference register in that instance.")
 
-    # one session for each mode and corner
+    # three sessions for each mode and corner
     rows = []
     broken = []
+    listings = {}
+    measured = {}
+    untimed = {}
     for mode, corner in SESSIONS:
         check = CHECKS[corner]
-        files = inputs(args.source, corner)
-        result = args.out / f"{mode}_{corner}.rows"
-        result.unlink(missing_ok=True)
-        (args.out / f"{mode}_{corner}.misses").unlink(missing_ok=True)
-        log = args.out / f"{mode}_{corner}.log"
+        files = inputs(top_run, part_run, views, corner)
+        stem = args.out / f"{mode}_{corner}"
+        for suffix in ("part", "sdc", "rows", "ports", "misses"):
+            stem.with_suffix(f".{suffix}").unlink(missing_ok=True)
         environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(args.out), **files)
         environment.pop("FLOW_SCAN_FREE", None)
         begun = time.time()
-        try:
-            with open(log, "w") as output:
-                status = subprocess.run(timer + [str(ROOT / "scripts" / "flat_timing.tcl")], env=environment,
-                                        stdout=output, stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT).returncode
-        except subprocess.TimeoutExpired:
-            status = "a time-out"
-        lines = log.read_text(errors="replace").splitlines()
-        for line in lines:
-            if line.startswith(f"{mode} {corner} {check}: "):
-                say(line)
-        if status != 0 or not result.exists():
-            errors = [line for line in lines if line.startswith(("Error", "[ERROR"))][:5]
-            say(f"FAIL {mode} {corner}: the session ended with {status}, see {log}")
-            for line in errors:
-                say(f"    {line}")
-            broken.append(f"{mode} {corner}")
+        for step in STEPS:
+            log = args.out / f"{mode}_{corner}_{step}.log"
+            try:
+                with open(log, "w") as output:
+                    status = subprocess.run(timer + [str(ROOT / "scripts" / "flat_timing.tcl")],
+                                            env=dict(environment, FLAT_STEP=step), stdout=output,
+                                            stderr=subprocess.STDOUT, timeout=SESSION_TIMEOUT).returncode
+            except subprocess.TimeoutExpired:
+                status = "a time-out"
+            lines = log.read_text(errors="replace").splitlines()
+            for line in lines:
+                if line.startswith(f"{mode} {corner} {check}: "):
+                    say(line)
+            absent = [suffix for suffix in PRODUCTS[step] if not stem.with_suffix(f".{suffix}").exists()]
+            if status != 0 or absent:
+                errors = [line for line in lines if line.startswith(("Error", "[ERROR"))][:5]
+                outcome = f"ended with {status}" if status != 0 else f"wrote no {stem.name}.{' or .'.join(absent)}"
+                say(f"FAIL {mode} {corner}: the {step} session {outcome}, see {log}")
+                for line in errors:
+                    say(f"    {line}")
+                broken.append(f"{mode} {corner}")
+                break
+        if f"{mode} {corner}" in broken:
             continue
         say(f"{mode} {corner}: {time.time() - begun:.0f} s")
-        for fields in (line.split("\t") for line in result.read_text().splitlines()):
-            rows.append({"mode": mode, "corner": corner, "check": check, "group": fields[0],
-                         "slack": fields[1], "instance": fields[2], "startpoint": fields[3],
-                         "endpoint": fields[4], "tns": fields[5] if len(fields) > 5 else ""})
+        try:
+            rows += [dict(row, mode=mode, corner=corner, check=check) for row in read_rows(stem.with_suffix(".rows"))]
+            listings[(mode, corner)] = read_partition(stem.with_suffix(".part"))
+            found = read_ports(stem.with_suffix(".ports"), listings[(mode, corner)][1])
+            measured[(mode, check)] = {port: worst_of(instance_cells(found, port), check)
+                                       for port in listings[(mode, corner)][1]}
+            for (instance, port), (slack, _) in found.items():
+                if slack == "none":
+                    untimed.setdefault((mode, check, port), []).append(instance)
+        except ValueError as error:
+            say(f"FAIL {mode} {corner}: {error}")
+            broken.append(f"{mode} {corner}")
 
     # judge every row against the pending list
     keys = pending_keys(args.pending)
@@ -151,7 +417,7 @@ def main():
                 say(f"FAIL {mode} {corner}: no row for {group}")
                 broken.append(f"{mode} {corner} {group}")
 
-    # port table
+    # group table
     ports = [row for row in rows if row["group"] != "design"]
     table = args.out / "port_slack.csv"
     with open(table, "w", newline="") as output:
@@ -185,7 +451,38 @@ def main():
                 cells.append(f"{float(match[0]['slack']):.3f} {match[0]['instance'].replace('u_part_', '')}{mark}")
         say(f"  {group:11}" + "".join(f"{cell:>22}" for cell in cells))
 
+    # port table, from complete sessions only
+    if broken:
+        say("")
+        say(f"port table not written, since {len(broken)} sessions or sections failed")
+    else:
+        partition_ports = listings[SESSIONS[0]][1]
+        port_rows, whole = port_table(measured, partition_ports)
+        run = [f"top: {shown(top_run)}", f"partition: {shown(part_run)}", f"partition timing views: {shown(views)}"]
+        args.table.parent.mkdir(parents=True, exist_ok=True)
+        write_table(port_rows, whole, measured, partition_ports, str(args.table), (commit(), run, args.note))
+        split = [base for base, bits in buses(partition_ports).items() if len(bits) > 1 and base not in whole]
+        say("")
+        say(f"port table of {len(partition_ports)} partition ports, {len(port_rows)} rows, written to "
+            f"{args.table}.csv and .rst, by bit for {', '.join(split) or 'no bus'}")
+        say(f"partition reference registers: {', '.join(sorted({own for own, _ in listings.values()}))}")
+        for mode, check in columns:
+            for direction in ("input", "output"):
+                timed = [row for row in port_rows if (row["mode"], row["check"], row["direction"]) ==
+                         (mode, check, direction) and row["state"].startswith("timed")]
+                if not timed:
+                    continue
+                low = min(timed, key=lambda row: row["slack"])
+                far = (max if check == "setup" else min)(timed, key=lambda row: row["outside"])
+                say(f"  {mode:5} {check:5} {direction + 's':7} worst slack {low['slack']:.3f} ns at {low['port']} "
+                    f"({low['slack_instance']}), outside delay {far['outside']:.3f} ns at {far['port']} "
+                    f"({far['outside_instance']})")
+
+    # A port that no case analysis holds must be timed in every instance,
+    # or the flat run gives its budget nothing to start from.
     say("")
+    for (mode, check, port), instances in untimed.items():
+        say(f"FAIL {mode} {check}: no path through {port} of {', '.join(instances)}, which no case analysis holds")
     for row in rows:
         if row["status"] == "FAIL":
             detail = "no path" if row["slack"] == "none" else \
@@ -198,8 +495,8 @@ def main():
             say(f"KNOWN {row['key']}: {float(row['slack']) if row['slack'] != 'none' else 'no path'} "
                 f"(pending: {row['reason']})")
     passed = sum(row["status"] != "FAIL" for row in rows)
-    failed = sum(row["status"] == "FAIL" for row in rows) + len(broken)
-    say(f"paths of each session in {args.out}/MODE_CORNER.rpt and .log")
+    failed = sum(row["status"] == "FAIL" for row in rows) + len(broken) + len(untimed)
+    say(f"paths of each session in {args.out}/MODE_CORNER_STEP.rpt and .log")
     say(f"flat timing took {time.time() - started:.0f} s")
     say(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1

@@ -1,6 +1,10 @@
 # Flat timing of the top with its partitions
 
 # One corner and one mode a session, so that no clock latency mixes corners.
+# Each mode and corner takes three sessions, in this order: the partition
+# alone (step part), the top with its partitions as macros (step spine) and
+# the flat top (step flat).
+set step $::env(FLAT_STEP)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
@@ -36,22 +40,100 @@ proc seconds {} {
   format "%.1f s" [expr {([clock milliseconds] - $::started) / 1000.0}]
 }
 
-file mkdir $out
-set report [open $out/${mode}_$corner.rpt w]
+# Pin of an exact name, brackets and all.
+proc pin_named {name} {
+  get_pins -quiet [string map {[ \\[ ] \\]} $name]
+}
 
-# libraries of the corner
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner.lib
-
-# one partition definition for its four instances
-foreach name {FLAT_PART_NETLIST FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF} {
-  if {![file readable $::env($name)]} {
-    error "$name: no file $::env($name)"
+proc readable {args} {
+  foreach name $args {
+    if {![file readable $::env($name)]} {
+      error "$name: no file $::env($name)"
+    }
   }
 }
+
+# Logic value that case analysis holds a pin's net at, or nothing.
+proc constant_of {pin} {
+  foreach leaf [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+    if {![get_property $leaf is_hierarchical]} {
+      return [string map {X ""} [sta::pin_sim_logic_value $leaf]]
+    }
+  }
+  return ""
+}
+
+file mkdir $out
+set report [open $out/${mode}_${corner}_$step.rpt w]
+
+# Read the cells from the flow's platform, as the flow and sign-off do. The
+# kit's own copy is a later revision, with which the top's clock tree spreads
+# about 0.2 ns more between early and late arrival at the fast corner, and
+# which showed as hold misses at the top's input ports.
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set libraries [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cell_corner.lib \
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner.lib]
+foreach library $libraries {
+  if {![file readable $library]} {
+    error "no library $library"
+  }
+  read_liberty $library
+}
+set ::clock_tree_built 1
+
+# The partition alone, with its own constraints, gives the register that its
+# port delays count from and the list of its ports.
+if {$step eq "part"} {
+  readable FLAT_PART_NETLIST FLAT_PART_SPEF
+  read_verilog $::env(FLAT_PART_NETLIST)
+  link_design sme_part
+  read_spef $::env(FLAT_PART_SPEF)
+  source $root/constraints/sme_part_$mode.sdc
+  set reference [lindex $outside 3]
+  set mean [mean_clock_arrival clk]
+  set listing [open $out/${mode}_$corner.part w]
+  puts $listing [join [list reference [get_full_name $reference] $mean] "\t"]
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    puts $listing [join [list port [get_full_name $port] [get_property $port direction]] "\t"]
+  }
+  close $listing
+  say [format "partition alone: ports count from %s, %.3f ns from the edge against a mean of %.3f ns (%s)" \
+    [get_full_name $reference] [get_property $reference arrival_${side}_rise] $mean [seconds]]
+  close $report
+  exit 0
+}
+
+# The top with its partitions as macros is what sign-off times, so its
+# registers alone set the mean clock arrival of the top's ports. The
+# constraints as read here go on to the flat session.
+if {$step eq "spine"} {
+  readable FLAT_PART_LIB FLAT_TOP_NETLIST FLAT_TOP_SPEF
+  read_liberty $::env(FLAT_PART_LIB)
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design sme_top
+  foreach partition $partitions {
+    if {[llength [get_cells $partition]] != 1 || ![get_property [get_cells $partition] is_macro]} {
+      error "$partition is no macro of the partition's timing view"
+    }
+  }
+  read_spef $::env(FLAT_TOP_SPEF)
+  source $root/constraints/sme_top_$mode.sdc
+  set reference [lindex $outside 3]
+  set mean [mean_clock_arrival clk]
+  write_sdc -no_timestamp $out/${mode}_$corner.sdc
+  say [format "spine with macro partitions: top ports count from %s, %.3f ns from the edge against a mean of %.3f ns (%s)" \
+    [get_full_name $reference] [get_property $reference arrival_${side}_rise] $mean [seconds]]
+  close $report
+  exit 0
+}
+
+if {$step ne "flat"} {
+  error "unknown step $step: part, spine or flat"
+}
+
+# one partition definition for its four instances
+readable FLAT_PART_NETLIST FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF
 read_verilog $::env(FLAT_PART_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design sme_top
@@ -91,13 +173,47 @@ if {[llength $missing] > 0} {
 }
 say "every loaded net annotated ($unloaded outputs without a load)"
 
-# Read the mode's constraints as sign-off does on a built tree. The
-# partitions' registers count toward the mean clock arrival too, so the port
-# delays can start from the clock of a register inside a partition.
-set ::clock_tree_built 1
-source $root/constraints/sme_top_$mode.sdc
-set reference [expr {[llength $outside] > 2 ? "the clock at [get_full_name [lindex $outside 3]]" : "the ideal clock"}]
-say "read sme_top_$mode.sdc, port delays from $reference ([seconds])"
+# Read the mode's constraints as the spine session read them. Every port
+# delay must count from the one spine register that session chose, since
+# a register inside a partition would move the top's ports with the
+# partitions' deeper trees.
+set constraints $out/${mode}_$corner.sdc
+if {![file readable $constraints]} {
+  error "no constraints $constraints from the spine session"
+}
+set source [open $constraints]
+set text [read $source]
+close $source
+set references {}
+set delays 0
+foreach line [split $text "\n"] {
+  if {![regexp {^set_(input|output)_delay } $line]} continue
+  incr delays
+  if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> name]} {
+    error "a port delay without a reference pin in $constraints: $line"
+  }
+  if {$name ni $references} {
+    lappend references $name
+  }
+}
+if {$delays == 0 || [llength $references] != 1} {
+  error "$delays port delays in $constraints, against [llength $references] reference pins ($references)"
+}
+set reference [pin_named [lindex $references 0]]
+if {[llength $reference] != 1 || [instance_of [get_full_name $reference]] ne "top" || ![get_property $reference is_register_clock]} {
+  error "the top's reference [lindex $references 0] is no spine register's clock pin in the flat netlist"
+}
+read_sdc $constraints
+set uncertainty {}
+foreach {name pattern} {setup {set_clock_uncertainty -setup ([0-9.]+)} hold {set_clock_uncertainty -hold ([0-9.]+)}} {
+  if {![regexp $pattern $text -> value]} {
+    error "no $name uncertainty in $constraints"
+  }
+  dict set uncertainty $name $value
+}
+set period [get_property [get_clocks clk] period]
+say [format "read sme_top_$mode.sdc as the spine session read it: top port delays count from the spine's own mean clock arrival, at %s (%.3f ns from the edge), partition registers excluded (%s)" \
+  [get_full_name $reference] [get_property $reference arrival_${side}_rise] [seconds]]
 
 # worst slack and total negative slack
 set flag [expr {$side eq "max" ? "-max" : "-min"}]
@@ -159,7 +275,9 @@ foreach {group patterns} $groups {
     if {[llength $pins] == 0} {
       error "no pins $patterns on $partition"
     }
-    set end [lindex [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -endpoint_path_count 1] 0]
+    # Sort across path groups, since the reset's recovery checks form one of
+    # their own and would otherwise come first whatever their slack.
+    set end [lindex [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
     if {$end eq ""} continue
     set slack [get_property $end slack]
     if {$best eq "" || $slack < [lindex $best 0]} {
@@ -185,5 +303,72 @@ foreach {group patterns} $groups {
 }
 close $rows
 close $misses
+
+# The partition's own register that its port delays count from, in each
+# instance, on the side that the timer takes for this check. Input delays
+# count from the late arrival for setup and the early one for hold, and
+# output delays the other way round.
+set listing [open $out/${mode}_$corner.part]
+set ports {}
+foreach line [split [string trimright [read $listing] "\n"] "\n"] {
+  set fields [split $line "\t"]
+  switch -- [lindex $fields 0] {
+    reference { set own [lindex $fields 1] }
+    port { lappend ports [lindex $fields 1] [lindex $fields 2] }
+    default { error "unreadable line in $out/${mode}_$corner.part: $line" }
+  }
+}
+close $listing
+if {![info exists own] || [llength $ports] == 0} {
+  error "no reference or no ports in $out/${mode}_$corner.part"
+}
+set opposite [dict get {max min min max} $side]
+foreach partition $partitions {
+  set pin [pin_named $partition/$own]
+  if {[llength $pin] != 1} {
+    error "the partition's reference $own matches no pin in $partition"
+  }
+  dict set launch $partition [get_property $pin arrival_${side}_rise]
+  dict set capture $partition [get_property $pin arrival_${opposite}_rise]
+}
+
+# Slack and outside delay of every partition pin. The outside delay is the
+# arrival at an input pin, or the time an output pin leaves to the
+# capturing edge, both against the partition's own reference above and
+# without the clock uncertainty, so that it compares directly with the
+# partition's port budget.
+set margin [dict get $uncertainty $check]
+set table [open $out/${mode}_$corner.ports w]
+set timed 0
+foreach partition $partitions {
+  foreach {port direction} $ports {
+    set pin [pin_named $partition/$port]
+    if {[llength $pin] != 1} {
+      error "partition port $port matches no pin of $partition"
+    }
+    set slack [get_property $pin slack_$side]
+    if {$slack in {INF -INF ""}} {
+      set value [constant_of $pin]
+      puts $table [join [list $partition $port $direction {*}[expr {$value eq "" ? {none -} : [list constant $value]}]] "\t"]
+      continue
+    }
+    if {$direction eq "input"} {
+      set arrivals [list [get_property $pin arrival_${side}_rise] [get_property $pin arrival_${side}_fall]]
+      set arrival [expr {$side eq "max" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
+      set outside [expr {$arrival - [dict get $launch $partition]}]
+    } else {
+      set requireds [list [get_property $pin required_${side}_rise] [get_property $pin required_${side}_fall]]
+      if {$side eq "max"} {
+        set outside [expr {$period + [dict get $capture $partition] - $margin - [tcl::mathfunc::min {*}$requireds]}]
+      } else {
+        set outside [expr {[dict get $capture $partition] + $margin - [tcl::mathfunc::max {*}$requireds]}]
+      }
+    }
+    puts $table [join [list $partition $port $direction $slack [format %.6f $outside]] "\t"]
+    incr timed
+  }
+}
+close $table
+say "[llength [dict keys $ports]] partition ports in each of [llength $partitions] instances, $timed pins timed, against [get_full_name [pin_named u_part_sw/$own]] and its copies"
 close $report
 say "done in [seconds]"
