@@ -10,6 +10,8 @@ module sme_tb;
   localparam int MAX_WORDS = 1 << 16;
   localparam int RESET_CYCLES = 4;
   localparam int READY_EDGES = 3;
+  // A left beat that waits this long at startup waits for a row copy (see reset_during_copy).
+  localparam int COPY_WAIT_CYCLES = 256;
   localparam int ROW_CYCLES = PASSES * ROW_PIXELS;
   // A row the design should not have sent can start its drain up to one partition row
   // after the last expected word, so a run ends only after that much quiet.
@@ -103,6 +105,7 @@ module sme_tb;
   bit sources_on = 1'b0;
   bit restarted = 1'b0;            // the second case is under way
   bit reset_done = 1'b0;
+  bit copy_reset_done = 1'b0;
   int reset_beat = -1;
   int words_before_reset = 0;
   longint last_activity = 0;
@@ -537,6 +540,36 @@ module sme_tb;
              frame_start);
   endtask
 
+  // Reset the engine in the middle of its first row copy, into u_part_sw. At
+  // full rate on both views the first beats of row 1 wait until the dispatcher
+  // has read row 0 out of the staging buffers, which is the 512 cycles of the
+  // idle copy into the first partition, so the first wait of this length on the
+  // left view lies inside that copy. Both sources then start the case again.
+  task automatic reset_during_copy();
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(0.3 * period_ns);
+      if (s_left_tvalid && s_left_tready !== 1'b1)
+        waited++;
+      else
+        waited = 0;
+    end while (waited < COPY_WAIT_CYCLES && cycle - last_activity < QUIET_CYCLES);
+    if (waited < COPY_WAIT_CYCLES)
+      return;
+    $display("reset during the first row copy at cycle %0d: left beat %0d, right beat %0d, %0d words out",
+             cycle, left_index, right_index, word_index);
+    if (word_index != 0)
+      fail($sformatf("%0d words out before the first row copy has ended", word_index));
+    rst_n = 1'b0;
+    word_index = 0;
+    left_abort = 1'b1;
+    right_abort = 1'b1;
+    #(RESET_CYCLES * period_ns) rst_n = 1'b1;
+    copy_reset_done = 1'b1;
+  endtask
+
   task automatic reset_mid_run();
     do begin
       @(posedge clk);
@@ -587,6 +620,8 @@ module sme_tb;
       $display("%0d words before the reset matched reset_before", words_before_reset);
       if (!reset_done)
         fail("the reset was never applied");
+      if (!copy_reset_done)
+        fail("the reset during the first row copy was never applied");
     end
     if (left_index < count_of(0) || right_index < count_of(1))
       fail($sformatf("inputs stalled: %0d of %0d left and %0d of %0d right beats accepted",
@@ -652,8 +687,10 @@ module sme_tb;
     sources_on = 1'b1;
     last_activity = cycle;
 
-    if (reset_test)
+    if (reset_test) begin
+      reset_during_copy();
       reset_mid_run();
+    end
 
     // wait until the design has been quiet for a partition's row time
     inputs_done = 1'b0;
