@@ -41,56 +41,125 @@ reason = "asynchronous assertion, released through the partition's own two-stage
 name = "clk"
 driver = "sg13g2_buf_4"
 
-# row copy from the spine's row-copy register above the pins
+# Port budgets of the functional mode, each the worst outside delay over the
+# four placements of the first flat run of the turned-memory floorplan, plus
+# 0.3 ns for setup and less 0.1 ns for hold (integration notes, "Partition
+# port budgets")
+
+# row copy from the dispatcher
 [[timing.port]]
-name = "dsp_*"
+name = "dsp_left_data*"
 modes = ["func"]
-input_ns = [0.0, 2.2]
+input_ns = [0.1, 4.8]
 driver = "sg13g2_buf_4"
 
-# commands from the dispatcher, up to 1.6 mm away
 [[timing.port]]
-name = "cmd_*"
+name = "dsp_left_addr*"
 modes = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.1, 2.5]
 driver = "sg13g2_buf_4"
 
-# credits from the output unit, up to 1.6 mm away
+[[timing.port]]
+name = "dsp_left_valid"
+modes = ["func"]
+input_ns = [0.05, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "dsp_right_data*"
+modes = ["func"]
+input_ns = [0.15, 3.9]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "dsp_right_addr*"
+modes = ["func"]
+input_ns = [0.1, 3.8]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "dsp_right_valid"
+modes = ["func"]
+input_ns = [0.3, 2.5]
+driver = "sg13g2_buf_4"
+
+# commands from the dispatcher
+[[timing.port]]
+name = "cmd_conf_min*"
+modes = ["func"]
+input_ns = [0.25, 2.6]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "cmd_valid"
+modes = ["func"]
+input_ns = [0.05, 2.0]
+driver = "sg13g2_buf_4"
+
+# credits from the output unit
 [[timing.port]]
 name = "res_credit"
 modes = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.1, 2.0]
 driver = "sg13g2_buf_4"
 
 # synchronized reset from the top
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.4, 3.7]
 driver = "sg13g2_buf_4"
 
 # status to the dispatcher and the output unit
 [[timing.port]]
-name = "sts_*"
+name = "sts_idle"
 modes = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.1, 1.3]
 load_ff = 10
 
-# results to the output unit, up to 1.6 mm away
 [[timing.port]]
-name = "res_*"
+name = "sts_last_pass"
 modes = ["func"]
-output_ns = [0.0, 3.0]
+output_ns = [0.15, 1.5]
 load_ff = 10
 
-# test ports, held in the functional mode
+# results to the output unit
 [[timing.port]]
-name = "scan_*"
+name = "res_data*"
+modes = ["func"]
+output_ns = [0.05, 1.0]
+load_ff = 10
+
+[[timing.port]]
+name = "res_valid"
+modes = ["func"]
+output_ns = [0.1, 0.9]
+load_ff = 10
+
+[[timing.port]]
+name = "res_last"
+modes = ["func"]
+output_ns = [0.05, 0.9]
+load_ff = 10
+
+# scan ports through the top's lockup latches, and test ports held in this mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [3.15, 4.6]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.2, 4.3]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 2.6]
-output_ns = [0.0, 2.6]
 driver = "sg13g2_buf_4"
-load_ff = 10
 
 [[timing.port]]
 name = "test_mode"
@@ -106,3 +175,11 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The partition's own bench, beside the top's bench that tests the partition
+# where it stands: it drives one sme_part through its ports as the spine would
+# and checks the partition's rules of the interface (see tb/README.rst).
+[[extra_bench]]
+top = "sme_part_tb"
+files = ["tests/sme_part_tb.sv"]
+plusargs = ["+test=partition"]
