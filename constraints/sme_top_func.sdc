@@ -15,10 +15,13 @@ set_timing_derate -late -net_delay 1.05
 
 # Scan is held off in this mode. The implementation flow reads this file
 # with FLOW_SCAN_FREE at 1, which leaves scan_en and test_mode free so that
-# shift paths are timed and get hold repair. Both change only in shift,
-# whose clock is 50 ns, so paths from them get seven periods of this clock
-# there. So do paths from rst_n, which then also run through the reset
-# synchronizer's test-mode bypass to every register, a shift path as well.
+# shift paths are timed and get hold repair. Both change only with no clock
+# edge for seven periods of this clock after them, and rst_n likewise while
+# test_mode is high, when it runs through the reset synchronizer's bypass to
+# every register. The testbench module sme_port_rules checks this rule
+# (specification, "Test port timing").
+# At the top the set_max_delay on rst_n below takes precedence, so the
+# multicycle path times nothing from it.
 if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE) eq "1"} {
   set_multicycle_path 7 -setup -from [get_ports {scan_en test_mode rst_n}]
   set_multicycle_path 6 -hold -from [get_ports {scan_en test_mode rst_n}]

@@ -312,79 +312,139 @@ Floorplan
 ---------
 
 The memories block Metal1 to Metal4 over their whole area and have all their
-pins on one long edge. Metal5 runs east-west and TopMetal1 carries power, so
-no signal crosses a row of memories north to south. The memories therefore
-stand in north-south columns, and every vertical path runs through logic
-areas.
+pins, 0.26 um Metal2 squares, on one long edge. Metal3 and Metal5 run
+east-west and Metal2 and Metal4 north-south, and TopMetal1 and TopMetal2
+carry power. A signal can therefore cross a memory only on Metal5 and only
+at right angles to its long edge when the memory is turned.
 
 Partition
 ~~~~~~~~~
 
 The partition is drawn for the south instance (R0), with the spine edge at
-the top. Its six memories form one column on the west side, as three
-face-to-face pairs: left row buffer, right row buffer and winner record, from
-the spine edge down. In each pair the upper memory is R0 and the lower MX, so
-both pin edges face a channel of 16 rows (60.48 um). The channel holds the
-read capture registers, the row-copy capture registers and the bank
-multiplexers, which are placed beside their memory pins. Every bus leaves at
-the channel's east end. The lanes, winner logic, pass control and drain fill
-the east side, and the pins sit on the spine edge above them.
+the top. Its six memories are turned by 90 degrees and stand upright in the
+west part, on the south edge, as three face-to-face pairs side by side:
+right row buffer, winner record and left row buffer, from the west edge. In
+each pair the west memory is R90 (pins on its east edge) and the east one
+MXR90 (pins on its west edge), so both pin edges face the channel between
+them with bit 0 at the bottom, and the bank multiplexer pairs bits at the
+same height. The north instances are the same layout placed in MX, so their
+memories' orientations are the partition's composed with MX, and the pins
+of each pair still face its channel.
 
 =============================== ====================================================
 Item                            Size
 =============================== ====================================================
-Memory                          784.48 x 118.78 um, 0.0932 mm2
-Memory pair                     2 x 118.78 + 60.48 = 298.04 um, pairs 8.16 um apart
+Memory, turned                  118.78 x 784.48 um, 0.0932 mm2
+Pair                            2 x 118.78 + 45.38 (channel) = 282.94 um wide
+Memory group                    3 pairs, 8.42 um apart: 865.66 um wide, from 4.80 um
 Keep-out around each memory     3.78 um
-Partition core                  242 rows, 914.76 um, one row of margin above and below
-Partition                       1432.32 x 922.32 um, 1.321 mm2
+Partition core                  210 rows for the memories and keep-outs and 15 rows
+                                for the spine edge, 225 rows = 850.50 um, with one
+                                row of margin above and below
+Logic area                      874.24 um to the east edge, 665 um wide, full height
+Partition                       1540.32 x 858.06 um, 1.322 mm2
 Memories in the partition       6 x 0.0932 = 0.559 mm2
-Utilization                     (0.559 + 0.427) / 1.321 = 75% after routing, at least 66%
+Utilization                     (0.559 + 0.424) / 1.322 = 74.4% after routing, at least 66%
 =============================== ====================================================
 
-The height follows from the column, and the width from the utilization:
-(0.559 mm2 of memories + 0.410 mm2 of placed cells) / 0.74 / 914.76 um gives
-1432 um, after trial synthesis gave 18,400 cells at a mean of 17.3 um2 and
-placement added buffers, scan and repair.
+The height follows from the turned memories and the strip of 15 rows
+(56.7 um) along the spine edge, and the width from the utilization:
+(0.559 mm2 of memories + 0.409 mm2 of placed cells) / 0.74 / 850.50 um gives
+1538.4 um of core. The channel of 45.38 um holds the read capture registers,
+each beside its memory's read data pin at the pin's height, and the bank
+multiplexers between them. The pair gap of 8.42 um holds no rows.
+
+The buses run as follows:
+
+* Row copy. The spine drives the ``dsp`` ports on the spine edge above the
+  logic area. The row buffer's write register takes them there, and its
+  data, address and enables run west through the strip along the spine edge
+  and down the pair's channel, up to about 790 um, to the write pins at each
+  bit's height. The memories' clock is 0.9 ns early, and the copy keeps its
+  latency of 5 cycles.
+* Lane reads. Each read data pin is captured beside the pin, the bank
+  multiplexer between the two capture registers selects the bank, and the
+  read bus climbs to Metal5 in the channel at the pin's height and crosses
+  the memories east to the logic area. The left pair, whose reads feed the
+  tightest paths (the zero-pixel test and the lanes), stands nearest the
+  logic area, and the right pair at the west edge.
+* Winner read-modify-write. The winner record is read as the rows are, and
+  the write-back from the winner logic crosses west on Metal5 to the winner
+  pair's channel and its write pins.
+* Drain. The drain reads the winner records through the same capture
+  registers, computes the depth words in the logic area and sends them
+  through the ``res`` ports on the spine edge above it.
+
+Every signal port sits on the spine edge above the logic area, so no bus of
+the spine passes under a staging pair to reach a partition.
 
 Top
 ~~~
 
 The four partitions form a 2 x 2 array on both sides of a west-to-east spine,
-the south pair in R0 and the north pair in MX, so every partition's pins face
-the spine. The channel between the west and east partitions is 20.16 um and
-holds no cells. The left staging pair sits in the spine in line with the west
-partitions' memory columns, and the right staging pair in line with the east
-ones. This gives two logic areas in the spine: the west area holds the input
-registers, the configuration decoder and both normalizers, and the east area
-holds the result collection and the output unit. Inputs enter on the west
-edge and the output leaves on the east edge.
+the south pair in R0 and the north pair in MX, so every partition's ports
+face the spine. The channel between the west and east partitions is 20.16 um
+and holds no cells. The staging pairs stay face-to-face (R0 over MX) and lie
+in the spine in line with the memory groups of the partitions, the left pair
+60 um from the west edge and the right pair 60 um from the east partitions'
+west edge. The left pair's buses leave its channel at the east end only, so
+its channel is 20 rows (75.6 um, 312 tracks on Metal3 and Metal5, about half
+used by 152 nets), and the right pair has the same. Beside every channel
+mouth a corridor of 30 um over the pair's height is kept free of logic,
+where the buses turn north and south. The spine then has three logic areas:
+the west strip and bands around the left pair, which hold the input
+registers, the middle area, which holds the normalizers and the dispatcher,
+and the east area, which holds the result collection and the output unit.
+Inputs enter on the west edge, beside the bands above and below the left
+pair, and the output leaves on the east edge.
 
 =============================== ====================================================
 Item                            Size
 =============================== ====================================================
-Spine                           (0.722 mm2 of cells + 0.373 mm2 of memories) / 0.70
-                                / 2886.72 um = 544.32 um tall
-Die                             2 x 1432.32 + 20.16 + 2 x 0.96 = 2886.72 um wide,
-                                2 x 922.32 + 544.32 + margins = 2396.52 um tall
-Outline                         6.92 mm2, 1.20:1
+Staging pair                    2 x 118.78 + 75.60 = 313.16 um tall, 784.48 um wide
+Spine                           (0.722 mm2 of cells + 0.373 mm2 of memories) / 0.67
+                                / 3100.80 um = 529.20 um tall (140 rows)
+Die                             2 x 1540.32 + 20.16 + 2 x 0.96 = 3102.72 um wide,
+                                2 x 858.06 + 529.20 + 2 x 3.78 = 2252.88 um tall
+Outline                         6.990 mm2, 1.377:1 (the limits: at most 7 mm2,
+                                1.35 to 1.45)
 =============================== ====================================================
 
-The outline misses the planned aspect ratio of about 1.4:1. The memory column
-fixes the partition's height at 922 um, so a 1.4:1 outline needs partitions
-about 1640 um wide, which is 63% utilization (below the 66% floor) and about
-7.5 mm2 (above the 7 mm2 limit). The two area limits are kept, and the aspect
-ratio is listed as an open item.
+The spine's utilization of 0.67 takes the outline to 6.99 mm2, because the
+buses past the staging pairs need the height of the bands above and below
+them (about 104 um each).
+
+Size
+~~~~
+
+At LANES = 4, the largest value allowed, synthesis gives 18,315 cells a
+partition and about 32,900 for the spine, so the block holds about 106,000
+cells (4 x 18,315 + 32,900). This is the planned size of the block. The
+first estimate of 26,000 cells a partition and 134,000 in all was made
+before any synthesis, and the plan now follows the synthesized RTL at its
+freeze. Nothing is added to reach the estimate.
 
 Power
 -----
 
-The partition has Metal1 rails, Metal5 straps over its memories that cross
-their Metal4 supply pins, and TopMetal1 straps, which are its supply pins.
-The Metal5 straps take tracks that buses over the memories need, so they are
-only as many as the drop requires. The top adds TopMetal2 straps across the
-die, which are its supply pins, and joins each partition's TopMetal1. The 3%
-static drop is shared as 2.0% inside a partition and 1.0% at the top.
+The partition has Metal1 rails, Metal5 straps over its memories and
+TopMetal1 straps, which are its supply pins. Once a memory is turned, its
+Metal4 supply bars run east-west, parallel to Metal5, so each Metal5 strap
+is laid over a bar along its length. The straps are placed from the bars'
+positions in the memory's abstract: one on every fourth bar of each net,
+the ground straps half a step after the power ones, 2.0 um wide inside the
+2.81 um bars, 34 a memory. Each takes about 7 of the 1,867 Metal5 tracks over
+the memory's height, so about 1,630 remain for the buses that cross it. A
+net whose pin lies under a strap jogs on Metal4 in the channel before it
+climbs. The TopMetal1 straps, 75.6 um apart, cross the Metal5 straps and the
+rails.
+
+The top adds TopMetal2 straps across the die, which are its supply pins, and
+joins each partition's TopMetal1. In the spine the TopMetal1 straps are
+placed from the staging memories' keep-outs: each stretch of rows between
+two keep-outs gets a strap of both nets near each end, 20 um clear of the
+keep-out so that the via stacks leave the channel mouths free. The 3% static
+drop is shared as 2.0% inside a partition and 1.0% at the top.
 
 Clocks, resets and modes
 ------------------------
@@ -419,6 +479,84 @@ and drain of an idle partition. The partition's reset synchronizer, its
 ``dsp`` and ``cmd`` capture registers and the gates' enable registers stay on
 the ungated clock, so a copy into an idle partition is always captured.
 
+Test port timing
+~~~~~~~~~~~~~~~~
+
+The layout flow reads each level's functional SDC with ``FLOW_SCAN_FREE`` at
+1, which leaves ``scan_en`` and ``test_mode`` free so that shift paths are
+timed and repaired. Paths from ``scan_en``, ``test_mode`` and ``rst_n`` then
+have a multicycle path of 7 for setup and 6 for hold. The setup check moves to
+the seventh rising edge after the launching edge, 7 x 6.451 = 45.157 ns later,
+and the hold check stays at the launching edge. This is sound only if no
+rising edge of ``clk`` before then can capture the new value, so the tester
+and every testbench must keep this rule:
+
+* After every change of ``scan_en`` or ``test_mode``, the next rising edge of
+  ``clk`` comes no sooner than 45.157 ns later.
+* The same holds for every change of ``rst_n`` while ``test_mode`` is high.
+
+With the 50 ns shift clock, a change must follow a rising edge by at most
+4.84 ns, or the clock must be held until 45.157 ns have passed. The hold side
+is that of any input, and the change comes after the rising edge, no earlier
+than the mean clock arrival at the level's registers.
+
+Timing the routed netlists with ``FLOW_SCAN_FREE`` at 1 shows which paths the
+multicycle path reaches:
+
+============= ========= =========================================================
+Port          Level     Paths timed over 7 periods
+============= ========= =========================================================
+``scan_en``   both      Scan enable of every flip-flop and test enable of every clock gate
+``test_mode`` both      Select of the reset synchronizer's bypass, and through it the asynchronous reset of every register and the clock gates' enables. At the top also the three outputs that the synchronized reset gates.
+``rst_n``     partition The synchronizer's two flip-flops, and through the bypass the asynchronous reset of every register and the partition clock gate's enable
+``rst_n``     top       None
+============= ========= =========================================================
+
+At the top, ``set_max_delay 6.0`` and ``set_false_path -hold`` from ``rst_n``
+take precedence over the multicycle path, because SDC ranks a false path above
+a path delay and both above a multicycle path. Every path from the top's
+``rst_n`` must arrive within 6.0 ns and has no removal check. That includes
+the paths through the bypass to the spine's registers, the gated outputs and
+the four partitions' ``rst_n``.
+
+``rst_n`` is checked in test mode only. With ``test_mode`` low it reaches only
+the reset synchronizers. At the top that path is bounded by the 6.0 ns, which
+does not depend on the clock. The partition's ``rst_n`` is the second stage of
+the top's synchronizer, which changes at a rising edge, so the partition's
+synchronizer sees the next edge one period later and the multicycle path's
+assumption does not hold there. This is safe because the synchronizer's two
+flip-flops are the only endpoints. The first may go metastable on a missed
+recovery check, which the second stage resolves, and the second still has 0
+at its input at that edge. The partition's release can then come one cycle
+late. Flat timing reads the top's SDC without ``FLOW_SCAN_FREE``, and there
+this is a one-cycle recovery path. With ``test_mode`` high, ``rst_n`` passes
+both bypasses to every register, and in the partition only the multicycle
+path times it.
+
+The testbench module ``sme_port_rules`` (``tb/sme_port_rules.sv``) checks the
+rule. It is bound into every instance of ``sme_top`` and ``sme_part``, and at
+each rising edge of ``clk`` it raises ``$error`` when a port changed less than
+45.157 ns before. A change at the instant of a rising edge counts as launched
+by that edge. Changes at time 0 and from an unknown value are not counted.
+
+============== ========================== =====================================
+Bench          Command                    Changes checked
+============== ========================== =====================================
+``sme_tb``     ``make bench``,            None, because ``scan_en`` and ``test_mode`` stay low and ``rst_n`` changes in functional mode only.
+               ``make four-state``
+``reset_tb``   ``make four-state-reset``  None in the normal run. ``scripts/four_state.sh --test-mode-reset`` holds ``test_mode`` high, so the release meets an edge 1.3 ns later and the check fails.
+``scan_flush`` ``make scan-flush``        Entry into test mode, the reset release in test mode, and entry into and exit from shift, each 50 ns before the next edge. ``scripts/scan_flush.py --short-gap NAME`` gives the change of port NAME 3 periods, and the check fails.
+============== ========================== =====================================
+
+The check does not cover:
+
+* The hold side. The benches have no clock tree, so a change at the edge
+  cannot be told from one after the mean clock arrival.
+* Removal at the top's registers in test mode, which ``set_false_path -hold``
+  leaves untimed and no bench checks.
+* The tester program, whose timing set must keep the rule itself.
+* A bench that does not compile ``tb/sme_port_rules.sv``.
+
 Levels
 ------
 
@@ -433,6 +571,13 @@ The partition instances are ``u_part_sw``, ``u_part_nw``, ``u_part_se`` and
 ``u_part_ne``. The partition has one constraint set and one port budget table
 for all four placements.
 
+Port delays count from the mean clock arrival at a level's own registers.
+At the top these are the spine's registers alone, not those inside the
+partitions, which the top sees as macros. The top's sign-off, its flat
+timing with the partitions' netlists and its timing model all use this
+reference. The partition's ports count from the mean arrival at the
+partition's own registers, in each of the four instances.
+
 RTL freeze
 ----------
 
@@ -440,4 +585,6 @@ The RTL is frozen at commit a306bbf. Every later change of ``rtl/`` needs a
 reason from a report, a review or a failing test, written in its commit
 message. At the freeze the routed top measures 2886.72 x 2396.52 um
 (6.92 mm2), each partition 1432.32 x 922.32 um at 75.3% utilization, and the
-channel between the west and east partitions is 20.16 um.
+channel between the west and east partitions is 20.16 um. The floorplan was
+revised after the freeze to meet the outline's aspect ratio (see
+Floorplan), with no change of the RTL.

@@ -12,11 +12,13 @@ work=build/checks/four_state
 . tools/simulators.sh
 
 replacements=()
+plusargs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --replace) replacements+=("$2"); shift ;;
     --out) work="$2"; shift ;;
-    *) echo "usage: $0 [--replace RTL_FILE=COPY]... [--out DIR]" >&2; exit 2 ;;
+    --test-mode-reset) plusargs+=(+test_mode_reset) ;;
+    *) echo "usage: $0 [--replace RTL_FILE=COPY]... [--out DIR] [--test-mode-reset]" >&2; exit 2 ;;
   esac
   shift
 done
@@ -28,9 +30,10 @@ if ! command -v "${FOUR_STATE[0]}" > /dev/null; then
   exit 1
 fi
 
-# the bench's design files, the reset bench in place of the testbench
+# the bench's design files and port rules, the reset bench in place of the testbench
 list=$work/reset_tb.f
 grep -v '^tb/' tb/sme_tb.f > "$list"
+echo tb/sme_port_rules.sv >> "$list"
 echo tests/reset_tb.sv >> "$list"
 for replacement in "${replacements[@]}"; do
   original=${replacement%%=*}
@@ -48,10 +51,10 @@ done
 log=$work/reset_tb.log
 echo "simulating reset_tb in ${FOUR_STATE[0]}, log in $log"
 start=$(date +%s%N)
-timeout "$RUN_TIMEOUT" "${FOUR_STATE[@]}" -f "$list" --top reset_tb > "$log" 2>&1
+timeout "$RUN_TIMEOUT" "${FOUR_STATE[@]}" -f "$list" --top reset_tb "${plusargs[@]}" > "$log" 2>&1
 status=$?
 milliseconds=$((($(date +%s%N) - start) / 1000000))
-grep -E '^reset |^checking ' "$log"
+grep -E '^reset |^checking |^test_mode ' "$log"
 
 # one line for each output under test, then the bench's count
 passed=$(grep -c '^PASS ' "$log")

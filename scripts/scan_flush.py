@@ -355,8 +355,8 @@ def seen_length(sent, received, shortest_window):
 
 def build(level, netlists, models, work, threads):
     obj = work / "obj"
-    sources = [str(ROOT / "scripts" / "scan_flush.sv"), str(models)] + [str(path) for path in netlists] + \
-        [str(path) for path in SRAM_MODELS]
+    sources = [str(ROOT / "scripts" / "scan_flush.sv"), str(ROOT / "tb" / "sme_port_rules.sv"), str(models)] + \
+        [str(path) for path in netlists] + [str(path) for path in SRAM_MODELS]
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "--threads", "1",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "fast",
                "--x-initial", "fast", "+define+FUNCTIONAL", f"+define+SCAN_FLUSH_{level.upper()}",
@@ -445,14 +445,25 @@ def run_level(level, args, cells):
             out.write("".join(str(streams[chain][cycle]) for chain in reversed(range(chains))) + "\n")
     record_file = work / "scan_out.txt"
     record_file.unlink(missing_ok=True)
+    command = [str(binary), f"+pattern={work / 'pattern.txt'}", f"+record={record_file}"]
+    if args.short_gap:
+        command.append(f"+short_gap={args.short_gap}")
+        say(f"{level}: giving {args.short_gap} 3 periods before the next clock edge, which must fail")
     started = time.time()
     say(f"{level}: shifting {cycles} cycles")
-    with open(work / "run.log", "w") as out:
-        status = subprocess.run([str(binary), f"+pattern={work / 'pattern.txt'}", f"+record={record_file}"],
-                                stdout=out, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT).returncode
+    log = work / "run.log"
+    with open(log, "w") as out:
+        status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT).returncode
     ran = time.time() - started
+    output = log.read_text().splitlines()
+    for line in output:
+        if line.startswith("scan flush: ") and "changed" in line:
+            say(f"{level}: {line[len('scan flush: '):]}")
+    kept = [line for line in output if "u_port_rules" in line and "%Error" not in line]
+    say(f"{level}: port rules kept at {len(kept)} changes in {len({line.split(':')[0] for line in kept})} instances")
     if status != 0:
-        raise RuntimeError(f"simulation exited with {status}, see {work / 'run.log'}")
+        errors = [line for line in output if "%Error" in line][:5]
+        raise RuntimeError(f"simulation exited with {status}, see {log}" + "".join("\n  " + line for line in errors))
     lines = record_file.read_text().split()
     if len(lines) != cycles or any(len(line) != chains or set(line) - set("01") for line in lines):
         raise RuntimeError(f"{record_file} holds {len(lines)} lines, not {cycles} of {chains} bits")
@@ -480,6 +491,8 @@ def main():
                         help="netlist of a level in place of the flow's 6_final.v")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "checks" / "scan_flush")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--short-gap", choices=["scan_en", "test_mode", "rst_n"],
+                        help="clock that signal's change after 3 functional periods, not 7, to see the port rules fail")
     args = parser.parse_args()
     args.netlist = dict(item.split("=", 1) for item in args.netlist)
 

@@ -11,6 +11,7 @@ module reset_tb;
 
   logic clk = 1'b0;
   logic rst_n;
+  logic test_mode = 1'b0;
   logic checking = 1'b0;
   int   edges = 0;
 
@@ -44,7 +45,7 @@ module reset_tb;
     .m_depth_tlast  (m_depth_tlast),
     .m_depth_tuser  (m_depth_tuser),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (8'd0),
     .scan_out       (top_scan_out)
   );
@@ -75,7 +76,7 @@ module reset_tb;
     .res_last        (res_last),
     .res_credit      (1'b0),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (2'd0),
     .scan_out        (part_scan_out)
   );
@@ -126,6 +127,13 @@ module reset_tb;
 
   initial begin
     automatic int failed = 0;
+
+    // Hold test_mode high with +test_mode_reset. The release then meets a
+    // clock edge 0.2 periods later, which the port rules must reject.
+    if ($test$plusargs("test_mode_reset")) begin
+      test_mode = 1'b1;
+      $display("test_mode held high");
+    end
 
     // Assert the reset from an unknown state ahead of the first clock edge,
     // since the RTL's assertions count on a reset before any edge.
