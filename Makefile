@@ -9,6 +9,7 @@ export NUM_CORES PLATFORM_DIR FLOW_HOME
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/verify.mk
+include $(ROOT)/views.mk
 .DEFAULT_GOAL := all
 
 # RTL, the package first
@@ -28,7 +29,7 @@ PART_VIEWS := $(VIEWS)/sme_part.lef $(VIEWS)/sme_part_slow.lib $(VIEWS)/sme_part
 # known misses of the project, which the route checks let through
 PENDING := $(ROOT)/signoff/pending
 
-.PHONY: all synth floorplan place cts route finish views flow-ci clean \
+.PHONY: all synth floorplan place cts route finish part-views views flow-ci clean \
   sme_part-check sme_top-check sme_part-route-check sme_top-route-check
 all: finish
 
@@ -38,13 +39,16 @@ place: sme_part-place sme_top-place
 cts: sme_part-cts sme_top-cts
 route: sme_part-route sme_top-route
 finish: sme_part-finish sme_top-finish
-views: $(VIEWS)/views.done
+part-views: $(VIEWS)/views.done
+
+# hand-off views of the block, from the signed-off layouts of make signoff
+views: top-views
 
 # CI runs both levels at full size as far as they go, through detailed
 # routing, and checks each routed level. A failed stage stops the stages
 # that need it, and a failed check fails the run at the end.
 FLOW_CI_PART := sme_part-synth sme_part-floorplan sme_part-place sme_part-cts sme_part-route
-FLOW_CI_TOP := sme_part-finish views sme_top-synth sme_top-floorplan sme_top-place sme_top-cts sme_top-route
+FLOW_CI_TOP := sme_part-finish part-views sme_top-synth sme_top-floorplan sme_top-place sme_top-cts sme_top-route
 flow-ci:
 	@start=$$(date +%s); status=0; \
 	run() { \
