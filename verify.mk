@@ -91,10 +91,17 @@ equiv: finish
 	echo "equiv: $$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Rebuild both levels to GDS, run the whole sign-off of the partition and then
-# of the top (whose levels check reads the partition's run), and the project's
-# own checks.
-.PHONY: signoff
+# of the top (whose levels check reads the partition's run), recording the
+# figures in runs/signoff.csv, the project's own checks, the partition's port
+# slack against the first flat run of the floorplan, and the hand-off views.
+.PHONY: signoff rebudget-table
 signoff: finish
-	$(SIGNOFF) run signoff/sme_part.toml
-	$(SIGNOFF) run signoff/sme_top.toml
-	$(MAKE) --no-print-directory equiv scan-flush four-state-reset flat-timing
+	$(SIGNOFF) run signoff/sme_part.toml --record
+	$(SIGNOFF) run signoff/sme_top.toml --record
+	$(MAKE) --no-print-directory equiv scan-flush four-state-reset flat-timing rebudget-table views
+
+# port slack before the rebudget (the first flat run of the turned-memory
+# floorplan, runs/flat_ports_before.csv) and in the last flat run
+rebudget-table:
+	$(PYTHON) scripts/compare_ports.py --before runs/flat_ports_before.csv --after $(FLAT_TABLE).csv \
+	  --before-run trial-b3 --after-run "make signoff at $$(git rev-parse --short HEAD)" --out runs/rebudget
