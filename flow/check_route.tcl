@@ -119,8 +119,18 @@ if {[file exists $drc]} {
   verdict routing router_violations 0 "no report [file tail $drc]"
 }
 
+# global route overflow of the routed database's stage, over the router's
+# reserve-adjusted capacity; the project's own key, as the sign-off has no
+# such check
+set summary $::env(REPORTS_DIR)/5_1_grt_summary.txt
+if {[file exists $summary] && [regexp -line {^global_route_overflow_edges (\d+)$} [exec cat $summary] -> edges]} {
+  lappend ::results [list "global-route-overflow-$level" [expr {$edges == 0}] "$edges gcell edges over capacity"]
+} else {
+  lappend ::results [list "global-route-overflow-$level" 0 "no overflow count in [file tail $summary]"]
+}
+
 # Let the misses on the pending list pass, and print each. A row is
-# LEVEL:CHECK or LEVEL:CHECK:ITEM and a reason.
+# LEVEL:CHECK or LEVEL:CHECK:ITEM, or one of the project's own names, and a reason.
 set pending {}
 set listing $::env(PENDING_LIST)
 if {[file exists $listing]} {
@@ -136,6 +146,12 @@ if {[file exists $listing]} {
 # Find a check's key on the pending list, with * matching anything.
 proc listed {key pending} {
   foreach {row reason} $pending {
+    if {[llength [split $row :]] == 1} {
+      if {$row eq $key} {
+        return [list 1 $reason]
+      }
+      continue
+    }
     if {[llength [split $row :]] == 2} {
       append row ":*"
     }
