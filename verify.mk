@@ -2,6 +2,8 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# cores of a whole sign-off run, as -j N; empty lets the command choose
+SIGNOFF_JOBS ?=
 LEVELS := sme_part sme_top
 placed_def = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_place.def
 
@@ -96,8 +98,8 @@ equiv: finish
 # slack against the first flat run of the floorplan, and the hand-off views.
 .PHONY: signoff rebudget-table
 signoff: finish
-	$(SIGNOFF) run signoff/sme_part.toml --record
-	$(SIGNOFF) run signoff/sme_top.toml --record
+	$(SIGNOFF) run signoff/sme_part.toml --record $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/sme_top.toml --record $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory equiv scan-flush four-state-reset flat-timing rebudget-table views
 
 # port slack before the rebudget (the first flat run of the turned-memory
