@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it. Each row below is a fault
 that was shown with a failing case, together with its fix and the test or run
-that covers it. Rows N1 and N2 come from a second reading of the plan.
+that covers it. Rows N1 and N2 come from a second reading of the plan, and
+rows F1 to F4 from the review of the floorplan revised at the RTL freeze
+(turned memories), by one reader with the requirements and the plan only.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +127,54 @@ that covers it. Rows N1 and N2 come from a second reading of the plan.
        multiplexer alone, so the write follows one edge later by
        construction. Every bench run checks the copied rows word by word.
      - The assertion never fired in any run.
+   * - F1
+     - Layout A (the old column with 10 or 11-row channels) cannot route.
+       About 152 nets leave each channel mouth on Metal3 and Metal5 at a
+       0.48 um pitch: 157 tracks at 10 rows (97% used, needed for 1.40:1)
+       and 173 at 11 rows (88%, 1.35:1), where the 60 um channel at 250
+       tracks (61%) already overflowed.
+     - medium
+     - Layout B (turned memories) is the floorplan. Layout A stays a
+       fallback, tried only if B fails.
+     - Global-route overflow of each layout tried on one partition
+       (runs/floorplan_b.rst).
+     - B: 1 edge in trial-b1, 0 in trial-b2 and after, clean detailed route.
+       A was not tried, because B routed.
+   * - F2
+     - With every memory in R90, the east memory of each pair faces the
+       8 um gap between pairs with its pins, and a fixed orientation per
+       instance would fail on all 12 north memories.
+     - medium
+     - West memory R90 and east memory MXR90 in the partition, both pin
+       edges on the channel with bit 0 at the bottom. The check composes the
+       partition's orientations with each instance's.
+     - The floorplan check of both levels (``make sme_part-check``,
+       ``sme_top-check``, in every placement stage): each pair's pin edges
+       face each other in the partition and in all four instances.
+     - Passes in trial-b2 and later. A partition layout with the winner
+       pair's east memory turned to R90 fails it ("pins east ... pins east:
+       NOT faced", runs/floorplan_b.rst).
+   * - F3
+     - Metal5 over the memories has about 1,634 tracks, but a strap on each
+       of a memory's 136 supply bars leaves about 640, and half the
+       functional pins sit at a bar's height.
+     - low
+     - One Metal5 strap on every fourth bar of each net (34 a memory, about
+       238 tracks), placed from the bars' positions. A net under a strap
+       jogs on Metal4 in the channel.
+     - The partition's global route with its grid in place, and the static
+       drop of the sign-off's ir check within 2.0%.
+     - No overflow from trial-b2 on. Static drop 0.10% (1.23 mV) in the
+       trial sign-off of the partition at 97c9c34.
+   * - F4
+     - The left staging pair at the die's west edge has one usable channel
+       mouth for about 152 nets, in a spine of about 505 um.
+     - low
+     - The staging channels are 20 rows (75.6 um, 312 tracks, 49% used), the
+       left pair is set in 60 um from the west edge, corridors of 30 um free
+       of logic lie beside every mouth, and the spine is 529.2 um tall.
+     - The top's global route: no overflow beside either staging pair.
+     - Not met. 573 edges in trial-b1 fell to 12 to 44 edges over the
+       reserve-adjusted capacity by one or two tracks, none short of tracks,
+       around the right pair's corners; the detailed route is clean. Open
+       (runs/floorplan_b.rst).

@@ -91,6 +91,35 @@ marker in every trial.
 The top measures 3102.72 x 2252.88 um, 6.990 mm2 and 1.377:1, within both
 outline limits.
 
+Floorplan check
+---------------
+
+The floorplan check (``scripts/check_floorplan.tcl``, run in every placement
+stage) now holds the outline's limits and the pairs' orientations. On the
+routed top of the first floorplan (599f868) it fails the window:
+
+.. code-block:: text
+
+   die 2886.72 x 2396.52 um, 6.918 mm2, aspect ratio 1.205
+   PASS die-area: 6918082 um2, at most 7000000
+   FAIL aspect-ratio: 1.205, from 1.35 to 1.45
+
+Each memory's pin edge (south in R0) is taken through its orientation, at
+the top composed with its partition instance's, and must face the other
+memory of its pair, with bit 0 at the same end of both. On a placed partition
+whose winner pair had its east memory turned to R90 instead of MXR90 it
+fails:
+
+.. code-block:: text
+
+   pair *win*: u_winner.u_bank.g_bank\[0\].u_mem.u_macro pins east, u_winner.u_bank.g_bank\[1\].u_mem.u_macro pins east, bits rising north and north: NOT faced
+   FAIL memory-pairs: 4 of 6 memories in face-to-face pairs
+
+At the top it checks the partition's three pairs in each of the four
+instances (12 lines, all faced in trial-b2 and later); the north instances'
+memories come out with bits rising south, as MX composed with R90 and MXR90
+gives.
+
 What stays open
 ---------------
 
