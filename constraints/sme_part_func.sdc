@@ -89,3 +89,11 @@ set_output_delay {*}$outside -max 4.3 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0.20 [get_ports {scan_out*}]
 set_input_delay {*}$outside -max 2.6 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# The flow repairs hold for both modes with this file alone. The shift mode
+# gives every port a hold budget of 0.0, below the ones above, so the flow's
+# variant takes that.
+if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE) eq "1"} {
+  set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
+  set_output_delay {*}$outside -min 0.0 [all_outputs]
+}
