@@ -94,6 +94,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # leave their channels on it and it has no cell pins.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export ROUTE_METAL5_ADJUSTMENT = 0.0
+# a diode on every input pin, which the partition's abstract then carries
+export PIN_DIODE = sg13g2_antennanp
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # Finish
