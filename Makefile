@@ -111,7 +111,7 @@ PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/,capture_place.tcl capture_release.tcl
 SUMMARY_SCRIPTS := $(addprefix $(ROOT)/flow/,stage_summary.tcl clock_arrival.tcl)
 CTS_SCRIPTS := $(addprefix $(ROOT)/flow/,memory_clock_detach.tcl memory_clock.tcl cts_repair.tcl column.tcl) \
   $(SUMMARY_SCRIPTS)
-ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/,route_prepare.tcl channel_routing.tcl partition_antennas.tcl pin_diodes.tcl grt_report.tcl) \
+ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/,route_prepare.tcl channel_routing.tcl partition_antennas.tcl pin_diodes.tcl hold_mend.tcl grt_report.tcl) \
   $(SUMMARY_SCRIPTS)
 FINISH_SCRIPTS := $(addprefix $(ROOT)/flow/,final_report.tcl picture.tcl) $(SUMMARY_SCRIPTS)
 

@@ -1,5 +1,7 @@
 # Global route summary
 
+source $::env(FLOW_DIR)/hold_mend.tcl
+
 source $::env(FLOW_DIR)/stage_summary.tcl
 write_stage_summary 5_1_grt
 

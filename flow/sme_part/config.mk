@@ -96,6 +96,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export ROUTE_METAL5_ADJUSTMENT = 0.0
 # a diode on every input pin, which the partition's abstract then carries
 export PIN_DIODE = sg13g2_antennanp
+# After the repair, a delay cell in front of each endpoint of an input port
+# below HOLD_MEND_MARGIN, where setup has HOLD_MEND_SETUP_ROOM ns to spare
+export HOLD_MEND_CELL = sg13g2_dlygate4sd1_1
+export HOLD_MEND_MARGIN = 0.2
+export HOLD_MEND_SETUP_ROOM = 1.0
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # Finish

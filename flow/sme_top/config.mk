@@ -116,6 +116,11 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export ROUTE_METAL5_ADJUSTMENT = 0.0
 export PARTITION_DIODE = sg13g2_antennanp
+# After the repair, a delay cell in front of each endpoint of an input port
+# below HOLD_MEND_MARGIN, where setup has HOLD_MEND_SETUP_ROOM ns to spare
+export HOLD_MEND_CELL = sg13g2_dlygate4sd1_1
+export HOLD_MEND_MARGIN = 0.2
+export HOLD_MEND_SETUP_ROOM = 1.0
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # Finish
