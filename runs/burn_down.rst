@@ -1,40 +1,52 @@
 Sign-off of the turned-memory floorplan by class
 =================================================
 
-The whole sign-off command ran on the partition of the turned-memory
-floorplan twice before the release run: a trial on the routed partition of
-trial-b2 (commit 2d7aa6a), and the release run signoff-2a on a clean clone of
-ed94684, after the rebudget, whose top run was stopped when the partition's
-shift-mode hold was found thin. This record sorts what each run
-found by class, with the fix that followed. The release run of the fixed
-commit is recorded in ``signoff.rst``.
+The whole sign-off command ran on the turned-memory floorplan in a trial of
+the partition and in three release runs of ``make signoff`` on clean clones
+before the last one. Each release run stopped, or was stopped, at a finding,
+which was fixed at its cause before the next. This record sorts the findings
+by class. The last release run is recorded in ``signoff.rst``.
+
+=========== ======== ===================================================================
+Run         Commit   Extent and verdict
+=========== ======== ===================================================================
+trial-b2    2d7aa6a  partition, whole run: every check passes but ``record`` (figures
+                     moved with the new layout)
+signoff-2a  ed94684  partition SIGNOFF PASS, hold +0.002 ns in the shift mode; the top
+                     was stopped after its first checks
+signoff-2b  93b1664  partition SIGNOFF PASS; top: every check passes but ``antenna``
+                     (drc not finished when this record was written)
+signoff-3   c576de4  partition SIGNOFF PASS; top: ``slack`` fails by 0.0002 ns of hold,
+                     ``antenna``, ``lvs`` and the rest pass; stopped before ``drc``
+=========== ======== ===================================================================
 
 ====================== ================================ ===================================
 Class                  Finding                          Decision
 ====================== ================================ ===================================
-Setup                  trial-b2: +0.797 ns, every       None needed. After the rebudget
-                       mode and corner                  the partition's row copy has
-                                                        4.8 ns outside and closes at
-                                                        +0.512 ns (signoff-2a).
-Hold                   signoff-2a: +0.002 ns at         Fixed at its cause, see below.
-                       ``scan_in[1]`` and +0.035 ns at
-                       ``dsp_left_data`` in the shift
-                       mode, fast corner
-Electrical             trial-b2 and signoff-2a: 19 of   None needed.
-                       19 items pass
+Setup                  every run passes; the partition  None needed.
+                       +0.797 ns before the rebudget,
+                       +0.461 to +0.512 after it
+Hold                   signoff-2a: partition +0.002 ns  Fixed at the cause each time, see
+                       in shift; signoff-3: top         below.
+                       -0.0002 ns from ``scan_in[0]``
+Electrical             every run: all items pass        None needed.
 Congestion, router     partition: no global-route       Top: open, ``floorplan_b.rst``.
 markers                overflow and no marker from
-                       trial-b2 on; top: 12 to 44
-                       edges over the adjusted capacity,
-                       no marker
-Antennas               trial-b2 and signoff-2a: pass    None needed.
-Grid and static drop   trial-b2: 0.10% (1.23 mV);       None needed. The grid check finds
-                       signoff-2a: 0.09% (1.13 mV), of  every memory supply pin on the
-                       2.0%                             Metal5 straps.
-DRC                    trial-b2 and signoff-2a: pass    None needed.
-LVS                    trial-b2 and signoff-2a: pass    None needed.
-Goals                  die area 1.322 mm2 against       None needed.
-                       1.494 mm2 at most: pass
+                       trial-b2 on; top: 12 to 63
+                       edges over the adjusted
+                       capacity, no marker
+Antennas               signoff-2b: top, five nets into  Fixed at the cause, see below.
+                       partition inputs, ratio up to
+                       485 against 200
+Grid and static drop   partition 0.09 to 0.10% of       None needed. The grid check finds
+                       2.0%; top passes                 every memory supply pin on the
+                                                        Metal5 straps.
+DRC                    partition: every run passes      The top's DRC comes from the last
+                                                        release run.
+LVS                    partition every run, top in      None needed.
+                       signoff-2b and signoff-3: pass
+Goals                  die areas and aspect ratio       None needed.
+                       within their limits
 Record                 trial-b2: setup 0.797 ns         The layout changed on purpose.
                        against 0.572 ns recorded        ``make signoff`` now records the
                        (FAIL)                           figures of its runs.
@@ -68,9 +80,56 @@ Shift mode                        +0.002       +0.055
 Hold cells                        (not kept)   169
 ================================= ============ ============
 
+Antennas at the partition inputs
+--------------------------------
+
+In signoff-2b the top's antenna check failed on five nets into partition
+inputs:
+
+.. code-block:: text
+
+   fail nets: 5 nets break an antenna rule: net7319 on Metal4 at u_part_se/dsp_left_valid (ratio 337.02, at most 200.00), net7373 on Metal4 at u_part_ne/dsp_left_data[23] (ratio 485.24, at most 200.00), ...
+
+The partition's abstract gives each input the Metal4 behind the pin (51 um2
+for ``dsp_left_valid``) and the gate it reaches, and the top's wire adds to
+that. The flow puts a diode beside each partition input at the top, but the
+router joined those diodes only through Metal5, so at the Metal4 step the
+gate had no diode. The flow's own antenna check counted them and found
+nothing. The partition now has a diode behind each of its 163 signal inputs,
+and its abstract gives every input a diffusion area, which the top's check
+counts on every layer (commit c576de4). The top's antenna check then passes.
+
+Hold from the top's input ports
+-------------------------------
+
+In signoff-3 the top failed hold at the fast corner by 0.0002 ns:
+
+.. code-block:: text
+
+   fail hold/func/fast_1p32V_m40C: -0.000203 ns (at least 0), scan_in[0] to u_norm_left.u_isqrt.payload_out[93]$_DFF_P_/SCD; 1 of 13935 endpoints miss
+
+The flop lies behind the left normalizer's clock gate, so its clock comes
+late, and the port's wire to it is long (122 fF). The repair kept its 0.1 ns
+of margin on the global route's estimate, but after detailed routing the
+flow read +0.04 ns on that path and the sign-off's minimum-RC extraction
+0.04 ns less. The miss was fixed at the input paths' own margin, not by
+moving the ports' reference: after the repair, a delay cell goes in front of
+each endpoint of an input port whose hold slack is below 0.2 ns, where setup
+has 1 ns to spare (33 cells at the top, 89 in the partition, commit
+d28a4c2).
+
+=============================== ============== ==============
+Sign-off slack check (ns)       signoff-3      after fix
+=============================== ============== ==============
+Top, hold                       -0.0002        +0.073
+Top, setup                      (pass)         +0.324
+Partition, hold                 +0.053         +0.067
+Partition, setup                +0.461         +0.486
+=============================== ============== ==============
+
 What was not run
 ----------------
 
-The top's sign-off of ed94684 was stopped after its first checks (lock to
-crossings passed) when the partition changed, so the top's classes come
-from the release run alone.
+The top's DRC ran to the end only in the last release run; signoff-2b's had
+not finished when its findings were acted on, and signoff-3 was stopped
+before it.

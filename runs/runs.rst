@@ -16,9 +16,26 @@ route-1     ea33fb7  sme_part  routed     +0.940  0       +0.060   0         0  
 route-1     ea33fb7  sme_top   routed     +0.680  0       +0.090   236       0     6.92
 signoff-1   599f868  sme_part  sign-off   +0.572  0       +0.069   0         0     1.321
 signoff-1   599f868  sme_top   sign-off   +0.144  0       +0.081   236       0     6.92
+trial-b1    4117c22  sme_part  routed     +0.730  0       +0.070   1         0     1.322
+trial-b1    4117c22  sme_top   global     +0.430  0       +0.100   573       0     6.920
+trial-b2    (work)   sme_part  routed     +0.830  0       +0.060   0         0     1.322
+trial-b2    (work)   sme_top   global     +0.360  0       +0.040   84        0     6.920
+trial-b3    2d7aa6a  sme_top   routed     +0.400  0       +0.070   12        0     6.990
+trial-b4    97c9c34  sme_part  routed     +0.490  0       +0.080   0         0     1.322
+trial-b4    97c9c34  sme_top   routed     +0.590  0       +0.070   44        0     6.990
+signoff-2a  ed94684  sme_part  sign-off   +0.512  0       +0.002   0         0     1.322
+signoff-2b  93b1664  sme_part  sign-off   +0.485  0       +0.055   0         0     1.322
 =========== ======== ========= ========== ======= ======= ======== ========= ===== ==========
 
 \* Hold at the memory pins before the memory clock branch exists (slow corner).
+
+The trial runs of the turned-memory floorplan (trial-b1 to trial-b4) give the
+flow's figures at the stage named; "global" is the global route, and
+trial-b2 was not committed as built (its changes landed in 2d7aa6a with
+trial-b3's). The top's overflow counts edges over the router's
+reserve-adjusted capacity. signoff-2a and signoff-2b are the sign-off
+command's whole runs of the partition in release runs of ``make signoff``;
+the top runs of both were not carried to the end (``burn_down.rst``).
 
 Records
 -------
@@ -32,3 +49,14 @@ Records
 * ``signoff.rst``: the whole sign-off runs of both levels (signoff-1).
 * ``flat_timing.rst``: the first flat timing run of the top with its four
   partitions, and each partition port's worst slack over the placements.
+* ``floorplan_b.rst``: the turned-memory floorplan on one partition and the
+  top around it, with the floorplan check's failing cases (trial-b1 to
+  trial-b3).
+* ``flat_ports_before.rst``: every partition port's worst slack and outside
+  delay over the four placements in the first flat run of that floorplan
+  (trial-b3), from which the ports were rebudgeted.
+* ``rebudget.rst``: each port's slack before and after the rebudget.
+* ``burn_down.rst``: the sign-off findings of the new floorplan by class,
+  and their fixes.
+* ``ir_flow.rst``: the flow's own static-drop estimate, and why the design's
+  figure is the sign-off command's.
