@@ -174,7 +174,7 @@ rows F1 to F4 from the review of the floorplan revised at the RTL freeze
        left pair is set in 60 um from the west edge, corridors of 30 um free
        of logic lie beside every mouth, and the spine is 529.2 um tall.
      - The top's global route: no overflow beside either staging pair.
-     - Not met. 573 edges in trial-b1 fell to 12 to 44 edges over the
-       reserve-adjusted capacity by one or two tracks, none short of tracks,
-       around the right pair's corners; the detailed route is clean. Open
-       (runs/floorplan_b.rst).
+     - Not met. 573 edges in trial-b1 fell to 59 in the release run
+       (signoff-4) over the reserve-adjusted capacity by up to 6 tracks,
+       none short of tracks, around the right pair's corners; the detailed
+       route is clean. Open (runs/floorplan_b.rst).

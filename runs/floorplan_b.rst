@@ -120,10 +120,22 @@ instances (12 lines, all faced in trial-b2 and later); the north instances'
 memories come out with bits rising south, as MX composed with R90 and MXR90
 gives.
 
+Later runs
+----------
+
+The rebudget, the partition's input diodes and the hold mend moved cells
+in the spine, and the count moved with them: 44 edges in trial-b4, 63 in
+the runs after the diodes, and 59 in the release run (signoff-4, commit
+d28a4c2), which the router reports as 61 edges over the adjusted capacity
+by 83 tracks in all, all with free tracks. Two more changes were tried on
+the hot spot at the right pair's north-east corner and dropped: the
+corridors widened to 45 um (93 edges, the hot spot moved to the pair's
+north-west corner) and the staging channels of 20 and 16 rows (43).
+
 What stays open
 ---------------
 
-The top's global route still has 12 to 22 edges over the adjusted capacity
-by one or two tracks, around the corners of the right staging pair. The
-detailed route of the same database is clean. The spine has no area left to
-widen its bands within 7 mm2.
+The top's global route still has 59 edges over the adjusted capacity by up
+to 6 tracks in the release run, around the corners of the right staging
+pair, and stays on the pending list. The detailed route of the same database
+is clean. The spine has no area left to widen its bands within 7 mm2.
