@@ -346,7 +346,15 @@ foreach partition $partitions {
     if {[llength $pin] != 1} {
       error "partition port $port matches no pin of $partition"
     }
+    # A partition input's own pin reads no slack where a diode without
+    # timing arcs shares its net, so take it from the worst path through it.
     set slack [get_property $pin slack_$side]
+    if {$slack in {INF -INF ""}} {
+      set end [lindex [find_timing_paths -path_delay $side -through $pin -group_path_count 1 -endpoint_path_count 1] 0]
+      if {$end ne ""} {
+        set slack [get_property $end slack]
+      }
+    }
     if {$slack in {INF -INF ""}} {
       set value [constant_of $pin]
       puts $table [join [list $partition $port $direction {*}[expr {$value eq "" ? {none -} : [list constant $value]}]] "\t"]
