@@ -1,67 +1,702 @@
-Integration notes
-=================
+Integrating the stereo matching engine
+======================================
 
-The engine is delivered as the hardened block ``sme_top``, which holds the
-spine and four placed instances of the hardened partition ``sme_part``. This
-document gives you what the chip top needs beyond the interface: the views,
-the constraints and the partition's port budgets.
+The stereo matching engine is delivered as the hardened block ``sme_top``.
+It holds the spine, with the stream inputs, the two normalizers, the staging
+buffers, the dispatcher and the output unit, and four placed instances of the
+hardened partition ``sme_part``: ``u_part_sw`` and ``u_part_se`` in R0 along
+the south edge, ``u_part_nw`` and ``u_part_ne`` in MX along the north edge.
+The block runs at 155 MHz in IHP SG13G2 and holds 28 memories, 4 in the
+spine and 6 in each partition. Its ports and protocols are given in the
+interface document, and its floorplan and power plan in the specification.
+
+Each figure in this guide names the run it comes from:
+
+=========== ========= ============================================================
+Run         Commit    Content
+=========== ========= ============================================================
+signoff-4   d28a4c2   ``make signoff`` on a clean clone. Both levels' sign-off
+                      ended in SIGNOFF PASS (29 checks passed for the partition,
+                      30 for the top), and equivalence, the scan flush and the
+                      four-state reset check passed. Flat timing then failed on
+                      a script fault (no partition input timed); with the fix
+                      (2eb924c) flat timing, the rebudget table and the views
+                      were run again on the same build and passed.
+trial-b4    97c9c34   The first flat run after the rebudget, on the layouts of
+                      that commit
+trial-b3    40807e1   The first flat run of the turned-memory floorplan, built
+                      with uncommitted changes on that commit, from which the
+                      partition's port budgets were derived
+signoff-1   599f868   The sign-off of the first floorplan. The flat-timing
+                      script was developed on its layouts, and the views'
+                      checks were first run on them.
+=========== ========= ============================================================
+
+Outline and pins
+----------------
+
+=============================== ==============================================
+Item (signoff-4)                Value
+=============================== ==============================================
+Outline                         3102.72 x 2252.88 um, 6.990 mm2
+Aspect ratio                    1.377:1, width to height
+Partitions                      1540.32 x 858.06 um each, at (0.96, 3.78) and
+                                (1561.44, 3.78) in R0, and at (0.96, 1391.04)
+                                and (1561.44, 1391.04) in MX
+Channel between partitions      20.16 um, between the west and east pairs
+Spine                           From 861.84 to 1391.04 um, 529.20 um tall
+=============================== ==============================================
+
+Positions are in um from the block's south-west corner. Signals use Metal1
+to Metal5 inside the block. The abstract blocks every layer from Metal1 to
+TopMetal2 over the whole outline, so no wire of the chip can cross the
+block.
+
+The 193 signal pins lie on Metal3, each 0.72 um deep and 0.20 um wide, on
+the west and east edges within the spine's height. The west edge has no pin
+beside the left staging pair, between 965.58 and 1287.30 um. Take each pin's
+position from the abstract.
+
+====== ============================================================ ===== ===============================
+Edge   Ports                                                        Pins  Height (um)
+====== ============================================================ ===== ===============================
+West   ``s_left_*`` and ``s_right_*`` with both ``tready`` outputs, 157   862.26 to 965.58 (33 pins) and
+       ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,       1287.30 to 1390.62 (124 pins)
+       ``scan_out``
+East   ``m_depth_*``                                                36    862.26 to 913.50
+====== ============================================================ ===== ===============================
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``, at the kit's core voltage of
+1.2 V. Its supply pins are the TopMetal2 straps of its grid, 30 of each net
+and 4.0 um wide. They run east-west over the whole width and end 0.96 um
+inside the west and east edges. Each net's straps are 75.6 um apart, and
+each ``VSS`` strap lies 37.8 um south of a ``VDD`` strap (``VDD`` centres
+from 51.58 to 2243.98 um, ``VSS`` centres from 13.78 to 2206.18 um).
+
+Inside the block the TopMetal2 straps join the spine's TopMetal1 straps and
+the TopMetal1 straps of each partition, which are the partition's supply
+pins. A partition has 21 ``VDD`` and 23 ``VSS`` straps, 2.2 um wide and
+running north-south, which feed the Metal5 straps over its memories and its
+Metal1 rails (specification, "Power"). None of these needs a connection from
+the chip.
+
+Your grid must feed every TopMetal2 strap of both nets. TopMetal2 is the
+kit's top metal, so join the straps on TopMetal2 at the west edge, the east
+edge or both.
+
+The specification allows a static drop of 3% on each rail and gives all of
+it to the block, 2.0% inside a partition from the partition's TopMetal1 pins
+and 1.0% at the top from the block's TopMetal2 pins. The sign-off's ``ir``
+check solves each level alone, from ideal supplies at all of its own pins,
+at the typical corner and the power of the workload. At the top each
+partition counts with the 60.10 mW of its own run. A cell in a partition
+sees the top's drop at the partition's pins plus the partition's own, so
+the sum bounds the block's drop.
+
+=========== ======= ================= ================= ==========
+Level       Limit   ``VDD``           ``VSS``           Run
+=========== ======= ================= ================= ==========
+Partition   2.0%    0.094% (1.13 mV)  0.092% (1.10 mV)  signoff-4
+Top         1.0%    0.147% (1.76 mV)  0.149% (1.78 mV)  signoff-4
+Sum         3.0%    0.24%             0.24%
+=========== ======= ================= ================= ==========
+
+By the limits nothing of the 3% remains for the chip, and your grid would
+have to hold the straps at the nominal voltage. By the measured drops the
+block uses at most 0.24% of each rail, which leaves about 2.76% for your
+grid up to the TopMetal2 straps. If you take that share, check your grid
+with the block's current, about 225 mA from the 270 mW that the top's
+``ir`` check of signoff-4 solved for.
+
+Clock
+-----
+
+``clk`` is the block's only clock. It runs at 6.451 ns (155 MHz) in the
+functional mode and at 50 ns (20 MHz) in the shift mode, and it enters on
+the west edge. The block's own tree runs from the ``clk`` pin to the spine's
+registers, on to each partition's ``clk`` pin and the partition's registers,
+and on a branch of its own to the memories.
+
+The insertion delay is the mean clock arrival at the spine's own registers.
+These are the flip-flops of the top outside the partitions and the
+memories, clock gates left out, each taken midway between its early and
+late arrival. The sign-off measures it at every corner with the partitions
+as their timing views. It also measures the skew at the port registers,
+which is the largest distance of a register at a port from that mean and
+may be at most 0.5 ns.
+
+======== ========== =============== ========== ========== ==========
+Corner   Insertion  Spine           Spine port Partition  Partition
+         delay (ns) registers (ns)  register   registers  port
+                                    skew (ns)  (ns)       register
+                                                          skew (ns)
+======== ========== =============== ========== ========== ==========
+slow     2.760      2.677 to 2.880  0.092      1.572      0.077
+typ      1.774      1.707 to 1.841  0.045      0.984      0.040
+fast     1.233      1.165 to 1.274  0.057      0.653      0.053
+======== ========== =============== ========== ========== ==========
+
+All figures come from the functional mode in signoff-4. The top's come from
+its sign-off, which times the partitions as their timing views, and the
+partition's from its own sign-off, as the mean arrival at its registers from
+its ``clk`` pin. The skews are those of each level's ``clocks`` check.
+
+Balance the block in your tree by the insertion delay, so that the spine's
+registers line up with yours. The top's port budgets count from this mean
+arrival (see Constraints), and so do the sign-off, ``make flat-timing`` and
+the timing model (specification, "Levels"). An input that your register
+launches at the same edge then has the budget of its port, less your own
+clock skew to that register, to reach the pin.
+
+The memories are clocked from their own branch, which runs about 0.9 ns
+ahead of the registers' mean at the slow corner so that their inputs meet
+hold (specification, "Clock offset of the memories"). Do not balance the
+block by the memories' clock pins. The flow's final report of signoff-4 gives
+these offsets between mean arrivals, each midway between early and late:
+
+=================================================== ============= =============
+Figure (signoff-4, flow's final report)             Slow (ns)     Fast (ns)
+=================================================== ============= =============
+Top's memories ahead of the spine's registers       0.857         0.353
+A partition's memories ahead of its registers       0.942         0.386
+A partition's registers after the spine's registers 0.037 to      0.026 to
+                                                    0.119         0.057
+=================================================== ============= =============
+
+Reset
+-----
+
+``rst_n`` is active low. Assert it asynchronously and hold it low for at
+least 4 cycles of ``clk`` with the clock running. The block releases it
+through the two-stage synchronizer ``sme_reset_sync`` at the top and again
+through one in each partition, so the release may come at any time in the
+functional mode. Inside the block every path from ``rst_n`` must arrive
+within 6.0 ns (``set_max_delay 6.0 -ignore_clock_latency``) and has no
+removal check. The flow's final report of signoff-4 gives those paths 0.870 ns
+to spare at the slow corner. In the functional mode your chip need not
+time ``rst_n`` against ``clk``.
+
+The streams must behave as follows around a reset (interface document,
+"Reset" and "Stream source requirements"):
+
+* While ``rst_n`` is low, ``s_left_tready``, ``s_right_tready`` and
+  ``m_depth_tvalid`` are low, and the DMA must abort both input streams.
+* After the release the DMA must restart both views at the first beat of
+  the same frame. Each view discards beats until its first beat with
+  ``tuser[0]``.
+* ``s_left_tready`` and ``s_right_tready`` rise no earlier than the third
+  rising edge of ``clk`` after the release. A beat offered before then is
+  held, not lost.
+* A reset discards every row in progress, the pending and active
+  configurations and every depth word not yet sent, so the post-filter can
+  see a row cut short. No row from before the reset is sent after it.
+* The configuration returns to zero, so send the configuration beats again
+  before the first frame start.
+
+With ``test_mode`` high, ``rst_n`` passes the synchronizers' bypass to every
+register, and the test port timing rule below applies to it.
+
+Test mode and scan
+------------------
+
+Every flip-flop is a mux-D scan flip-flop. ``test_mode`` opens every clock
+gate and bypasses the reset synchronizers, and ``scan_en`` selects shift.
+Hold both low in the functional mode.
+
+========= =========== ============= ======================================
+Mode      ``scan_en`` ``test_mode`` Clock
+========= =========== ============= ======================================
+``func``  0           0             155 MHz, period 6.451 ns
+``shift`` 1           1             20 MHz, period 50 ns
+========= =========== ============= ======================================
+
+The top has 8 chains. Chain k runs from ``scan_in[k]`` through a segment of
+spine flip-flops and a lockup latch, which is open while ``clk`` is low,
+into one of a partition's 2 chains, and from there to ``scan_out[k]``. Each
+partition chain holds 1774 flip-flops. The lengths come from the flow's
+floorplan check of signoff-4, and ``make scan-flush`` shifted every chain of
+both levels of that run at these lengths.
+
+======= ================ ==================== ====================
+Chain   Spine segment    Partition chain      Length (flip-flops)
+======= ================ ==================== ====================
+0       812              ``u_part_sw`` 0      2586
+1       812              ``u_part_sw`` 1      2586
+2       812              ``u_part_nw`` 0      2586
+3       814              ``u_part_nw`` 1      2588
+4       812              ``u_part_se`` 0      2586
+5       812              ``u_part_se`` 1      2586
+6       812              ``u_part_ne`` 0      2586
+7       813              ``u_part_ne`` 1      2587
+======= ================ ==================== ====================
+
+A load of the longest chain takes 2588 shift cycles, 129.4 us at 20 MHz. In
+the shift mode the constraints give every input and output a delay of 0 to
+20 ns (40% of the period) from the mean clock arrival at the spine's
+registers, drive the inputs with an ``sg13g2_buf_4`` and load the outputs
+with 10 fF.
+
+Test port timing
+~~~~~~~~~~~~~~~~
+
+The layout flow times paths from ``scan_en``, ``test_mode`` and ``rst_n``
+over 7 periods of the functional clock. This is sound only if your tester
+keeps these rules (specification, "Test port timing"):
+
+* After every change of ``scan_en`` or ``test_mode``, the next rising edge
+  of ``clk`` comes no sooner than 45.157 ns (7 x 6.451 ns) later.
+* The same holds for every change of ``rst_n`` while ``test_mode`` is high.
+* A change comes after the rising edge it follows has reached the spine's
+  registers, that is no sooner than the insertion delay after that edge at
+  the ``clk`` pin.
+
+With the 50 ns shift clock a change must therefore fall between the
+insertion delay and 4.84 ns after a rising edge at the ``clk`` pin (from
+2.76 to 4.84 ns at the slow corner), or the clock must be held until
+45.157 ns have passed. The testbench module ``sme_port_rules``
+(``tb/sme_port_rules.sv``) checks the first two rules in simulation. Your
+tester program must keep all three itself.
 
 Views
 -----
 
-``make`` builds every view from a clean checkout. They are written under
-``build/`` and are not kept in the repository.
+You take ``sme_top`` as a hardened block. ``make views`` builds its hand-off
+views from the routed top that the sign-off passed, into
+``build/sme_top/views``, and ``make signoff`` runs it at its end. It reads
+both sign-off runs of ``make signoff`` (``build/signoff/sme_top`` and
+``build/signoff/sme_part``) and the top's flow results, and it stops unless
+both runs ended in SIGNOFF PASS and the flow's GDS and DEF are the files that
+the top's run read. The views are built beside the folder and replace it
+only once every check below has passed. On the layouts of signoff-1 a run
+took about two minutes and up to 1 GB.
 
-======================= ==========================================================
-View                    File
-======================= ==========================================================
-Netlist                 ``build/sme_top/results/ihp-sg13g2/sme_top/base/1_2_yosys.v`` (synthesized)
-Partition abstract      ``build/sme_part/views/sme_part.lef``
-Partition timing        ``build/sme_part/views/sme_part_{slow,typ,fast}.lib``
-Constraints             ``constraints/sme_top_func.sdc``, ``constraints/sme_top_shift.sdc``
-======================= ==========================================================
+The partition's own abstract and timing views (``sme_part.lef`` and
+``sme_part_{slow,typ,fast}.lib``), which the top's flow and ``make
+flat-timing`` read, are built by ``make part-views`` into
+``build/sme_part/views`` from the flow's routed and extracted partition.
+
+=============================== ==============================================================
+File                            Content
+=============================== ==============================================================
+``sme_top.gds``                 The flow's final GDS of the top, with the partition's and the
+                                memories' layouts merged in
+``sme_top.lef``                 The abstract, with the outline, the signal pins on Metal3,
+                                ``VDD`` and ``VSS`` on TopMetal2, and obstructions over the
+                                whole block on Metal1 to TopMetal2
+``sme_top_{slow,typ,fast}.lib`` Timing model of the functional mode at each corner
+``sme_top_shift_*.lib``         Timing model of the shift mode at each corner
+``sme_top.v``, ``sme_part.v``   Routed netlists of both levels, as the sign-off exported them
+``*_max.spef``, ``*_min.spef``  Parasitics of each level at maximum RC (slow corner) and
+                                minimum RC (fast corner), as the sign-off extracted them
+``sdc/LEVEL_MODE.sdc``          The constraints of both modes of both levels
+``sdc/LEVEL_MODE_CORNER.sdc``   The same constraints as the sign-off's timer held them at
+                                each corner, with the port reference resolved to a register
+``SHA256SUMS``                  Checksums of every file
+=============================== ==============================================================
+
+The committed constraints source the sign-off's own Tcl file for the port
+reference (``at_mean_arrival``). Where you don't have it, use the files of
+each corner. There is one model for
+each mode at each corner:
+
+======== ========================== ======================== =============
+Corner   Standard cells             Memories                 Extraction
+======== ========================== ======================== =============
+slow     ``slow_1p08V_125C``        ``slow_1p08V_125C``      maximum RC
+typ      ``typ_1p20V_25C``          ``typ_1p20V_25C``        nominal
+fast     ``fast_1p32V_m40C``        ``fast_1p32V_m55C``      minimum RC
+======== ========================== ======================== =============
+
+The kit's extraction rules are nominal only, so the sign-off takes maximum
+and minimum RC as the nominal capacitance times 1.12 and 0.88.
+
+Timing model
+~~~~~~~~~~~~
+
+Each model is written by the layout tool from the flat top in a session of
+its own. The session links the top's routed netlist with the partition's
+netlist under each of the four instances, reads each level's extraction of
+that corner (the partition's by ``read_spef -path`` under each instance),
+and reads the mode's constraints without ``set_driving_cell``, timed through
+the built tree.
+
+A model holds, for the rising edge of ``clk``:
+
+* setup and hold of every input, by input edge and slew and clock slew,
+* the latest and earliest clock to output of every output, by clock slew
+  and load,
+* in the shift mode, the delay from ``rst_n`` to ``s_left_tready``,
+  ``s_right_tready`` and ``m_depth_tvalid``, through the test bypass of the
+  reset synchronizers and the asynchronous reset of the registers that
+  drive them,
+* the pin capacitance of every port and the insertion delay of ``clk``.
+
+``scan_en`` and ``test_mode`` have no arcs, because each mode holds them
+constant. The setup and hold tables already hold the 5% on-chip variation
+of the block's constraints. The clock-to-output tables are nominal, and your
+timer's own early and late cell derates of 5% give the figures of flat
+timing. No table holds clock uncertainty.
+
+The model times the release of ``rst_n`` as a recovery check against
+``clk``. The block's own constraints treat the reset as asynchronous and
+bound it by ``set_max_delay 6.0 -ignore_clock_latency`` instead, which no
+Liberty arc can carry. If your chip treats its reset the same way, replace
+the model's check by such a bound at the chip top.
+
+The model's arcs count from the ``clk`` pin. Its insertion delay
+(``min_clock_tree_path`` and ``max_clock_tree_path``) is the mean arrival at
+the spine's registers, computed in the same session at every clock slew of
+the table. The writer's own tables, which give the earliest and the latest
+register of the whole block with the partitions' registers and the
+memories, are replaced. An input that arrives ``d`` ns after that mean
+arrival has a setup slack of the period less the uncertainty, the setup
+value, the insertion delay and ``d``.
+
+Checks
+~~~~~~
+
+``make views`` runs every check on the new views, and ``make
+top-views-check`` runs them again on the folder. Each check prints its
+progress and ends in PASS or FAIL with a nonzero exit. A missing file, a
+line that a reader can't parse or a tool session that fails counts as a
+failure.
+
+=================== ===========================================================================
+Check               It fails unless
+=================== ===========================================================================
+signed              Both sign-off runs ended in SIGNOFF PASS, and the flow's ``6_final.gds``
+                    and ``6_final.def`` have the checksums that the top's ``report.json``
+                    records for them
+gds                 The GDS has the one top cell ``sme_top``, places the partition and the
+                    memory as often as the netlists do (4 and 4 in the top, 6 memories in the
+                    partition), every master that either level places holds shapes, the memory
+                    cell holds its subcells, the outline equals the abstract's, and the abstract
+                    blocks every routing layer that holds shapes in the GDS
+pins                ``VDD`` and ``VSS`` lie on TopMetal2, every signal pin touches the west or
+                    east edge, and the signal pins match the netlist's ports and every
+                    model's pins in name and direction
+timing              Each model agrees with flat timing of the same layout, as below
+=================== ===========================================================================
+
+The timing check runs two sessions of the layout tool for each corner and
+mode, one on the flat layout with the netlists, parasitics and constraints
+that the model was written from, and one on the model alone, placed in a
+shell module. Both read the same constraints. Because the model holds no
+port delay, uncertainty or exception, both sessions then give every port a
+zero delay on a virtual clock of its own, set the uncertainty to zero and
+lift the setup bound of ``rst_n``. For every input and input edge the check
+compares the worst setup and hold against ``clk``. For every output and
+output edge it compares the latest and earliest clock to output, and for
+every path from an input to an output the delay. It also compares the
+model's insertion delay with the mean arrival at the spine's registers, and
+that mean with the arrival at the register that the sign-off's constraints
+chose as their reference at this corner. Each port's figures stand in
+``build/checks/top_views/compare_MODE_CORNER.csv``.
+
+The tolerance is 0.02 ns. A difference between the model and flat timing is
+an error that your timing can't see, so it must stay well inside the hold
+uncertainty of 0.05 ns, the smallest margin that the constraints keep. The
+model interpolates its clock-to-output tables between load points, which
+left up to 7.7 ps in signoff-1, and 0.02 ns is more than twice that. In
+signoff-1 a model of the fast corner was off from slow flat timing by up to
+3.1 ns, so a model of the wrong corner fails.
+
+The views of signoff-4 passed every check within the tolerance. The worst
+differences below, model less flat, were measured on the layouts of
+signoff-1:
+
+======== ========= ============ ============ ================ ================ =================
+Mode     Corner    Setup (ps)   Hold (ps)    Clock to output, Clock to output, Input to output
+                                             late (ps)        early (ps)       (ps)
+======== ========= ============ ============ ================ ================ =================
+func     slow      0.0          0.0          +7.7             -3.2
+func     typ       0.0          0.0          +2.4             -1.9
+func     fast      0.0          0.0          +1.3             -1.4
+shift    slow      0.0          0.0          +7.7             -2.8             +1.1
+shift    typ       0.0          0.0          +2.4             -2.6             +0.7
+shift    fast      0.0          0.0          +1.3             -0.9             +0.3
+======== ========= ============ ============ ================ ================ =================
+
+The insertion delays equalled the spine's mean arrival, and the sign-off's
+reference register arrived within 0.3 ps of it at every corner.
+
+The checks were also seen to fail on wrong inputs, in runs on signoff-1
+that have not been repeated since. The fast models of signoff-1, compared
+at every corner (``make top-views-check VIEWS_MODEL_CORNER=fast``), missed at the slow corner by up to 1.02 ns in
+setup, 1.25 ns in hold, 3.14 ns in clock to output and 1.40 ns in insertion
+delay. An abstract with ``s_left_tready`` turned into an input and
+``scan_in[3]`` renamed ``scan_in[9]`` failed the pins check. Sign-off runs
+that had ended in SIGNOFF FAIL stopped the views at the signed check.
+
+``TOP_VIEWS_UNSIGNED=1`` builds the views from layouts that the sign-off did
+not read, for trials, and marks the folder with a file ``UNSIGNED``.
+
+Limits of the model
+~~~~~~~~~~~~~~~~~~~
+
+The comparison drives every input with an ideal edge, as the model is
+written. The top's input wires are long, and the model lumps each into its
+pin capacitance, so a real driver sees more load than the wire's resistance
+lets it see in flat timing. In signoff-1 (a median of 0.21 pF at the slow
+corner, and 0.46 pF at ``s_right_tdata[2]``), with the ``sg13g2_buf_4`` that
+the constraints put on every input, the model's setup came out pessimistic
+and its hold optimistic by up to these amounts, at the ports with the
+longest wires. Inputs under 0.1 pF stayed within 0.02 ns at the slow corner.
+
+======== ============ ============
+Corner   Setup (ns)   Hold (ns)
+======== ============ ============
+slow     +0.162       -0.146
+typ      +0.118       -0.107
+fast     +0.077       -0.069
+======== ============ ============
+
+Time the hold of the ``s_*`` inputs at your chip top flat with the
+delivered netlists and parasitics, or keep that margin.
 
 Constraints
 -----------
 
-Each level has one SDC file a mode. The functional mode runs ``clk`` at
-6.451 ns with 0.2 ns of setup and 0.05 ns of hold uncertainty, and 5% on-chip
-variation on cells and nets, early and late. The shift mode runs it at 50 ns
-with ``scan_en`` and ``test_mode`` held high. Port delays count from the mean
-clock arrival at the level's registers.
+Each level has one SDC file for each mode in ``constraints/``. The
+functional mode runs ``clk`` at 6.451 ns with 0.2 ns of setup and 0.05 ns of
+hold uncertainty and 5% on-chip variation on cells and nets, early and late.
+Every input is driven by an ``sg13g2_buf_4``, and the outputs carry 10 fF
+(20 fF on ``m_depth_*``). The shift mode is described under Test mode and
+scan. Port delays count from the mean clock arrival at the level's own
+registers.
 
-Top port budgets:
+The top's port budgets, which your chip must meet, are these:
 
 =================== ============== =============== ===========================================
 Ports               Input (ns)     Output (ns)     Reason
 =================== ============== =============== ===========================================
 ``s_*``             0 to 2.6       0 to 2.6        The DMA sits next to the block
 ``m_depth_*``       0 to 3.2       0 to 3.2        The post-filter is across the die
+``scan_*``,         0 to 2.6       0 to 2.6        Held in the functional mode
+``test_mode``
 every port, shift   0 to 40%       0 to 40%        Scan shift at 20 MHz
 =================== ============== =============== ===========================================
+
+An input budget gives the earliest and latest arrival at the pin after the
+mean clock arrival at the spine's registers, so an input must not change
+before the edge has reached them. An output budget is the time that your
+logic may take from the pin to its capturing register, setup included.
+``rst_n`` has no budget (see Reset).
 
 Partition port budgets
 ----------------------
 
-One constraint set and one budget table hold for all four placed instances,
-the mirrored north pair included. No instance has constraints of its own.
-Every partition input is driven by a spine register and every output goes to
-a spine register, so each budget splits one cycle between the partition and
-the spine's wire.
+One constraint set, ``constraints/sme_part_func.sdc`` and
+``constraints/sme_part_shift.sdc``, and one budget table, the
+``[[timing.port]]`` entries of ``signoff/sme_part.toml``, hold for all four
+placed instances, the mirrored north pair included. No instance has
+constraints of its own. Every partition input is driven by a spine register
+and every output goes to one, so each budget splits one cycle between the
+partition and the spine. The partition's port delays count from the mean
+clock arrival at the partition's own registers, in each instance.
 
-=================== ============== =============== ===========================================
-Ports               Input (ns)     Output (ns)     Reason
-=================== ============== =============== ===========================================
-``dsp_*``           0 to 2.2                       Row-copy register in the spine next to the pins
-``cmd_*``           0 to 3.0                       The dispatcher can be 1.6 mm from an east partition
-``res_credit``      0 to 3.0                       From the output unit, 1.6 mm from the west pair
-``rst_n``           0 to 3.0                       From the top's reset synchronizer
-``sts_*``                          0 to 3.0        To the dispatcher across the die
-``res_*``                          0 to 3.0        To the output unit, 1.6 mm from the west pair
-``scan_*``, test    0 to 2.6       0 to 2.6        Held in the functional mode
-every port, shift   0 to 40%       0 to 40%        Scan shift at 20 MHz
-=================== ============== =============== ===========================================
+The flow reads the functional file with ``FLOW_SCAN_FREE`` at 1. It then
+takes a hold budget of 0.0 ns at every port, which is the shift mode's, so
+that it repairs hold for both modes. The sign-off and the partition's
+views read the budgets below.
 
-These budgets are the first table. They are revised once from the first flat
-timing run of both levels, which records each port's worst slack over the
-four placements before and after the revision.
+Each functional budget is the worst outside delay over the four placements
+in trial-b3, plus 0.3 ns for setup and less 0.1 ns for hold, rounded
+outwards to the next 0.1 ns for setup and the next 0.05 ns for hold. The
+outside delay of an input is its arrival at the partition pin, and that of
+an output is the time from the pin to the capturing edge less the clock
+uncertainty. Both count from the partition's reference register in that
+instance. The table of trial-b3 is ``runs/flat_ports_before.csv``.
+
+The margins have these reasons. When the flat-timing script was developed
+on the layouts of signoff-1, the partition timed alone with each budget
+equal to the outside delay that the flat run measured came out up to
+0.25 ns more optimistic in setup than the flat run, at
+``dsp_left_data[48]`` (1.452 against 1.205 ns), because the long top wires
+give its inputs a slower slew than the ``sg13g2_buf_4`` of its constraints.
+In hold it came out up to 0.034 ns more optimistic, at ``res_data[26]``
+(0.271 against 0.237 ns). The 0.3 ns and 0.1 ns exceed both. The
+spread between the four placements needs no margin, because each budget
+takes the worst of them.
+
+=================== ============== ========== ============== ==========
+Port                Outside,       Maximum    Outside,       Minimum
+                    setup (ns)     (ns)       hold (ns)      (ns)
+=================== ============== ========== ============== ==========
+``dsp_left_data``   4.415          4.8        0.219          0.10
+``dsp_left_addr``   2.174          2.5        0.214          0.10
+``dsp_left_valid``  1.606          2.0        0.180          0.05
+``dsp_right_data``  3.519          3.9        0.292          0.15
+``dsp_right_addr``  3.474          3.8        0.219          0.10
+``dsp_right_valid`` 2.115          2.5        0.448          0.30
+``cmd_conf_min``    2.240          2.6        0.394          0.25
+``cmd_valid``       1.632          2.0        0.162          0.05
+``res_credit``      1.690          2.0        0.212          0.10
+``rst_n``           3.357          3.7        0.514          0.40
+``scan_in``         4.254          4.6        3.295          3.15
+``sts_idle``        0.918          1.3        0.201          0.10
+``sts_last_pass``   1.193          1.5        0.269          0.15
+``res_data``        0.636          1.0        0.170          0.05
+``res_valid``       0.583          0.9        0.219          0.10
+``res_last``        0.518          0.9        0.194          0.05
+``scan_out``        3.928          4.3        0.326          0.20
+=================== ============== ========== ============== ==========
+
+The outside delays are trial-b3's. ``scan_in`` comes from the top's lockup
+latches, which open half a period after the edge, and ``scan_out`` leaves
+through the top's own ``scan_out`` ports, so both have large budgets.
+``scan_en`` and ``test_mode`` keep 0 to 2.6 ns, because the functional mode
+holds them. In the shift mode every port has 0 to 40% of the period. The
+partition's sign-off of signoff-4 passes against these budgets with
++0.486 ns of setup (functional mode, slow corner) and +0.067 ns of hold
+(both modes, fast corner).
+
+``make signoff`` writes ``runs/rebudget.rst`` and ``runs/rebudget.csv``
+(``make rebudget-table``). They give the worst slack of every port over the
+four instances before the rebudget (trial-b3) and in the flat run of
+signoff-4 after it, setup at the slow corner and hold at the fast one, and
+the .csv also holds the shift mode and the outside delays. No port has a
+negative slack after the rebudget. The worst slack of each port group in
+the functional mode:
+
+=============== ============== ============== ============== ==============
+Group           Setup (ns),    Setup (ns),    Hold (ns),     Hold (ns),
+                trial-b3       signoff-4      trial-b3       signoff-4
+=============== ============== ============== ============== ==============
+``dsp_left``    0.774          0.686          0.301          0.337
+``dsp_right``   1.147          1.223          0.360          0.400
+``cmd``         2.924          2.784          0.310          0.419
+``sts``         3.054          2.781          0.320          0.288
+``res``         3.987          4.356          0.223          0.221
+``res_credit``  2.427          1.595          0.393          0.489
+``rst_n``       2.043          0.528          0.602          1.077
+``scan``        0.871          1.054          0.388          0.353
+=============== ============== ============== ============== ==============
+
+Budgets that the spine exceeds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the rebudget the partition was implemented again and the top was
+rebuilt around it, with the spine placed anew. In the flat run of signoff-4
+the outside delays of seven port groups exceed their budgets, while their
+flat slack stays positive (``runs/flat_ports.csv``):
+
+=================== ======= ============ ================== ================
+Port                Check   Budget (ns)  Outside (ns),      Flat slack (ns),
+                                         signoff-4          signoff-4
+=================== ======= ============ ================== ================
+``rst_n``           setup   3.7          4.812              +0.528
+``dsp_left_addr``   setup   2.5          3.783              +1.023
+``res_credit``      setup   2.0          2.486              +1.595
+``dsp_left_valid``  setup   2.0          2.400              +2.329
+``cmd_valid``       setup   2.0          2.180              +2.863
+``dsp_right_addr``  setup   3.8          3.802              +1.223
+``scan_out``        setup   4.3          4.336              +1.057
+=================== ======= ============ ================== ================
+
+The budgets therefore bind the partition's own closure but no longer
+describe the spine, and only flat timing proves the block. Judge any change
+of either level by ``make flat-timing``.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the routed top with its four partition instances,
+each with the partition's own routed netlist and extraction, from both
+levels' sign-off runs (``FLAT_TOP_RUN`` and ``FLAT_PART_RUN``, by default
+``build/signoff/sme_top`` and ``build/signoff/sme_part``). It runs four
+sessions, each mode with setup at the slow corner and maximum RC and with
+hold at the fast corner and minimum RC. Each session first times the
+partition alone and the spine with the partitions as macros, to find both
+levels' clock references, and then the flat block. A negative slack fails
+unless ``signoff/pending`` lists it, and so does a partition port that no
+case analysis holds and that is not timed in every instance. The run prints
+each session's worst paths and the worst path through each partition port
+group, and writes these files:
+
+============================================= ===============================================
+File                                          Content
+============================================= ===============================================
+``build/checks/flat_timing/MODE_CORNER_STEP`` The log (``.log``) and path report (``.rpt``)
+                                              of each step (``part``, ``spine``, ``flat``)
+``build/checks/flat_timing/MODE_CORNER.sdc``  The top's constraints as the spine session
+                                              resolved them
+``build/checks/flat_timing/port_slack.csv``   The worst slack of each partition port group
+                                              in each mode and check, with its path
+``runs/flat_ports.csv``, ``.rst``             Every partition port's worst slack and outside
+                                              delay over the four instances
+============================================= ===============================================
+
+These lines come from the flat timing of signoff-4, one block for each mode
+and corner:
+
+.. code-block:: text
+
+   func slow setup: worst slack 0.323 ns, TNS 0.000 ns, 0 failing endpoints
+   func slow setup:      0.323  u_norm_left.divisor[28]$_DFF_P_/Q -> u_norm_left.g_divider[3].u_divider.rem_c[13]$_DFF_P_/D (inside top)
+   func slow setup:   rst_n         0.528  u_part_se: u_reset_sync.stage2$_DFF_PN0_/Q -> u_part_se/u_reset_sync.stage2$_DFF_PN0_/RESET_B
+
+.. code-block:: text
+
+   func fast hold: worst slack 0.069 ns, TNS 0.000 ns, 0 failing endpoints
+   func fast hold:      0.069  u_part_se/u_rowbuf.right_write_data[20]$_DFF_P_/Q -> u_part_se/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[20] (inside u_part_se)
+   func fast hold:   res           0.221  u_part_nw: u_part_nw/u_drain.res_data[31]$_DFF_P_/Q -> u_output.west_data[63]$_DFF_P_/D
+
+.. code-block:: text
+
+   shift slow setup: worst slack 7.302 ns, TNS 0.000 ns, 0 failing endpoints
+   shift slow setup:      7.302  rst_n -> s_left_tready (inside top)
+   shift slow setup:   rst_n        19.935  u_part_se: rst_n -> u_part_se/u_part_gate.u_cell/GATE
+
+.. code-block:: text
+
+   shift fast hold: worst slack 0.069 ns, TNS 0.000 ns, 0 failing endpoints
+   shift fast hold:      0.069  u_part_se/u_rowbuf.right_write_data[20]$_DFF_P_/Q -> u_part_se/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[20] (inside u_part_se)
+   shift fast hold:   res           0.221  u_part_nw: u_part_nw/u_drain.res_data[31]$_DFF_P_/Q -> u_output.west_data[63]$_DFF_P_/D
+
+The whole block meets setup and hold in both modes, and every partition
+port has a path with positive slack. In the ``make signoff`` of signoff-4
+the step first failed on a fault of the script: the timer gave a partition
+input pin no slack once a diode without timing arcs shared its net
+(``pin_diode_*``, new in that partition), so all 644 input rows failed. The
+script now takes such a pin's slack from the worst path through it (commit
+2eb924c), and ``make flat-timing``, ``make rebudget-table`` and
+``make views`` were run again on the same build: 36 passed, 0 failed, and
+all 796 pins timed. The lines above are from that rerun.
+
+Not run or not checked
+----------------------
+
+* The views of signoff-4 were built and passed every check (``make views``:
+  signed 4, GDS 8, pins 12 and the timing comparison of both modes at three
+  corners, within 0.02 ns). The wrong-corner and bad-abstract failing
+  cases and the worst-difference figures quoted in Views were run on
+  signoff-1 and not repeated.
+* Flat timing checks setup at the slow corner and hold at the fast corner
+  only. The typical corner is timed by the sign-off alone, with the
+  partitions as their timing views.
+* Seven port groups exceed their partition budgets in signoff-4, with
+  positive flat slack (see Budgets that the spine exceeds).
+* No crosstalk, dynamic drop or current density was analysed, and no view
+  holds crosstalk. The drop above is static, from ideal supplies at each
+  level's own pins.
+* The DRC deck's density rules were not run, and DRC and LVS treat the
+  memories as black boxes.
+* The routed netlists are proven equal to the RTL with ``scan_en`` and
+  ``test_mode`` at 0 only, by ``make equiv`` in signoff-4. The sign-off's
+  own comparison with the RTL leaves 70 of the top's 21318 and 266 of the
+  partition's 12372 compare points to 20000 random cycles. The scan chains
+  are only shifted, in the simulator, by ``make scan-flush``. No test
+  patterns were generated and no fault coverage was measured.
+* The test port rule is checked in simulation on its setup side only. Its
+  hold side, the removal at the top's registers in test mode (left untimed
+  by ``set_false_path -hold``) and the tester program are not checked.
+* The views' checks do not compare pin capacitances, and the effect of the
+  long input wires on a real driver was measured in signoff-1 only.
+* The top's global route of signoff-4 has 59 edges over the router's
+  reserve-adjusted capacity around the right staging pair, by up to 6
+  tracks and none short of tracks, and stays on ``signoff/pending``. The
+  detailed route has no marker.

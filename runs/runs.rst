@@ -25,6 +25,8 @@ trial-b4    97c9c34  sme_part  routed     +0.490  0       +0.080   0         0  
 trial-b4    97c9c34  sme_top   routed     +0.590  0       +0.070   44        0     6.990
 signoff-2a  ed94684  sme_part  sign-off   +0.512  0       +0.002   0         0     1.322
 signoff-2b  93b1664  sme_part  sign-off   +0.485  0       +0.055   0         0     1.322
+signoff-4   d28a4c2  sme_part  sign-off   +0.486  0       +0.067   0         0     1.322
+signoff-4   d28a4c2  sme_top   sign-off   +0.324  0       +0.073   59        0     6.990
 =========== ======== ========= ========== ======= ======= ======== ========= ===== ==========
 
 \* Hold at the memory pins before the memory clock branch exists (slow corner).
@@ -46,7 +48,8 @@ Records
   and the first routed databases (route-1).
 * ``bench.rst``: throughput, random start states and the sign-off build of
   the testbench.
-* ``signoff.rst``: the whole sign-off runs of both levels (signoff-1).
+* ``signoff.rst``: the whole sign-off runs of both levels of the release
+  run (signoff-4); signoff-1's are in the history of that file.
 * ``flat_timing.rst``: the first flat timing run of the top with its four
   partitions, and each partition port's worst slack over the placements.
 * ``floorplan_b.rst``: the turned-memory floorplan on one partition and the

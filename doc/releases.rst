@@ -1,0 +1,53 @@
+Releases
+========
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 2eb924c. ``make signoff`` ran on a clean clone of
+d28a4c2 (run signoff-4): both levels were rebuilt to GDS and both whole
+sign-off runs ended in SIGNOFF PASS, with equivalence, the scan flush and
+the four-state reset check passing. Its flat-timing step failed on a fault
+of the script (no partition input timed behind the new input diodes).
+Commit 2eb924c fixes the script alone, and flat timing, the rebudget table
+and the views were then run on the same build and passed. Between
+d28a4c2 and 2eb924c no RTL, constraint, flow or sign-off file changed. The
+README, ``runs/`` and the documents give the figures of that run.
+
+It contains:
+
+* the specification, the interface, the integration notes and the review
+  tables (``doc/``);
+* the bit-exact reference model with its tests and cases, and the RTL of
+  both levels, frozen at a306bbf;
+* the self-checking top-level testbench (11 runs) and the partition's own
+  bench, with their notes on every surviving mutant;
+* the constraints of both levels and modes, with the partition's rebudgeted
+  port budgets;
+* the flow of both levels from synthesis to GDS, the floorplan with turned
+  memories, and the project's own checks;
+* the hand-off views that ``make views`` builds: the merged GDS, the
+  abstract LEF and the Liberty timing models of ``sme_top`` at three corners
+  in both modes, both levels' routed netlists, SPEF at maximum and minimum
+  RC, and the SDC as the sign-off read them.
+
+Sign-off of the release run:
+
+* ``sme_part``: SIGNOFF PASS, 29 checks passed (setup +0.486 ns, hold
+  +0.067 ns, static drop 0.09%).
+* ``sme_top``: SIGNOFF PASS, 30 checks passed (setup +0.324 ns, hold
+  +0.073 ns, static drop 0.15%, 6.990 mm2 at 1.377:1).
+* Own checks: equivalence 2 of 2, scan flush 10 of 10, four-state reset 11
+  of 11, flat timing 36 of 36, rebudget table with no negative slack, views
+  with every check passed.
+
+What stays open:
+
+* The top's global route shows 59 gcell edges over the router's
+  reserve-adjusted capacity, none short of tracks; the detailed route is
+  clean (``signoff/pending``).
+* Seven partition port groups see outside delays above their budgets in the
+  flat run, with positive slack (integration notes, "Partition port
+  budgets").
+* Eight surviving mutants are argued equivalent in the testbench notes, not
+  caught by a test.
