@@ -25,6 +25,7 @@ SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 # partition views for the top
 VIEWS := $(BUILD)/sme_part/views
 PART_VIEWS := $(VIEWS)/sme_part.lef $(VIEWS)/sme_part_slow.lib $(VIEWS)/sme_part_typ.lib $(VIEWS)/sme_part_fast.lib
+BUDGET_MODELS := $(foreach corner,slow typ fast,$(VIEWS)/sme_part_budget_$(corner).lib)
 
 # known misses of the project, which the route checks let through
 PENDING := $(ROOT)/signoff/pending
@@ -39,7 +40,7 @@ place: sme_part-place sme_top-place
 cts: sme_part-cts sme_top-cts
 route: sme_part-route sme_top-route
 finish: sme_part-finish sme_top-finish
-part-views: $(VIEWS)/views.done
+part-views: $(VIEWS)/views.done $(VIEWS)/budget.done
 
 # hand-off views of the block, from the signed-off layouts of make signoff
 views: top-views
@@ -119,7 +120,10 @@ FINISH_SCRIPTS := $(addprefix $(ROOT)/flow/,final_report.tcl picture.tcl) $(SUMM
 # scan swap), placement (with pins and scan stitching), clock tree (with
 # the memories' branch and repair), routing (global with antenna repair,
 # then detailed) and finish (fill, final report with extraction, GDS and
-# picture), a database each.
+# picture), a database each. The arguments after the level are what its
+# synthesis waits for, the partition's timing view for synthesis, the
+# black boxes, the floorplan's and the finish's further inputs, and the
+# timing views that placement, clock tree and routing read.
 define LEVEL
 
 $(1)-synth: $(BUILD)/$(1)/stamps/synth.done
@@ -158,7 +162,7 @@ $(BUILD)/$(1)/stamps/floorplan.done: $(BUILD)/$(1)/stamps/floorplan.sig
 	@touch $$@
 
 $(BUILD)/$(1)/stamps/place.sig: FORCE $(BUILD)/$(1)/stamps/floorplan.done
-	$$(call signature,Placement,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/2_floorplan.odb $(call results,$(1))/2_floorplan.sdc $(ROOT)/flow/$(1)/pins.tcl $(PLACE_SCRIPTS))
+	$$(call signature,Placement,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/2_floorplan.odb $(call results,$(1))/2_floorplan.sdc $(ROOT)/flow/$(1)/pins.tcl $(PLACE_SCRIPTS) $(7))
 
 $(BUILD)/$(1)/stamps/place.done: $(BUILD)/$(1)/stamps/place.sig
 	@echo "== $(1): placement"
@@ -170,7 +174,7 @@ $(BUILD)/$(1)/stamps/place.done: $(BUILD)/$(1)/stamps/place.sig
 	@touch $$@
 
 $(BUILD)/$(1)/stamps/cts.sig: FORCE $(BUILD)/$(1)/stamps/place.done
-	$$(call signature,Clock tree,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc $(ROOT)/constraints/$(1)_func.sdc $(CTS_SCRIPTS))
+	$$(call signature,Clock tree,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc $(ROOT)/constraints/$(1)_func.sdc $(CTS_SCRIPTS) $(7))
 
 $(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.sig
 	@echo "== $(1): clock tree"
@@ -181,7 +185,7 @@ $(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.sig
 # The router writes a congestion report only where overflow is left, so
 # the old ones go first.
 $(BUILD)/$(1)/stamps/route.sig: FORCE $(BUILD)/$(1)/stamps/cts.done
-	$$(call signature,Routing,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc $(ROUTE_SCRIPTS))
+	$$(call signature,Routing,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc $(ROUTE_SCRIPTS) $(7))
 
 $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.sig
 	@echo "== $(1): routing"
@@ -196,7 +200,7 @@ $(BUILD)/$(1)/stamps/finish.sig: FORCE $(BUILD)/$(1)/stamps/route.done $(6)
 
 $(BUILD)/$(1)/stamps/finish.done: $(BUILD)/$(1)/stamps/finish.sig
 	@echo "== $(1): finish"
-	$$(call FLOW,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$$(call FLOW,$(1)) PARTITION_MODEL=views do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$$(call picture,$(1),6_final)
 	@cat $(call reports,$(1))/6_final_summary.txt
 	@touch $$@
@@ -222,8 +226,8 @@ picture = QT_QPA_PLATFORM=offscreen $(call FLOW,$(1)) OPENROAD_EXE=$(OPENROAD) P
   RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=$(2)_picture run > /dev/null && \
   cp $(call reports,$(1))/$(2).png $(BUILD)/$(1)/$(1)_$(subst 3_,,$(subst 6_,,$(2))).png
 
-$(eval $(call LEVEL,sme_part,,,,,))
-$(eval $(call LEVEL,sme_top,$(VIEWS)/views.done,$(VIEWS)/sme_part_slow.lib,sme_part,$(VIEWS)/views.done $(PART_VIEWS),$(BUILD)/sme_part/stamps/finish.done))
+$(eval $(call LEVEL,sme_part,,,,,,))
+$(eval $(call LEVEL,sme_top,$(VIEWS)/views.done,$(VIEWS)/sme_part_slow.lib,sme_part,$(VIEWS)/views.done $(VIEWS)/budget.done $(PART_VIEWS) $(BUDGET_MODELS),$(BUILD)/sme_part/stamps/finish.done $(PART_VIEWS),$(BUDGET_MODELS)))
 
 # Partition views for the top, from the routed and extracted partition:
 # abstract LEF and one timing view a corner, each corner in a session of
@@ -238,6 +242,30 @@ $(VIEWS)/views.done: $(BUILD)/sme_part/stamps/views.sig
 	for corner in slow typ fast; do \
 	  $(call FLOW,sme_part) VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) FLOW_SCAN_FREE=0 \
 	    RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner run || exit 1; \
+	done
+	@touch $@
+
+# Budget models of the partition for the top's stages up to routing, one a
+# corner, from the views and the budgets that their sessions wrote back.
+# The setup side is tighter than the budgets by BUDGET_SETUP_MARGIN, because
+# the sign-off's slow extraction gives the long nets across the spine 12%
+# more capacitance than the flow's (doc/integration.rst, "Partition port
+# budgets").
+BUDGET_SETUP_MARGIN := 0.1
+$(BUILD)/sme_part/stamps/budget.sig: FORCE $(VIEWS)/views.done
+	@mkdir -p $(dir $@)
+	@{ echo "$(TOOL_VERSIONS) margin $(BUDGET_SETUP_MARGIN)"; sha256sum $(PART_VIEWS) \
+	  $(foreach corner,slow typ fast,$(VIEWS)/sme_part_$(corner)_budgets.sdc $(VIEWS)/sme_part_$(corner).reference) \
+	  $(ROOT)/scripts/budget_model.py $(ROOT)/scripts/port_budgets.py; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+
+$(VIEWS)/budget.done: $(BUILD)/sme_part/stamps/budget.sig
+	@echo "== sme_part: budget models"
+	for corner in slow typ fast; do \
+	  $(PYTHON) $(ROOT)/scripts/budget_model.py --lib $(VIEWS)/sme_part_$$corner.lib \
+	    --budgets $(VIEWS)/sme_part_$${corner}_budgets.sdc --reference $(VIEWS)/sme_part_$$corner.reference \
+	    --setup-margin $(BUDGET_SETUP_MARGIN) --name sme_part_budget_$$corner \
+	    --out $(VIEWS)/sme_part_budget_$$corner.lib || exit 1; \
 	done
 	@touch $@
 

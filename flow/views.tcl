@@ -19,6 +19,18 @@ set_propagated_clock [all_clocks]
 
 # write_timing_model counts source latency into the view
 set_clock_latency -source 0 [all_clocks]
+
+# Write the budgets back with every port named, and the register that they
+# count from with its early and late clock latency, for the budget model.
+write_sdc -no_timestamp $::env(VIEWS_DIR)/sme_part_${corner}_budgets.sdc
+set reference [lindex [at_mean_arrival clk] 3]
+if {$reference eq ""} {
+  error "the budgets name no reference register"
+}
+set channel [open $::env(VIEWS_DIR)/sme_part_$corner.reference w]
+puts $channel [join [list [get_full_name $reference] [get_property $reference arrival_min_rise] \
+  [get_property $reference arrival_max_rise]] "\t"]
+close $channel
 write_timing_model -library_name sme_part_$corner $::env(VIEWS_DIR)/sme_part_$corner.lib
 
 if {$corner eq "slow"} {

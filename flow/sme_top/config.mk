@@ -23,12 +23,20 @@ export PARTITION_GDS = $(PROJECT_DIR)/build/sme_part/results/ihp-sg13g2/sme_part
 export PARTITION_SUMMARY = $(PROJECT_DIR)/build/sme_part/reports/ihp-sg13g2/sme_part/base/6_final_summary.txt
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef \
   $(PARTITION_VIEWS)/sme_part.lef
+
+# The stages up to routing time the partition by its budget model, whose
+# checks and arrivals at each pin are that port's budgets, so that the spine
+# is closed against the one budget table in all four placements and spends
+# none of the partition's own slack. The finish, and everything that reads
+# its results, takes the partition's real timing views.
+export PARTITION_MODEL ?= budget
+PARTITION_LIB = $(PARTITION_VIEWS)/$(if $(filter budget,$(PARTITION_MODEL)),sme_part_budget,sme_part)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib \
-  $(PARTITION_VIEWS)/sme_part_slow.lib
+  $(PARTITION_LIB)_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib \
-  $(PARTITION_VIEWS)/sme_part_fast.lib
+  $(PARTITION_LIB)_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib \
-  $(PARTITION_VIEWS)/sme_part_typ.lib
+  $(PARTITION_LIB)_typ.lib
 export CORNERS = slow fast
 
 # signal and supply layers
