@@ -52,17 +52,22 @@ four-state-reset:
 	THREADS=$(CHECK_THREADS) scripts/four_state.sh
 
 # Time the top flat with its four partitions, from both levels' sign-off
-# runs (the netlist and the slow and fast extractions of each), and write the
-# partition's port table, runs/flat_ports.csv and .rst. FLAT_NOTE adds a
+# runs (the netlist and the slow and fast extractions of each), hold every
+# partition port in every instance to its budget, and write the partition's
+# port table, runs/flat_ports.csv and .rst. FLAT_NOTE adds a
 # sentence to the table.
 FLAT_TOP_RUN ?= $(BUILD)/signoff/sme_top
 FLAT_PART_RUN ?= $(BUILD)/signoff/sme_part
 FLAT_OUT ?= $(BUILD)/checks/flat_timing
 FLAT_TABLE ?= $(ROOT)/runs/flat_ports
 FLAT_NOTE ?=
+# FLAT_TIGHTEN="PORT=NS ..." makes those budgets tighter for one run, which
+# shows the budget check failing.
+FLAT_TIGHTEN ?=
 flat-timing:
 	TIMER="$(TIMER_CMD)" $(PYTHON) scripts/flat_timing.py --top-run $(FLAT_TOP_RUN) --part-run $(FLAT_PART_RUN) \
-	  --views $(VIEWS) --out $(FLAT_OUT) --table $(FLAT_TABLE) --note "$(FLAT_NOTE)" --pending $(PENDING)
+	  --views $(VIEWS) --out $(FLAT_OUT) --table $(FLAT_TABLE) --note "$(FLAT_NOTE)" --pending $(PENDING) \
+	  $(foreach item,$(FLAT_TIGHTEN),--tighten $(item))
 
 # CI has no whole sign-off run, so it extracts both levels as the sign-off
 # does and keeps its table under build/.

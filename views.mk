@@ -34,7 +34,8 @@ write_view_sdc = $(foreach mode,$(TOP_VIEW_MODES),sed '/set_driving_cell/d' $(RO
 # comparison failing.
 VIEWS_MODEL_CORNER ?=
 
-TOP_VIEW_SCRIPTS := $(addprefix $(ROOT)/,views.mk flow/top_views.tcl flow/top_flat.tcl scripts/views_timing.tcl \
+TOP_VIEW_SCRIPTS := $(addprefix $(ROOT)/,views.mk flow/top_views.tcl flow/top_flat.tcl flow/flat_load.tcl \
+  scripts/views_timing.tcl \
   scripts/check_views.py)
 TOP_VIEW_SDC := $(addprefix $(ROOT)/constraints/,sme_top_func.sdc sme_top_shift.sdc sme_part_func.sdc sme_part_shift.sdc)
 

@@ -1,43 +1,14 @@
 # Flat top with its four partitions, one corner
 
-# read the corner's libraries and both netlists
+# read the corner's libraries, both netlists and their extractions
+source [file dirname [info script]]/flat_load.tcl
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
-foreach name {VIEWS_PART_NETLIST VIEWS_TOP_NETLIST VIEWS_TOP_SPEF VIEWS_PART_SPEF VIEWS_SDC} {
-  if {![file readable $::env($name)]} {
-    error "$name: no file $::env($name)"
-  }
-}
-read_verilog $::env(VIEWS_PART_NETLIST)
-read_verilog $::env(VIEWS_TOP_NETLIST)
-link_design sme_top
-set partitions [lsort [lmap cell [get_cells -filter "ref_name == sme_part" *] {get_full_name $cell}]]
-if {[llength $partitions] != 4} {
-  error "expected four sme_part instances, found [llength $partitions]"
-}
-
-# The partition's extraction goes under each instance. Its antenna diodes
-# are physical cells that the netlists leave out, so the reader warns about
-# their pins.
-read_spef $::env(VIEWS_TOP_SPEF)
-foreach partition $partitions {
-  read_spef -path $partition $::env(VIEWS_PART_SPEF)
-}
-
-# check that every loaded driver is annotated
-with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-set missing {}
-foreach line [split $text "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
-  set pins [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]]
-  set net [get_nets -quiet -of_objects $pins]
-  if {[llength $pins] == 1 && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} continue
-  lappend missing $name
-}
-if {[llength $missing] > 0} {
-  error "[llength $missing] drivers without parasitics, first [lindex $missing 0]"
+lassign [load_flat_top $::env(VIEWS_PART_NETLIST) $::env(VIEWS_TOP_NETLIST) $::env(VIEWS_TOP_SPEF) \
+  $::env(VIEWS_PART_SPEF)] partitions
+if {![file readable $::env(VIEWS_SDC)]} {
+  error "VIEWS_SDC: no file $::env(VIEWS_SDC)"
 }
 
 # The mode's constraints without set_driving_cell, which would count the

@@ -13,13 +13,16 @@ import textwrap
 import time
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from port_budgets import BudgetError, read_budgets  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
 SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
 CHECKS = {"slow": "setup", "fast": "hold"}
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 STEPS = ["part", "spine", "flat"]
-PRODUCTS = {"part": ["part"], "spine": ["sdc"], "flat": ["rows", "ports"]}
+PRODUCTS = {"part": ["part", "budgets"], "spine": ["sdc"], "flat": ["rows", "ports"]}
 GROUPS = ["dsp_left", "dsp_right", "cmd", "sts", "res", "res_credit", "rst_n", "scan"]
 PARTITIONS = ["u_part_sw", "u_part_nw", "u_part_se", "u_part_ne"]
 SESSION_TIMEOUT = 1200
@@ -96,11 +99,11 @@ def commit():
     try:
         head = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"], capture_output=True,
                               text=True, check=True).stdout.strip()
-        changed = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--untracked-files=no"],
-                                 capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--untracked-files=no", "--",
+                                  ".", ":(exclude)runs"], capture_output=True, text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         return "unknown commit"
-    return f"commit {head}" + (" with uncommitted changes" if changed else "")
+    return f"commit {head}" + (" with uncommitted changes outside runs/" if changed else "")
 
 
 def shown(path):
@@ -174,9 +177,32 @@ def worst_of(cells, check):
     low = min(timed, key=lambda cell: cell["slack"])
     pick = max if check == "setup" else min
     far = pick(timed, key=lambda cell: cell["outside"])
-    return {"state": states.pop() if len(states) == 1 else f"timed in {len(timed)} of {len(cells)}",
-            "slack": low["slack"], "slack_instance": low["slack_instance"],
-            "outside": far["outside"], "outside_instance": far["outside_instance"]}
+    worst = {"state": states.pop() if len(states) == 1 else f"timed in {len(timed)} of {len(cells)}",
+             "slack": low["slack"], "slack_instance": low["slack_instance"],
+             "outside": far["outside"], "outside_instance": far["outside_instance"]}
+    judged = [cell for cell in timed if "over" in cell]
+    if judged:
+        over = max(judged, key=lambda cell: cell["over"])
+        worst.update(budget=over["budget"], over=over["over"])
+    return worst
+
+
+def judge(cell, budget, check):
+    """A cell with its budget and the amount by which its outside delay exceeds it."""
+    if not cell["state"].startswith("timed"):
+        return cell
+    limit = budget["max"] if check == "setup" else budget["min"]
+    over = cell["outside"] - limit if check == "setup" else limit - cell["outside"]
+    return dict(cell, budget=limit, over=over)
+
+
+def tightened(budgets, tighten):
+    """Budgets with some ports made tighter, to see the check fail."""
+    for port, amount in tighten.items():
+        if port not in budgets:
+            raise BudgetError(f"--tighten names {port}, which has no budget")
+        budgets[port] = dict(budgets[port], max=budgets[port]["max"] - amount, min=budgets[port]["min"] + amount)
+    return budgets
 
 
 def instance_cells(found, port):
@@ -246,20 +272,22 @@ def write_table(rows, whole, measured, ports, prefix, sources):
                 output.write(f"# {line}\n")
         writer = csv.writer(output, lineterminator="\n")
         writer.writerow(["port", "direction", "mode", "check", "corner", "slack_ns", "slack_instance",
-                         "outside_ns", "outside_instance", "bit_spread_ns", "state"])
+                         "outside_ns", "outside_instance", "budget_ns", "over_budget_ns", "bit_spread_ns", "state"])
         for row in rows:
             timed = row["state"].startswith("timed")
             writer.writerow([row["port"], row["direction"], row["mode"], row["check"], corner_of[row["check"]],
                              f"{row['slack']:.3f}" if timed else "", row.get("slack_instance", ""),
                              f"{row['outside']:.3f}" if timed else "", row.get("outside_instance", ""),
+                             f"{row['budget']:.3f}" if timed else "", f"{row['over']:.3f}" if timed else "",
                              row["spread"], row["state"]])
 
     def figures(cell):
         if not cell["state"].startswith("timed"):
-            return [cell["state"], "", ""]
-        return [f"{cell['slack']:.3f}", cell["slack_instance"], f"{cell['outside']:.3f}"]
+            return [cell["state"], "", "", ""]
+        return [f"{cell['slack']:.3f}", cell["slack_instance"], f"{cell['outside']:.3f}", f"{cell['budget']:g}"]
 
-    heads = ["Port", "Direction", "Setup (ns)", "Instance", "Outside (ns)", "Hold (ns)", "Instance", "Outside (ns)"]
+    heads = ["Port", "Direction", "Setup (ns)", "Instance", "Outside (ns)", "Max (ns)", "Hold (ns)", "Instance",
+             "Outside (ns)", "Min (ns)"]
     text = ["Partition port timing", "=====================", "",
             *textwrap.wrap(f"This page and ``{Path(prefix).name}.csv``, which holds every row, were generated "
                            f"by ``scripts/flat_timing.py`` (``make flat-timing``) from {origin}, and each run "
@@ -275,8 +303,8 @@ def write_table(rows, whole, measured, ports, prefix, sources):
              "arrival at the partition pin, and for an output the time from the pin to the",
              "capturing edge less the clock uncertainty. Both count from the clock at the",
              "partition's own reference register in that instance, as the partition's",
-             "constraints do. An input budget must be at least the setup figure and its",
-             "minimum at most the hold figure, and likewise for outputs.", "",
+             "constraints do. Each outside delay must lie within the port's budget (Max",
+             "and Min, from the partition's constraints of that mode), in every instance.", "",
              f"A bus takes one row of the CSV file when its bits lie within {BIT_SPREAD:.2f} ns of",
              "each other in slack and in outside delay, in both modes and both checks.",
              "Otherwise each bit has a row there, and this page gives the bus's worst",
@@ -314,7 +342,20 @@ def main():
                         help="port table, written as TABLE.csv and TABLE.rst")
     parser.add_argument("--note", default=os.environ.get("FLAT_NOTE", ""),
                         help="a sentence for the port table's header, such as what the layouts are")
+    parser.add_argument("--tighten", action="append", default=[], metavar="PORT=NS",
+                        help="make a port's budget NS tighter in this run, to see the budget check fail")
     args = parser.parse_args()
+
+    tighten = {}
+    for item in args.tighten:
+        port, _, amount = item.partition("=")
+        if not port or number(amount) is None:
+            say(f"FAIL unreadable --tighten {item!r}, give PORT=NS")
+            say("0 passed, 1 failed")
+            return 1
+        tighten[port] = float(amount)
+    for port, amount in tighten.items():
+        say(f"TIGHTENED: the budgets of {port} are {amount:.3f} ns tighter in this run than the constraints give")
 
     timer = shlex.split(os.environ.get("TIMER", ""))
     if not timer:
@@ -356,7 +397,7 @@ def main():
         check = CHECKS[corner]
         files = inputs(top_run, part_run, views, corner)
         stem = args.out / f"{mode}_{corner}"
-        for suffix in ("part", "sdc", "rows", "ports", "misses"):
+        for suffix in ("part", "budgets", "sdc", "rows", "ports", "misses"):
             stem.with_suffix(f".{suffix}").unlink(missing_ok=True)
         environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(args.out), **files)
         environment.pop("FLOW_SCAN_FREE", None)
@@ -390,12 +431,18 @@ def main():
             rows += [dict(row, mode=mode, corner=corner, check=check) for row in read_rows(stem.with_suffix(".rows"))]
             listings[(mode, corner)] = read_partition(stem.with_suffix(".part"))
             found = read_ports(stem.with_suffix(".ports"), listings[(mode, corner)][1])
-            measured[(mode, check)] = {port: worst_of(instance_cells(found, port), check)
+            _, budgets = read_budgets(stem.with_suffix(".budgets"))
+            budgets = tightened(budgets, tighten)
+            unbudgeted = sorted(set(listings[(mode, corner)][1]) - set(budgets))
+            if unbudgeted:
+                raise BudgetError(f"{len(unbudgeted)} partition ports without a budget, first {unbudgeted[0]}")
+            measured[(mode, check)] = {port: worst_of([judge(cell, budgets[port], check)
+                                                       for cell in instance_cells(found, port)], check)
                                        for port in listings[(mode, corner)][1]}
             for (instance, port), (slack, _) in found.items():
                 if slack == "none":
                     untimed.setdefault((mode, check, port), []).append(instance)
-        except ValueError as error:
+        except (ValueError, OSError) as error:
             say(f"FAIL {mode} {corner}: {error}")
             broken.append(f"{mode} {corner}")
 
@@ -408,6 +455,17 @@ def main():
         reason = listed(row["key"], keys) if missed else None
         row["status"] = "PASS" if not missed else ("KNOWN" if reason is not None else "FAIL")
         row["reason"] = reason or ""
+    # every timed port against its budget, worst instance
+    judged = []
+    for (mode, check), cells in measured.items():
+        for port, cell in cells.items():
+            if "over" not in cell:
+                continue
+            key = f"flat-budget-{mode}-{check}-{port}"
+            missed = cell["over"] > 0
+            reason = listed(key, keys) if missed else None
+            status = "PASS" if not missed else ("KNOWN" if reason is not None else "FAIL")
+            judged.append(dict(cell, key=key, port=port, status=status, reason=reason or ""))
     seen = {(row["mode"], row["corner"], row["group"]) for row in rows}
     for mode, corner in SESSIONS:
         if f"{mode} {corner}" in broken:
@@ -460,7 +518,9 @@ def main():
         port_rows, whole = port_table(measured, partition_ports)
         run = [f"top: {shown(top_run)}", f"partition: {shown(part_run)}", f"partition timing views: {shown(views)}"]
         args.table.parent.mkdir(parents=True, exist_ok=True)
-        write_table(port_rows, whole, measured, partition_ports, str(args.table), (commit(), run, args.note))
+        note = " ".join(filter(None, [args.note] + [f"TIGHTENED: the budgets of {port} were made {amount:.3f} ns tighter "
+                                                     "for this run." for port, amount in tighten.items()]))
+        write_table(port_rows, whole, measured, partition_ports, str(args.table), (commit(), run, note))
         split = [base for base, bits in buses(partition_ports).items() if len(bits) > 1 and base not in whole]
         say("")
         say(f"port table of {len(partition_ports)} partition ports, {len(port_rows)} rows, written to "
@@ -494,8 +554,27 @@ def main():
         elif row["status"] == "KNOWN":
             say(f"KNOWN {row['key']}: {float(row['slack']) if row['slack'] != 'none' else 'no path'} "
                 f"(pending: {row['reason']})")
-    passed = sum(row["status"] != "FAIL" for row in rows)
-    failed = sum(row["status"] == "FAIL" for row in rows) + len(broken) + len(untimed)
+    say("")
+    within = sum(row["status"] == "PASS" for row in judged)
+    say(f"partition ports against their budgets: {within} of {len(judged)} port checks within, worst instance")
+    for row in sorted(judged, key=lambda row: -row["over"]):
+        if row["status"] == "PASS":
+            continue
+        side = "above" if "setup" in row["key"] else "below"
+        say(f"{row['status']} {row['key']}: outside {row['outside']:.3f} ns in {row['outside_instance']} against the "
+            f"budget {row['budget']:.3f} ns ({row['over']:.3f} ns {side})"
+            + (f" (pending: {row['reason']})" if row["status"] == "KNOWN" else ""))
+    for mode, check in sorted(measured):
+        closest = max((row for row in judged if row["key"].startswith(f"flat-budget-{mode}-{check}-")
+                       and row["status"] == "PASS"), key=lambda row: row["over"], default=None)
+        if closest:
+            say(f"  {mode} {check}: closest within, {closest['port']} in {closest['outside_instance']}, "
+                f"{-closest['over']:.3f} ns inside {closest['budget']:.3f} ns")
+    if tighten:
+        say(f"TIGHTENED budgets in this run: {', '.join(f'{port} by {amount:.3f} ns' for port, amount in tighten.items())}")
+    passed = sum(row["status"] != "FAIL" for row in rows) + sum(row["status"] != "FAIL" for row in judged)
+    failed = sum(row["status"] == "FAIL" for row in rows) + sum(row["status"] == "FAIL" for row in judged) + \
+        len(broken) + len(untimed)
     say(f"paths of each session in {args.out}/MODE_CORNER_STEP.rpt and .log")
     say(f"flat timing took {time.time() - started:.0f} s")
     say(f"{passed} passed, {failed} failed")

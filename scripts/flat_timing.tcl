@@ -92,6 +92,9 @@ if {$step eq "part"} {
   source $root/constraints/sme_part_$mode.sdc
   set reference [lindex $outside 3]
   set mean [mean_clock_arrival clk]
+
+  # Write the budgets back with every port named, for the budget check.
+  write_sdc -no_timestamp $out/${mode}_$corner.budgets
   set listing [open $out/${mode}_$corner.part w]
   puts $listing [join [list reference [get_full_name $reference] $mean] "\t"]
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
@@ -132,45 +135,16 @@ if {$step ne "flat"} {
   error "unknown step $step: part, spine or flat"
 }
 
-# one partition definition for its four instances
+# one partition definition for its four instances, with both extractions
 readable FLAT_PART_NETLIST FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_SPEF
-read_verilog $::env(FLAT_PART_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design sme_top
-foreach partition $partitions {
-  if {[llength [get_cells $partition]] != 1} {
-    error "no instance $partition in the top's netlist"
-  }
+source $root/flow/flat_load.tcl
+lassign [load_flat_top $::env(FLAT_PART_NETLIST) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
+  $::env(FLAT_PART_SPEF)] linked unloaded text
+if {$linked ne [lsort $partitions]} {
+  error "partition instances $linked in the top's netlist, not $partitions"
 }
-say "linked $::env(FLAT_TOP_NETLIST) with $::env(FLAT_PART_NETLIST) at $cell_corner ([seconds])"
-
-# The partition's own extraction goes under each instance. Its antenna
-# diodes are physical cells that the netlists leave out, so the readers
-# warn about their pins.
-read_spef $::env(FLAT_TOP_SPEF)
-foreach partition $partitions {
-  read_spef -path $partition $::env(FLAT_PART_SPEF)
-}
-say "read $::env(FLAT_TOP_SPEF), and $::env(FLAT_PART_SPEF) under each partition ([seconds])"
-
-# every driver with a load annotated
-set text [captured report_parasitic_annotation -report_unannotated]
-set unloaded 0
-set missing {}
-foreach line [split $text "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
-  set pins [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]]
-  set net [get_nets -quiet -of_objects $pins]
-  if {[llength $pins] == 1 && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
-    incr unloaded
-  } else {
-    lappend missing $name
-  }
-}
-if {[llength $missing] > 0} {
-  error "[llength $missing] drivers without parasitics, first [lindex $missing 0]"
-}
+puts $report $text
+say "linked $::env(FLAT_TOP_NETLIST) with $::env(FLAT_PART_NETLIST) at $cell_corner, and read $::env(FLAT_TOP_SPEF) with $::env(FLAT_PART_SPEF) under each partition ([seconds])"
 say "every loaded net annotated ($unloaded outputs without a load)"
 
 # Read the mode's constraints as the spine session read them. Every port
