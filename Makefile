@@ -205,8 +205,10 @@ $(BUILD)/$(1)/stamps/finish.done: $(BUILD)/$(1)/stamps/finish.sig
 	@cat $(call reports,$(1))/6_final_summary.txt
 	@touch $$@
 
+# The route checks time the partition by its real views, as the finish does.
+# Flat timing holds its ports to their budgets, on the sign-off's extraction.
 $(1)-route-check: $(BUILD)/$(1)/stamps/route.done
-	@$$(call FLOW,$(1)) PENDING_LIST=$(PENDING) RUN_SCRIPT=$(ROOT)/flow/check_route.tcl \
+	@$$(call FLOW,$(1)) PARTITION_MODEL=views PENDING_LIST=$(PENDING) RUN_SCRIPT=$(ROOT)/flow/check_route.tcl \
 	  RUN_LOG_NAME_STEM=5_check run > /dev/null 2>&1; status=$$$$?; \
 	  grep -E '^(PASS|FAIL|KNOWN|Route checks|No pending|Error)' $(call logs,$(1))/5_check.log; exit $$$$status
 
