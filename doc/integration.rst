@@ -576,30 +576,78 @@ Group           Setup (ns),    Setup (ns),    Hold (ns),     Hold (ns),
 ``scan``        0.871          1.054          0.388          0.353
 =============== ============== ============== ============== ==============
 
-Budgets that the spine exceeds
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+How the spine is held to the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the rebudget the partition was implemented again and the top was
-rebuilt around it, with the spine placed anew. In the flat run of signoff-4
-the outside delays of seven port groups exceed their budgets, while their
-flat slack stays positive (``runs/flat_ports.csv``):
+The top's flow times the partition by a budget model from the floorplan to
+routing, and by the partition's real timing views only from the finish on.
+The real views carry the partition's own paths behind each pin, so a top
+closed against them sees the slack that the partition leaves behind each
+budget and can spend it. In signoff-4, built that way, the spine missed
+seven budgets by up to 1.283 ns while flat timing passed, and a partition
+implemented again within its own budgets could then have failed the block.
 
-=================== ======= ============ ================== ================
-Port                Check   Budget (ns)  Outside (ns),      Flat slack (ns),
-                                         signoff-4          signoff-4
-=================== ======= ============ ================== ================
-``rst_n``           setup   3.7          4.812              +0.528
-``dsp_left_addr``   setup   2.5          3.783              +1.023
-``res_credit``      setup   2.0          2.486              +1.595
-``dsp_left_valid``  setup   2.0          2.400              +2.329
-``cmd_valid``       setup   2.0          2.180              +2.863
-``dsp_right_addr``  setup   3.8          3.802              +1.223
-``scan_out``        setup   4.3          4.336              +1.057
-=================== ======= ============ ================== ================
+The budget model ``build/sme_part/views/sme_part_budget_CORNER.lib`` is
+written for each corner by ``scripts/budget_model.py`` in the partition's
+views stage. It keeps the real view's pins, loads, limits, clock pin and
+clock insertion delay, and replaces every other arc:
 
-The budgets therefore bind the partition's own closure but no longer
-describe the spine, and only flat timing proves the block. Judge any change
-of either level by ``make flat-timing``.
+=========== ================================= ==========================================
+Pin         Arc                               Value
+=========== ================================= ==========================================
+input       setup check                       T - U\ :sub:`setup` - L\ :sub:`late` - max + M
+input       hold check                        L\ :sub:`early` + min - U\ :sub:`hold`
+output      late clock-to-output              (L\ :sub:`early` + T - U\ :sub:`setup` - max + M) / 1.05
+output      early clock-to-output             (L\ :sub:`late` + U\ :sub:`hold` - min) / 0.95
+=========== ================================= ==========================================
+
+T is the period, U the clock uncertainty, max and min the port's budgets,
+and L\ :sub:`early` and L\ :sub:`late` the clock latency of the partition's
+reference register from its clock pin at that corner, early and late. The
+top's own uncertainty and the 5% derates apply to these arcs as to any
+cell, so they are taken out of the values, and each check or arrival then
+puts the partition pin exactly at its budget against the reference register
+of that instance, as flat timing measures it. M is 0.1 ns
+(``BUDGET_SETUP_MARGIN`` in the ``Makefile``), because the sign-off's slow
+extraction gives the long nets across the spine 12% more capacitance than
+the flow's. The model's budgets and latencies are read from the partition's
+constraints as the timer writes them back in the views session of each
+corner (``sme_part_CORNER_budgets.sdc``, ``sme_part_CORNER.reference``), so
+no budget is typed again. The constraints hold the figures of the budget
+table, which the sign-off's constraint check compares with them. All four instances take the same model, and no
+instance has constraints of its own.
+
+The model times the functional mode, which the flow implements. Its hold
+checks take the functional budgets, not the shift mode's 0.0 ns, so that
+the spine also meets the functional minimums. The shift mode's budgets are
+checked by flat timing alone.
+
+Flat timing compares every partition port's outside delay in every
+instance with its budget, in both modes: setup against the maximum at the
+slow corner, and hold against the minimum at the fast corner. A port
+outside its budget fails ``make flat-timing`` unless ``signoff/pending``
+lists it with its figure (keys ``flat-budget-MODE-CHECK-PORT``). With the
+budget model every functional budget holds in all four instances
+(``runs/budget_closure.rst`` gives the seven groups before and after). Three
+shift-mode budgets are missed by construction and are listed:
+
+=================== ============ ============== ==========================================
+Port                Budget (ns)  Outside (ns)   Reason
+=================== ============ ============== ==========================================
+``scan_in``         20.0         25.8           Launched by the top's lockup latches, which
+                                                open half a period after the edge
+``scan_out``        20.0         21.7           Captured by the top's lockup latches, which
+                                                open half a period after the edge
+``rst_n``           20.0         23.9           In test mode it comes from the top's own
+                                                ``rst_n`` port, whose budget is 40% of the
+                                                period before the spine's buffers
+=================== ============ ============== ==========================================
+
+The ports were rebudgeted once, from trial-b3, and the budgets stay as they
+are. These three would need a second rebudget of the shift mode or a change
+of the scan structure. They hold
+no risk to the partition, whose shift-mode setup slack is above 20 ns at
+every port.
 
 Flat timing
 -----------
@@ -678,8 +726,11 @@ Not run or not checked
 * Flat timing checks setup at the slow corner and hold at the fast corner
   only. The typical corner is timed by the sign-off alone, with the
   partitions as their timing views.
-* Seven port groups exceed their partition budgets in signoff-4, with
-  positive flat slack (see Budgets that the spine exceeds).
+* Three shift-mode budgets (``scan_in``, ``scan_out``, ``rst_n``) are
+  missed by construction and stay on ``signoff/pending`` (see How the spine
+  is held to the budgets). Every functional budget holds.
+* The budget model's setup margin was carried to flat timing at 0.1 and
+  0.3 ns only (``runs/budget_closure.rst``).
 * No crosstalk, dynamic drop or current density was analysed, and no view
   holds crosstalk. The drop above is static, from ideal supplies at each
   level's own pins.

@@ -578,6 +578,17 @@ timing with the partitions' netlists and its timing model all use this
 reference. The partition's ports count from the mean arrival at the
 partition's own registers, in each of the four instances.
 
+The top is implemented against the partition's budgets, not against its
+paths. From the floorplan to routing its flow reads a budget model of the
+partition, whose checks and clock-to-output delays put every pin at its
+budget against the partition's reference register, the same in all four
+instances. The finish, the sign-off, flat timing and the block's timing
+model read the partition's real timing views. The spine then leaves the
+partition the whole of each budget, so the partition can be implemented
+again within its own constraints without failing the block. Flat timing
+holds every port's outside delay to its budget in each instance and mode.
+The integration notes, "Partition port budgets", give the model's values.
+
 RTL freeze
 ----------
 

@@ -27,6 +27,8 @@ signoff-2a  ed94684  sme_part  sign-off   +0.512  0       +0.002   0         0  
 signoff-2b  93b1664  sme_part  sign-off   +0.485  0       +0.055   0         0     1.322
 signoff-4   d28a4c2  sme_part  sign-off   +0.486  0       +0.067   0         0     1.322
 signoff-4   d28a4c2  sme_top   sign-off   +0.324  0       +0.073   59        0     6.990
+trial-c1    (work)   sme_top   routed     +0.200  0       +0.080   99        0     6.990
+trial-c2    6d5ad70  sme_top   routed     +0.160  0       +0.080   46        0     6.990
 =========== ======== ========= ========== ======= ======= ======== ========= ===== ==========
 
 \* Hold at the memory pins before the memory clock branch exists (slow corner).
@@ -35,7 +37,10 @@ The trial runs of the turned-memory floorplan (trial-b1 to trial-b4) give the
 flow's figures at the stage named; "global" is the global route, and
 trial-b2 was not committed as built (its changes landed in 2d7aa6a with
 trial-b3's). The top's overflow counts edges over the router's
-reserve-adjusted capacity. signoff-2a and signoff-2b are the sign-off
+reserve-adjusted capacity. trial-c1 and trial-c2 are the top against the partition's budget model on
+the partition of signoff-4, with 0.3 and 0.1 ns of setup margin; trial-c1
+was not committed as built (its margin changed before 6d5ad70).
+signoff-2a and signoff-2b are the sign-off
 command's whole runs of the partition in release runs of ``make signoff``;
 the top runs of both were not carried to the end (``burn_down.rst``).
 
@@ -55,6 +60,9 @@ Records
 * ``floorplan_b.rst``: the turned-memory floorplan on one partition and the
   top around it, with the floorplan check's failing cases (trial-b1 to
   trial-b3).
+* ``budget_closure.rst``: the top implemented against the partition's
+  budget model, with the seven port groups that signoff-4 missed before and
+  after, per instance (trial-c1, trial-c2).
 * ``flat_ports_before.rst``: every partition port's worst slack and outside
   delay over the four placements in the first flat run of that floorplan
   (trial-b3), from which the ports were rebudgeted.
