@@ -15,6 +15,14 @@ Each figure in this guide names the run it comes from:
 =========== ========= ============================================================
 Run         Commit    Content
 =========== ========= ============================================================
+signoff-5   0e2e841   ``make signoff`` on a clean clone, with the top implemented
+                      against the partition's budget model. Both levels' sign-off
+                      ended in SIGNOFF PASS (29 and 30 checks passed), and every
+                      own check passed: equivalence, the scan flush, the
+                      four-state reset check, flat timing with the budget check,
+                      the rebudget table and the views.
+trial-c2    6d5ad70   The first top against the budget model that was kept, on
+                      the partition of signoff-4; its layouts equal signoff-5's
 signoff-4   d28a4c2   ``make signoff`` on a clean clone. Both levels' sign-off
                       ended in SIGNOFF PASS (29 checks passed for the partition,
                       30 for the top), and equivalence, the scan flush and the
@@ -556,25 +564,25 @@ partition's sign-off of signoff-4 passes against these budgets with
 
 ``make signoff`` writes ``runs/rebudget.rst`` and ``runs/rebudget.csv``
 (``make rebudget-table``). They give the worst slack of every port over the
-four instances before the rebudget (trial-b3) and in the flat run of
-signoff-4 after it, setup at the slow corner and hold at the fast one, and
-the .csv also holds the shift mode and the outside delays. No port has a
-negative slack after the rebudget. The worst slack of each port group in
-the functional mode:
+four instances before the rebudget (trial-b3) and in the flat run of the
+release run after it (signoff-5), setup at the slow corner and hold at the
+fast one, and the .csv also holds the shift mode and the outside delays. No
+port has a negative slack after the rebudget. The worst slack of each port
+group in the functional mode:
 
-=============== ============== ============== ============== ==============
-Group           Setup (ns),    Setup (ns),    Hold (ns),     Hold (ns),
-                trial-b3       signoff-4      trial-b3       signoff-4
-=============== ============== ============== ============== ==============
-``dsp_left``    0.774          0.686          0.301          0.337
-``dsp_right``   1.147          1.223          0.360          0.400
-``cmd``         2.924          2.784          0.310          0.419
-``sts``         3.054          2.781          0.320          0.288
-``res``         3.987          4.356          0.223          0.221
-``res_credit``  2.427          1.595          0.393          0.489
-``rst_n``       2.043          0.528          0.602          1.077
-``scan``        0.871          1.054          0.388          0.353
-=============== ============== ============== ============== ==============
+=============== ============ ============ ============ ============ ============ ============
+Group           Setup (ns),  Setup (ns),  Setup (ns),  Hold (ns),   Hold (ns),   Hold (ns),
+                trial-b3     signoff-4    signoff-5    trial-b3     signoff-4    signoff-5
+=============== ============ ============ ============ ============ ============ ============
+``dsp_left``    0.774        0.686        1.131        0.301        0.337        0.310
+``dsp_right``   1.147        1.223        1.498        0.360        0.400        0.387
+``cmd``         2.924        2.784        3.029        0.310        0.419        0.459
+``sts``         3.054        2.781        2.817        0.320        0.288        0.551
+``res``         3.987        4.356        4.287        0.223        0.221        0.324
+``res_credit``  2.427        1.595        2.891        0.393        0.489        0.471
+``rst_n``       2.043        0.528        2.133        0.602        1.077        0.692
+``scan``        0.871        1.054        0.660        0.388        0.353        0.464
+=============== ============ ============ ============ ============ ============ ============
 
 How the spine is held to the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -626,10 +634,15 @@ Flat timing compares every partition port's outside delay in every
 instance with its budget, in both modes: setup against the maximum at the
 slow corner, and hold against the minimum at the fast corner. A port
 outside its budget fails ``make flat-timing`` unless ``signoff/pending``
-lists it with its figure (keys ``flat-budget-MODE-CHECK-PORT``). With the
-budget model every functional budget holds in all four instances
-(``runs/budget_closure.rst`` gives the seven groups before and after). Three
-shift-mode budgets are missed by construction and are listed:
+lists it with its figure (keys ``flat-budget-MODE-CHECK-PORT``), and
+``FLAT_TIGHTEN="PORT=NS"`` makes a budget tighter for one run to show the
+check failing. In signoff-5 every functional budget holds in all four
+instances, the closest being ``scan_out[1]`` of ``u_part_sw``, 0.028 ns
+inside its setup budget of 4.3 ns, and ``dsp_right_data[8]`` of
+``u_part_nw``, 0.077 ns above its hold budget of 0.15 ns
+(``runs/budget_closure.rst`` gives the seven groups that signoff-4 missed,
+before and after). Three shift-mode budgets are missed by construction and
+are listed:
 
 =================== ============ ============== ==========================================
 Port                Budget (ns)  Outside (ns)   Reason
@@ -661,7 +674,9 @@ hold at the fast corner and minimum RC. Each session first times the
 partition alone and the spine with the partitions as macros, to find both
 levels' clock references, and then the flat block. A negative slack fails
 unless ``signoff/pending`` lists it, and so does a partition port that no
-case analysis holds and that is not timed in every instance. The run prints
+case analysis holds and that is not timed in every instance, and so does a
+partition port whose outside delay lies outside its budget in any instance
+(see How the spine is held to the budgets). The run prints
 each session's worst paths and the worst path through each partition port
 group, and writes these files:
 
@@ -672,10 +687,12 @@ File                                          Content
                                               of each step (``part``, ``spine``, ``flat``)
 ``build/checks/flat_timing/MODE_CORNER.sdc``  The top's constraints as the spine session
                                               resolved them
+``build/checks/flat_timing/*.budgets``        The partition's constraints of each mode and
+                                              corner as its own session wrote them back
 ``build/checks/flat_timing/port_slack.csv``   The worst slack of each partition port group
                                               in each mode and check, with its path
 ``runs/flat_ports.csv``, ``.rst``             Every partition port's worst slack and outside
-                                              delay over the four instances
+                                              delay over the four instances, with its budget
 ============================================= ===============================================
 
 These lines come from the flat timing of signoff-4, one block for each mode
@@ -718,11 +735,14 @@ all 796 pins timed. The lines above are from that rerun.
 Not run or not checked
 ----------------------
 
-* The views of signoff-4 were built and passed every check (``make views``:
+* The views of signoff-5 were built and passed every check (``make views``:
   signed 4, GDS 8, pins 12 and the timing comparison of both modes at three
   corners, within 0.02 ns). The wrong-corner and bad-abstract failing
   cases and the worst-difference figures quoted in Views were run on
-  signoff-1 and not repeated.
+  signoff-1 and not repeated. The other figures of this guide that name
+  signoff-4 (outline, supply, clock, flat-timing lines and views) were not
+  updated from signoff-5, whose partition is the same and whose spine was
+  placed anew. Its sign-off figures are in ``runs/signoff.rst``.
 * Flat timing checks setup at the slow corner and hold at the fast corner
   only. The typical corner is timed by the sign-off alone, with the
   partitions as their timing views.
@@ -737,9 +757,9 @@ Not run or not checked
 * The DRC deck's density rules were not run, and DRC and LVS treat the
   memories as black boxes.
 * The routed netlists are proven equal to the RTL with ``scan_en`` and
-  ``test_mode`` at 0 only, by ``make equiv`` in signoff-4. The sign-off's
-  own comparison with the RTL leaves 70 of the top's 21318 and 266 of the
-  partition's 12372 compare points to 20000 random cycles. The scan chains
+  ``test_mode`` at 0 only, by ``make equiv`` in signoff-5. The sign-off's
+  own comparison with the RTL leaves 69 of the top's 21318 and 266 of the
+  partition's 12372 compare points to 20000 random cycles in signoff-5. The scan chains
   are only shifted, in the simulator, by ``make scan-flush``. No test
   patterns were generated and no fault coverage was measured.
 * The test port rule is checked in simulation on its setup side only. Its
@@ -747,7 +767,8 @@ Not run or not checked
   by ``set_false_path -hold``) and the tester program are not checked.
 * The views' checks do not compare pin capacitances, and the effect of the
   long input wires on a real driver was measured in signoff-1 only.
-* The top's global route of signoff-4 has 59 edges over the router's
-  reserve-adjusted capacity around the right staging pair, by up to 6
-  tracks and none short of tracks, and stays on ``signoff/pending``. The
-  detailed route has no marker.
+* The top's global route of signoff-5 has 46 edges over the router's
+  reserve-adjusted capacity around the right staging pair (59 in
+  signoff-4), by up to 7 tracks and none short of tracks in the router's
+  last pass, and stays on ``signoff/pending``. The detailed route has no
+  marker.

@@ -1,6 +1,58 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 0e2e841. ``make signoff`` ran once on a clean clone of
+it (run signoff-5, 93 minutes): both levels were rebuilt to GDS, both whole
+sign-off runs ended in SIGNOFF PASS, and equivalence, the scan flush, the
+four-state reset check, flat timing with the budget check, the rebudget
+table and the views all passed. The commit after it adds that run's
+records to ``runs/`` and its figures to the README and the documents. Of
+the files that the build reads it changes only the wording of the pending
+list's reasons, which now name signoff-5.
+
+Changes since 1.0:
+
+* The top's stages from the floorplan to routing time the partition by a
+  budget model, written from the partition's views and its constraints by
+  ``scripts/budget_model.py``, so that the spine is closed against the one
+  budget table in all four placements. The finish, the sign-off, flat
+  timing and the views keep the partition's real timing views. The seven
+  port groups that the spine missed in 1.0 (by up to 1.283 ns, ``rst_n``
+  and ``dsp_left_addr`` of ``u_part_se``) are within their budgets in every
+  instance.
+* ``make flat-timing`` compares every partition port's outside delay in
+  every instance and both modes with its budget, and fails on a miss that
+  ``signoff/pending`` does not list. ``FLAT_TIGHTEN`` shows it failing.
+* The flat-timing script and the views' flat session share one loader.
+* The routed check of CI times the partition by its real views.
+* The port tables in ``runs/`` name their commit and relative paths.
+* No RTL, constraint or sign-off configuration changed, and the pending
+  list did. The partition's flow is unchanged, and its sign-off figures
+  equal 1.0's.
+
+Sign-off of the release run:
+
+* ``sme_part``: SIGNOFF PASS, 29 checks passed (setup +0.486 ns, hold
+  +0.067 ns, static drop 0.09%).
+* ``sme_top``: SIGNOFF PASS, 30 checks passed (setup +0.130 ns, hold
+  +0.077 ns, static drop 0.18%, 6.990 mm2 at 1.377:1, 270.3 mW).
+* Own checks: equivalence 2 of 2, scan flush 10 of 10, four-state reset 11
+  of 11, flat timing 832 of 832 (setup +0.129 ns, hold +0.069 ns, with 791
+  of 796 port budget checks within and the other 5 pending), rebudget table
+  with no negative slack, views with every check passed.
+
+What stays open:
+
+* The top's global route shows 46 gcell edges over the router's
+  reserve-adjusted capacity (59 in 1.0); the detailed route is clean.
+* The shift-mode budgets of ``scan_in``, ``scan_out`` and ``rst_n`` are
+  missed by construction (integration notes, "Partition port budgets").
+* Eight surviving mutants are argued equivalent in the testbench notes, not
+  caught by a test.
+
 Release 1.0
 -----------
 

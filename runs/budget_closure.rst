@@ -34,7 +34,11 @@ Run         Model                                   Overflow  WNS      Flat     
 signoff-4   real timing views                       59        +0.400   +0.323    7 groups
 trial-c1    budget model, setup 0.3 ns tighter      99        +0.200   +0.164    none
 trial-c2    budget model, setup 0.1 ns tighter      46        +0.160   +0.129    none
+signoff-5   as trial-c2, from a clean clone         46        +0.160   +0.129    none
 =========== ======================================= ========= ======== ========= ============
+
+signoff-5 is the release run of 0e2e841, whose layouts and flat figures
+equal trial-c2's.
 
 WNS is the flow's final report with the real views, setup at the slow
 corner. The model's setup side is tighter than the budgets because the
@@ -55,7 +59,7 @@ Seven groups before and after
 
 The outside delay in ns of each group's worst bit, functional mode, setup at
 the slow corner, in every instance. signoff-4 is the release run of 1.0,
-trial-c2 the top with the budget model.
+signoff-5 the top with the budget model (trial-c2 gave the same figures).
 
 =================== ======== ============== ============== ============== ==============
 Port                Budget   ``u_part_sw``  ``u_part_nw``  ``u_part_se``  ``u_part_ne``
@@ -69,7 +73,7 @@ Port                Budget   ``u_part_sw``  ``u_part_nw``  ``u_part_se``  ``u_pa
 ``dsp_right_addr``  3.8      2.293, 2.214   1.410, 1.296   3.802, 2.681   3.694, 2.596
 =================== ======== ============== ============== ============== ==============
 
-Each cell gives signoff-4, then trial-c2. ``scan_out`` moved closer to its
+Each cell gives signoff-4, then signoff-5. ``scan_out`` moved closer to its
 budget in the west instances (4.272 and 4.256 ns), because its nets to the
 lockup latches were made longer to serve the others, and stays inside it.
 
@@ -135,7 +139,7 @@ with two hold buffers in front of the latch.
 The budget check
 ----------------
 
-``make flat-timing`` on trial-c2 compares 796 port checks (201 ports, both
+``make flat-timing`` in signoff-5 compares 796 port checks (201 ports, both
 modes, setup and hold, worst instance) with the budgets: 791 lie within and
 the 5 shift-mode misses of ``scan_in``, ``scan_out`` and ``rst_n`` are let
 through by the pending list. The closest functional ports:
@@ -146,21 +150,24 @@ through by the pending list. The closest functional ports:
    func setup: closest within, scan_out[1] in u_part_sw, 0.028 ns inside 4.300 ns
    832 passed, 0 failed
 
-The same run with ``FLAT_TIGHTEN="rst_n=0.5 res_valid=0.5"``, which makes
-those two budgets 0.5 ns tighter than the constraints, fails as it should:
+The same check on the layouts of signoff-5 with
+``FLAT_TIGHTEN="rst_n=0.5"``, which makes that port's budgets 0.5 ns tighter
+than the constraints (3.2 ns setup, 0.9 ns hold), fails as it should. Its
+setup stays 0.046 ns inside the tighter budget:
 
 .. code-block:: text
 
+   TIGHTENED: the budgets of rst_n are 0.500 ns tighter in this run than the constraints give
    FAIL flat-budget-func-hold-rst_n: outside 0.489 ns in u_part_sw against the budget 0.900 ns (0.411 ns below)
-   FAIL flat-budget-func-setup-res_valid: outside 0.711 ns in u_part_se against the budget 0.400 ns (0.311 ns above)
-   FAIL flat-budget-func-hold-res_valid: outside 0.293 ns in u_part_sw against the budget 0.600 ns (0.307 ns below)
-   FAIL flat-budget-shift-hold-res_valid: outside 0.293 ns in u_part_sw against the budget 0.500 ns (0.207 ns below)
-   828 passed, 4 failed
+   831 passed, 1 failed
+
+A run on trial-c2 with ``res_valid`` tightened as well failed on it in both
+checks.
 
 Global route
 ------------
 
-The overflow of trial-c2 is at the same place as in signoff-4, the
+The overflow of signoff-5 (as trial-c2) is at the same place as in signoff-4, the
 north-east corner of the right staging pair's upper memory, with 22 of its
 46 edges in the 50 um square at (2400, 1250). The congestion report names
 the right normalizer's dividers, the output unit's buffers and the

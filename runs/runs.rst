@@ -29,6 +29,8 @@ signoff-4   d28a4c2  sme_part  sign-off   +0.486  0       +0.067   0         0  
 signoff-4   d28a4c2  sme_top   sign-off   +0.324  0       +0.073   59        0     6.990
 trial-c1    (work)   sme_top   routed     +0.200  0       +0.080   99        0     6.990
 trial-c2    6d5ad70  sme_top   routed     +0.160  0       +0.080   46        0     6.990
+signoff-5   0e2e841  sme_part  sign-off   +0.486  0       +0.067   0         0     1.322
+signoff-5   0e2e841  sme_top   sign-off   +0.130  0       +0.077   46        0     6.990
 =========== ======== ========= ========== ======= ======= ======== ========= ===== ==========
 
 \* Hold at the memory pins before the memory clock branch exists (slow corner).
@@ -54,7 +56,8 @@ Records
 * ``bench.rst``: throughput, random start states and the sign-off build of
   the testbench.
 * ``signoff.rst``: the whole sign-off runs of both levels of the release
-  run (signoff-4); signoff-1's are in the history of that file.
+  run (signoff-5); signoff-1's and signoff-4's are in the history of that
+  file.
 * ``flat_timing.rst``: the first flat timing run of the top with its four
   partitions, and each partition port's worst slack over the placements.
 * ``floorplan_b.rst``: the turned-memory floorplan on one partition and the
