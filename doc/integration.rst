@@ -614,8 +614,9 @@ and L\ :sub:`early` and L\ :sub:`late` the clock latency of the partition's
 reference register from its clock pin at that corner, early and late. The
 top's own uncertainty and the 5% derates apply to these arcs as to any
 cell, so they are taken out of the values, and each check or arrival then
-puts the partition pin exactly at its budget against the reference register
-of that instance, as flat timing measures it. M is 0.1 ns
+puts the partition pin at its budget against the reference register of that
+instance. The model does not see the on-chip variation of the partition's
+own clock path, which flat timing includes. M is 0.1 ns
 (``BUDGET_SETUP_MARGIN`` in the ``Makefile``), because the sign-off's slow
 extraction gives the long nets across the spine 12% more capacitance than
 the flow's. The model's budgets and latencies are read from the partition's
