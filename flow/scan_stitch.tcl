@@ -147,6 +147,47 @@ set units [lmap unit $units {
 # Spine flops of a top are split in the chains' order: u_part_sw takes
 # chains 0 and 1, u_part_nw 2 and 3, u_part_se 4 and 5, u_part_ne 6 and 7.
 set partitions [expr {[info exists ::env(SCAN_PARTITIONS)] ? $::env(SCAN_PARTITIONS) : {}}]
+
+# Take each chain's tail from the spine flops nearest its partition's
+# scan_out pin, the nearest first, so that the pin drives a flop beside it
+# and not the port, whose shift budget leaves the spine's wire no time.
+set tails {}
+if {[llength $partitions] > 0} {
+  set singles {}
+  foreach unit $units {
+    if {[llength $unit] == 1} {
+      lappend singles [lindex $unit 0]
+    }
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set part [$block findInst [lindex $partitions [expr {$chain / 2}]]]
+    set box [[$part findITerm "scan_out\[[expr {$chain % 2}]\]"] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tail {}
+    for {set count 0} {$count < $::env(SCAN_TAIL)} {incr count} {
+      set best ""
+      foreach flop $singles {
+        lassign [center $flop] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < $nearest} {
+          set best $flop
+          set nearest $distance
+        }
+      }
+      lappend tail $best
+      set index [lsearch -exact $singles $best]
+      set singles [lreplace $singles $index $index]
+      lassign [center $best] x y
+    }
+    lappend tails $tail
+  }
+  set taken [concat {*}$tails]
+  set units [lmap unit $units {
+    if {[lindex $unit 0] in $taken} continue
+    set unit
+  }]
+}
 set orders [chain_order $units $chains]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -167,7 +208,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # At a top, a lockup latch, open while the clock is low, takes the chain
-  # into a partition, and the partition's chain comes back to the port.
+  # into a partition, and the partition's chain comes back through the tail.
   if {[llength $partitions] > 0} {
     set part [$block findInst [lindex $partitions [expr {$chain / 2}]]]
     set part_chain [expr {$chain % 2}]
@@ -193,6 +234,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $into connect $net
     set back [$part findITerm "scan_out\[$part_chain\]"]
     set net [net_of $back "scan_part_out_$chain"]
+
+    # The RTL names this net after the top's port. Free the name, so that the
+    # port buffer put in later keeps the port on a net of its own name.
+    if {[$net getName] ne "scan_part_out_$chain"} {
+      $net rename "scan_part_out_$chain"
+    }
+    foreach flop [lindex $tails $chain] {
+      [$flop findITerm SCD] connect $net
+      set net [net_of [$flop findITerm Q] "[$flop getName]_scan_q"]
+    }
   }
 
   # The RTL drives the scan output low: take the port off its tie cell
@@ -204,5 +255,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     drop_dangling $old
     $output connect $net
   }
-  puts "Scan stitch: chain $chain has [llength $order] flops"
+  puts "Scan stitch: chain $chain has [llength $order] flops[expr {[llength $partitions] > 0 ? " ahead of its partition and [llength [lindex $tails $chain]] after it" : ""}]"
 }

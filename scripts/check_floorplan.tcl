@@ -356,8 +356,9 @@ if {$level eq "sme_part"} {
   }
   verdict partition-channel $channel_ok "at most $::env(CHECK_CHANNEL) um"
 
-  # Each chain runs through spine flops into a lockup latch, into one
-  # partition's chain, and back out to its own port.
+  # Each chain runs through its head of spine flops into a lockup latch,
+  # through one partition's chain, and through its tail of spine flops to
+  # its own port. The tail keeps the partition's scan_out off the port.
   set chains_ok 1
   for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set part [$block findInst [lindex $::env(SCAN_PARTITIONS) [expr {$chain / 2}]]]
@@ -367,7 +368,7 @@ if {$level eq "sme_part"} {
       set chains_ok 0
       continue
     }
-    lassign [follow_flops [$input getNet]] order net
+    lassign [follow_flops [$input getNet]] head net
     set latch ""
     if {$net ne "NULL"} {
       foreach iterm [net_loads $net D] {
@@ -377,10 +378,10 @@ if {$level eq "sme_part"} {
       }
     }
     set entered 0
+    set tail {}
     set closed 0
     if {$latch ne ""} {
       set into [[$latch findITerm Q] getNet]
-      set entered 0
       if {$into ne "NULL"} {
         foreach iterm [net_loads $into "scan_in\[$part_chain\]"] {
           if {[$iterm getInst] eq $part} {
@@ -389,17 +390,20 @@ if {$level eq "sme_part"} {
         }
       }
       set back [[$part findITerm "scan_out\[$part_chain\]"] getNet]
-      set closed [expr {$back ne "NULL" && [has_bterm $back "scan_out\[$chain\]"]}]
+      if {$back ne "NULL"} {
+        lassign [follow_flops $back] tail end
+        set closed [expr {$end ne "NULL" && [has_bterm $end "scan_out\[$chain\]"]}]
+      }
     }
-    puts "  chain $chain: [llength $order] spine flops, lockup latch [expr {$latch ne {} ? {yes} : {no}}], into [$part getName] chain $part_chain [expr {$entered ? {yes} : {no}}], back to scan_out\[$chain\] [expr {$closed ? {yes} : {no}}]"
-    if {$latch eq "" || !$entered || !$closed} {
+    puts "  chain $chain: head [llength $head] flops, lockup latch [expr {$latch ne {} ? {yes} : {no}}], into [$part getName] chain $part_chain [expr {$entered ? {yes} : {no}}], tail [llength $tail] flops, to scan_out\[$chain\] [expr {$closed ? {yes} : {no}}]"
+    if {$latch eq "" || !$entered || [llength $tail] == 0 || !$closed} {
       set chains_ok 0
     }
-    foreach flop $order {
+    foreach flop [concat $head $tail] {
       dict incr flops $flop
     }
   }
-  verdict scan-chains $chains_ok "$::env(SCAN_CHAINS) chains, each through a lockup latch into a partition"
+  verdict scan-chains $chains_ok "$::env(SCAN_CHAINS) chains, each through a head, a lockup latch, a partition and a tail"
 }
 
 # every flop on exactly one chain

@@ -100,6 +100,7 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/repair_setup.tcl
 export SCAN_CHAINS = 8
 export SCAN_PARTITIONS = u_part_sw u_part_nw u_part_se u_part_ne
 export STITCH_STRIP = 20
+export SCAN_TAIL = 4
 
 # Clock tree
 export CLOCK_NAME = clk
