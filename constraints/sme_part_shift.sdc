@@ -3,7 +3,9 @@
 source /opt/signoff/sdc.tcl
 
 # clock
-create_clock -name clk -period 50.0 [get_ports clk]
+# The high phase is 15 ns, as at the top, whose lockup latches ahead of the
+# scan inputs then open 15 ns after the edge, inside the shift budget of 20 ns.
+create_clock -name clk -period 50.0 -waveform {0 15} [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

@@ -3,7 +3,9 @@
 source /opt/signoff/sdc.tcl
 
 # clock
-create_clock -name clk -period 50.0 [get_ports clk]
+# The high phase is 15 ns, so that the lockup latches ahead of the partitions'
+# scan inputs open 15 ns after the edge, inside the shift budget of 20 ns.
+create_clock -name clk -period 50.0 -waveform {0 15} [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -17,6 +19,10 @@ set_timing_derate -late -net_delay 1.05
 # bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+
+# The tester holds rst_n high from before scan_en rises until after it falls
+# (specification, "Test port timing"), so shift never passes a reset.
+set_case_analysis 1 [get_ports rst_n]
 
 # electrical
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

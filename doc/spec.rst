@@ -455,7 +455,7 @@ There is one clock, ``clk``, and no asynchronous clock.
 Mode      ``scan_en`` ``test_mode`` Clock
 ========= =========== ============= ======================================
 ``func``  0           0             155 MHz, period 6.451 ns
-``shift`` 1           1             20 MHz, period 50 ns
+``shift`` 1           1             20 MHz, period 50 ns, high for 15 ns
 ========= =========== ============= ======================================
 
 ``rst_n`` is released through the two-stage synchronizer ``sme_reset_sync`` at
@@ -469,8 +469,10 @@ register behind it takes its reset, and it closes in the first cycle after
 the release.
 
 Every flip-flop is a mux-D scan flip-flop. Each partition has 2 scan chains.
-The top has 8, each a spine segment followed by one partition chain, with a
-lockup latch where a chain enters a partition. ``test_mode`` opens every clock
+The top has 8, each a head of spine flip-flops, a lockup latch, one partition
+chain and a tail of 4 spine flip-flops. The tail is taken from the spine
+flip-flops nearest the partition's ``scan_out`` pin, so the partition's
+``scan_out`` drives a flip-flop beside it and not the top's port. ``test_mode`` opens every clock
 gate and bypasses the reset synchronizers.
 
 The clock gates, ``sme_clock_gate`` around ``sg13g2_slgcp_1``, stop each lane
@@ -494,6 +496,17 @@ and every testbench must keep this rule:
 * After every change of ``scan_en`` or ``test_mode``, the next rising edge of
   ``clk`` comes no sooner than 45.157 ns later.
 * The same holds for every change of ``rst_n`` while ``test_mode`` is high.
+* ``rst_n`` is high from before ``scan_en`` rises until after it falls. The
+  shift mode's constraints of the top hold ``rst_n`` at 1, so a reset during
+  shift is timed by no mode.
+
+The reset release in test mode (``test_mode`` high, ``scan_en`` low) lies in
+neither sign-off mode, because the functional mode holds ``test_mode`` at 0 and
+the shift mode holds ``rst_n`` at 1. Only the layout flow's multicycle path
+times it. The scan flush releases ``rst_n`` 50 ns before a rising edge, gives
+that edge with ``scan_en`` low, and raises ``scan_en`` 50 ns before the first
+shift edge, so the release comes two rising edges and 105 ns before the first
+shift edge.
 
 With the 50 ns shift clock, a change must follow a rising edge by at most
 4.84 ns, or the clock must be held until 45.157 ns have passed. The hold side
@@ -538,6 +551,9 @@ rule. It is bound into every instance of ``sme_top`` and ``sme_part``, and at
 each rising edge of ``clk`` it raises ``$error`` when a port changed less than
 45.157 ns before. A change at the instant of a rising edge counts as launched
 by that edge. Changes at time 0 and from an unknown value are not counted.
+It also raises ``$error`` when ``rst_n`` changes while ``scan_en`` is high,
+and when ``scan_en`` changes while ``rst_n`` is low or in the same instant
+as a change of ``rst_n``.
 
 ============== ========================== =====================================
 Bench          Command                    Changes checked
@@ -545,7 +561,7 @@ Bench          Command                    Changes checked
 ``sme_tb``     ``make bench``,            None, because ``scan_en`` and ``test_mode`` stay low and ``rst_n`` changes in functional mode only.
                ``make four-state``
 ``reset_tb``   ``make four-state-reset``  None in the normal run. ``scripts/four_state.sh --test-mode-reset`` holds ``test_mode`` high, so the release meets an edge 1.3 ns later and the check fails.
-``scan_flush`` ``make scan-flush``        Entry into test mode, the reset release in test mode, and entry into and exit from shift, each 50 ns before the next edge. ``scripts/scan_flush.py --short-gap NAME`` gives the change of port NAME 3 periods, and the check fails.
+``scan_flush`` ``make scan-flush``        Entry into test mode, the reset release in test mode, and entry into and exit from shift, each 50 ns before the next edge. ``scripts/scan_flush.py --short-gap NAME`` gives the change of port NAME 3 periods, and the check fails. ``rst_n`` stays high through shift, and ``scripts/scan_flush.py --reset-pulse`` pulses it low during shift, which fails the check.
 ============== ========================== =====================================
 
 The check does not cover:
