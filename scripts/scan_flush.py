@@ -449,6 +449,9 @@ def run_level(level, args, cells):
     if args.short_gap:
         command.append(f"+short_gap={args.short_gap}")
         say(f"{level}: giving {args.short_gap} 3 periods before the next clock edge, which must fail")
+    if args.reset_pulse:
+        command.append("+reset_pulse")
+        say(f"{level}: pulsing rst_n low during shift, which must fail")
     started = time.time()
     say(f"{level}: shifting {cycles} cycles")
     log = work / "run.log"
@@ -493,6 +496,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--short-gap", choices=["scan_en", "test_mode", "rst_n"],
                         help="clock that signal's change after 3 functional periods, not 7, to see the port rules fail")
+    parser.add_argument("--reset-pulse", action="store_true",
+                        help="pulse rst_n low during shift, to see the port rules fail")
     args = parser.parse_args()
     args.netlist = dict(item.split("=", 1) for item in args.netlist)
 

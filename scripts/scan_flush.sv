@@ -26,6 +26,7 @@ module scan_flush;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
   string             short_gap = "";
+  bit                reset_pulse;
 
   // one cycle, ending on the falling edge
   task automatic pulse();
@@ -108,6 +109,7 @@ module scan_flush;
     if (pattern_file == 0 || record_file == 0)
       $fatal(1, "cannot open %s or %s", pattern_name, record_name);
     void'($value$plusargs("short_gap=%s", short_gap));
+    reset_pulse = $test$plusargs("reset_pulse");
 
     // reset in the functional mode, then enter test mode in reset
     repeat (RESET_CYCLES) pulse();
@@ -131,6 +133,15 @@ module scan_flush;
       cycles++;
       if (cycles % 1000 == 0)
         $display("scan flush: %0d cycles", cycles);
+
+      // +reset_pulse pulses rst_n in shift, which the port rules must reject
+      if (reset_pulse && cycles == 16) begin
+        rst_n = 1'b0;
+        settle("rst_n");
+        pulse();
+        rst_n = 1'b1;
+        settle("rst_n");
+      end
     end
     $fclose(record_file);
     $display("scan flush: shifted %0d cycles", cycles);

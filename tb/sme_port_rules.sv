@@ -55,6 +55,25 @@ module sme_port_rules #(
   always @(rst_n)
     note(2, rst_n, test_mode !== 1'b0);
 
+  // Shift is timed with rst_n held at 1, so the tester must hold rst_n high
+  // from before scan_en rises until after it falls.
+  realtime reset_changed = 0.0;
+
+  always @(rst_n) begin
+    if ($realtime > 0 && scan_en === 1'b1)
+      $error("%s: rst_n changed to %b at %0.3f ns while scan_en was high", where, rst_n, $realtime);
+    reset_changed = $realtime;
+  end
+
+  always @(scan_en)
+    if ($realtime > 0 && !$isunknown(scan_en)) begin
+      if (rst_n !== 1'b1 || reset_changed == $realtime)
+        $error("%s: scan_en changed to %b at %0.3f ns without rst_n held high", where, scan_en, $realtime);
+      else
+        $display("%s: scan_en changed to %b at %0.3f ns with rst_n held high since %0.3f ns", where, scan_en,
+                 $realtime, reset_changed);
+    end
+
   // Check the first rising edge after each change. A change at the instant of
   // an edge counts as launched by it, so the edge after that is checked.
   always @(posedge clk) begin
