@@ -24,6 +24,10 @@ SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 STEPS = ["part", "spine", "flat"]
 PRODUCTS = {"part": ["part", "budgets"], "spine": ["sdc"], "flat": ["rows", "ports"]}
 GROUPS = ["dsp_left", "dsp_right", "cmd", "sts", "res", "res_credit", "rst_n", "scan"]
+# ports of each group, as scripts/flat_timing.tcl groups them
+GROUP_PORTS = {"dsp_left": ["dsp_left_*"], "dsp_right": ["dsp_right_*"], "cmd": ["cmd_*"], "sts": ["sts_*"],
+               "res": ["res_valid", "res_data*", "res_last"], "res_credit": ["res_credit"], "rst_n": ["rst_n"],
+               "scan": ["scan_in*", "scan_out*"]}
 PARTITIONS = ["u_part_sw", "u_part_nw", "u_part_se", "u_part_ne"]
 SESSION_TIMEOUT = 1200
 
@@ -210,7 +214,7 @@ def instance_cells(found, port):
     for instance in PARTITIONS:
         slack, outside = found[(instance, port)]
         if slack == "constant":
-            cells.append({"state": f"constant {outside}"})
+            cells.append({"state": f"held at {outside}"})
         elif slack == "none":
             cells.append({"state": "no path"})
         else:
@@ -455,6 +459,14 @@ def main():
         reason = listed(row["key"], keys) if missed else None
         row["status"] = "PASS" if not missed else ("KNOWN" if reason is not None else "FAIL")
         row["reason"] = reason or ""
+
+        # A group with no path, all of whose ports case analysis holds in all
+        # four instances, is reported as held, neither passed nor failed.
+        cells = measured.get((row["mode"], row["check"]), {})
+        ports = [port for port in cells if row["group"] != "design" and
+                 any(fnmatch.fnmatchcase(port, pattern) for pattern in GROUP_PORTS[row["group"]])]
+        if row["slack"] == "none" and ports and all(cells[port]["state"].startswith("held") for port in ports):
+            row["status"] = "HELD"
     # every timed port against its budget, worst instance
     judged = []
     for (mode, check), cells in measured.items():
@@ -502,6 +514,8 @@ def main():
             match = [row for row in ports if (row["group"], row["mode"], row["check"]) == (group, mode, check)]
             if not match:
                 cells.append("-")
+            elif match[0]["status"] == "HELD":
+                cells.append("held")
             elif match[0]["slack"] == "none":
                 cells.append("no path")
             else:
@@ -554,7 +568,13 @@ def main():
         elif row["status"] == "KNOWN":
             say(f"KNOWN {row['key']}: {float(row['slack']) if row['slack'] != 'none' else 'no path'} "
                 f"(pending: {row['reason']})")
+    # Ports that case analysis holds in all four instances are judged against
+    # no budget, so they are named here.
     say("")
+    for (mode, check), cells in sorted(measured.items()):
+        held = [f"{port} {cell['state'].split()[-1]}" for port, cell in cells.items()
+                if cell["state"].startswith("held")]
+        say(f"held by case analysis in {mode} {check}, in all four instances: {', '.join(held) or 'none'}")
     within = sum(row["status"] == "PASS" for row in judged)
     say(f"partition ports against their budgets: {within} of {len(judged)} port checks within, worst instance")
     for row in sorted(judged, key=lambda row: -row["over"]):
@@ -572,12 +592,15 @@ def main():
                 f"{-closest['over']:.3f} ns inside {closest['budget']:.3f} ns")
     if tighten:
         say(f"TIGHTENED budgets in this run: {', '.join(f'{port} by {amount:.3f} ns' for port, amount in tighten.items())}")
-    passed = sum(row["status"] != "FAIL" for row in rows) + sum(row["status"] != "FAIL" for row in judged)
+    held = [row for row in rows if row["status"] == "HELD"]
+    for row in held:
+        say(f"HELD {row['key']}: every port of the group held by case analysis in all four instances")
+    passed = sum(row["status"] not in ("FAIL", "HELD") for row in rows) + sum(row["status"] != "FAIL" for row in judged)
     failed = sum(row["status"] == "FAIL" for row in rows) + sum(row["status"] == "FAIL" for row in judged) + \
         len(broken) + len(untimed)
     say(f"paths of each session in {args.out}/MODE_CORNER_STEP.rpt and .log")
     say(f"flat timing took {time.time() - started:.0f} s")
-    say(f"{passed} passed, {failed} failed")
+    say(f"{passed} passed, {failed} failed" + (f", {len(held)} held" if held else ""))
     return 0 if failed == 0 and passed > 0 else 1
 
 
