@@ -24,12 +24,13 @@ export PARTITION_SUMMARY = $(PROJECT_DIR)/build/sme_part/reports/ihp-sg13g2/sme_
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef \
   $(PARTITION_VIEWS)/sme_part.lef
 
-# The stages up to routing time the partition by its budget model, whose
+# Placement and routing time the partition by its budget model, whose
 # checks and arrivals at each pin are that port's budgets, so that the spine
 # is closed against the one budget table in all four placements and spends
-# none of the partition's own slack. The finish, and everything that reads
-# its results, takes the partition's real timing views.
-export PARTITION_MODEL ?= budget
+# none of the partition's own slack. The clock tree stage (see there), the
+# finish, and everything that reads its results, take the partition's real
+# timing views.
+export PARTITION_MODEL ?= $(if $(filter do-cts do-4_1_cts do-4_cts,$(MAKECMDGOALS)),$(CTS_PARTITION_MODEL),budget)
 PARTITION_LIB = $(PARTITION_VIEWS)/$(if $(filter budget,$(PARTITION_MODEL)),sme_part_budget,sme_part)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib \
   $(PARTITION_LIB)_slow.lib
@@ -117,6 +118,11 @@ export MEMORY_CLOCK_LEAF = sg13g2_buf_8
 export MEMORY_CLOCK_OFFSET = 0.9
 export MEMORY_CLOCK_TOLERANCE = 0.05
 export HOLD_SLACK_MARGIN = 0.1
+# Repair after the tree against the partition's real views. The budget
+# model's ports fail there before routing, and a repair that starts with
+# failing ends sizes every cell together and takes the area from the
+# normalizers' paths, which then lose about 0.2 ns (runs/setup_margin.rst).
+export CTS_PARTITION_MODEL = views
 
 # Routing
 
