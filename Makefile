@@ -229,7 +229,7 @@ picture = QT_QPA_PLATFORM=offscreen $(call FLOW,$(1)) OPENROAD_EXE=$(OPENROAD) P
   cp $(call reports,$(1))/$(2).png $(BUILD)/$(1)/$(1)_$(subst 3_,,$(subst 6_,,$(2))).png
 
 $(eval $(call LEVEL,sme_part,,,,,,))
-$(eval $(call LEVEL,sme_top,$(VIEWS)/views.done $(VIEWS)/budget.done,$(VIEWS)/sme_part_slow.lib,sme_part,$(VIEWS)/views.done $(VIEWS)/budget.done $(PART_VIEWS) $(BUDGET_MODELS),$(BUILD)/sme_part/stamps/finish.done $(PART_VIEWS),$(BUDGET_MODELS)))
+$(eval $(call LEVEL,sme_top,$(VIEWS)/views.done $(VIEWS)/budget.done,$(VIEWS)/sme_part_slow.lib,sme_part,$(VIEWS)/views.done $(VIEWS)/budget.done $(PART_VIEWS) $(BUDGET_MODELS),$(BUILD)/sme_part/stamps/finish.done $(PART_VIEWS),$(BUDGET_MODELS) $(PART_VIEWS)))
 
 # Partition views for the top, from the routed and extracted partition:
 # abstract LEF and one timing view a corner, each corner in a session of

@@ -86,6 +86,7 @@ export STAGING_INSET = 60.0 60.0
 # ends, and its channel of 16 rows leaves the bands beside it 7.56 um more.
 export CHANNEL_ROWS = 20 20
 export MOUTH_CORRIDOR = 30.0
+export MOUTH_CORNER = 120.0 90.0 30.0
 export MACRO_HALO = 3.78
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 

@@ -101,3 +101,13 @@ foreach pattern $::env(COLUMN_PAIRS) {
     soft_blockage [expr {$west - $corridor}] $y0 $west $y1
   }
 }
+
+# Keep the global placer out of the corner beyond the right pair's upper
+# memory at its east end as well. The right normalizer has logic in the band
+# above the pair and east of it, and its nets turn north there between the
+# corridor and the east partitions' pins; with cells in the corner that turn
+# overflowed the global route in every run since the turned memories.
+lassign [lmap inst [find_memories [lindex $::env(COLUMN_PAIRS) end]] {$inst getBBox}] upper lower
+lassign [lmap size $::env(MOUTH_CORNER) {ord::microns_to_dbu $size}] width below above
+set east [expr {[$upper xMax] + $halo + [ord::microns_to_dbu $::env(MOUTH_CORRIDOR)]}]
+soft_blockage $east [expr {[$upper yMax] - $below}] [expr {$east + $width}] [expr {[$upper yMax] + $above}]
