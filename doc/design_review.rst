@@ -7,6 +7,9 @@ that was shown with a failing case, together with its fix and the test or run
 that covers it. Rows N1 and N2 come from a second reading of the plan, and
 rows F1 to F4 from the review of the floorplan revised at the RTL freeze
 (turned memories), by one reader with the requirements and the plan only.
+Rows S1 to S4 come from the review of the plan for the shift-mode budgets at
+the partition boundary after release 1.1, by one reader with the
+requirements, the plan and the design of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +181,59 @@ rows F1 to F4 from the review of the floorplan revised at the RTL freeze
        (signoff-4) over the reserve-adjusted capacity by up to 6 tracks,
        none short of tracks, around the right pair's corners; the detailed
        route is clean. Open (runs/floorplan_b.rst).
+   * - S1
+     - Holding ``rst_n`` at 1 in shift by case analysis alone hides its miss.
+       The flat check then reads the four partition pins as constant, judges
+       them against no budget and reports them as neither timed nor untimed,
+       while the scan flush releases ``rst_n`` through the bypass in test
+       mode, which then lies in no mode.
+     - high
+     - The case analysis rests on a tester rule in the specification ("Test
+       port timing"): ``rst_n`` is high from before ``scan_en`` rises until
+       after it falls. The port rules assert it, and the integration notes
+       state that the reset release in test mode is timed by no sign-off
+       mode, and that the protocol leaves two rising edges and 105 ns before
+       the first shift edge.
+     - The port-rule assertion in every scan flush, and
+       ``scripts/scan_flush.py --reset-pulse``. The flat check names held
+       ports and reports a group whose ports are all held as HELD.
+     - The scan flush of signoff-6 passes 10 of 10 with the assertion. The
+       reset pulse fails it ("rst_n changed to 0 at 385.000 ns while scan_en
+       was high", runs/shift_budgets.rst). The flat run of signoff-6 reports
+       ``rst_n`` held at 1 in all four instances in shift.
+   * - S2
+     - The conclusion that ``scan_in`` cannot meet both budgets holds only
+       for a shift clock at 50% duty. The functional budget asks for 48.8 to
+       71.3% of the period after the edge and the shift budget for at most
+       40%, but the requirements fix 20 MHz and not the duty cycle.
+     - medium
+     - The shift clock is high from 0 to 15 ns in both levels' shift
+       constraints and in the tester timing of the integration notes. The
+       lockup latches then open 15 ns after the edge.
+     - Flat timing in shift, and both levels' sign-off at the new waveform
+       (pulse width, clock gating and memory checks).
+     - ``scan_in`` at 16.1 ns against 20 ns in the worst instance, with
+       15.1 ns of hold, in signoff-6. Both levels' timing checks pass in
+       shift (runs/signoff.rst).
+   * - S3
+     - A tail flip-flop after the partition fails the floorplan and scan
+       check, which requires the partition's ``scan_out`` to reach the port
+       through buffers only. An added cell would also change equivalence.
+     - medium
+     - The tail comes from the spine's own flip-flops nearest the pin, and
+       the stitch and the check change together.
+     - The floorplan check in every placement stage follows each chain
+       through head, lockup latch, partition and tail. Equivalence and scan
+       flush of the release run.
+     - The check passes on signoff-6 (8 chains, 4 tail flip-flops each) and
+       fails on the placed top of signoff-5, whose chains have no tail.
+       Equivalence 2 of 2 and scan flush 10 of 10 in signoff-6.
+   * - S4
+     - A flip-flop beside the pin breaks the functional minimum of
+       ``scan_out`` (0.2 ns): about -0.05 to 0.15 ns at the fast corner.
+     - low
+     - The top's hold repair pads the net to the minimum with margin,
+       through the budget model's hold check.
+     - Flat timing, functional hold of ``scan_out`` against 0.2 ns in all
+       four instances.
+     - 0.502 ns in ``u_part_ne``, the lowest instance, in signoff-6.

@@ -15,6 +15,13 @@ Each figure in this guide names the run it comes from:
 =========== ========= ============================================================
 Run         Commit    Content
 =========== ========= ============================================================
+signoff-6   8012575   ``make signoff`` on a clean clone (release 1.2), with the
+                      scan tail, the shift clock high for 15 ns, ``rst_n`` held
+                      in shift, the repair after the top's tree against the
+                      partition's real views and the right pair's corner kept
+                      free of cells. Both levels' sign-off ended in SIGNOFF
+                      PASS (29 and 30 checks passed), and every own check
+                      passed, the budget check included.
 signoff-5   0e2e841   ``make signoff`` on a clean clone, with the top implemented
                       against the partition's budget model. Both levels' sign-off
                       ended in SIGNOFF PASS (29 and 30 checks passed), and every
@@ -44,7 +51,7 @@ Outline and pins
 ----------------
 
 =============================== ==============================================
-Item (signoff-4)                Value
+Item (signoff-6)                Value
 =============================== ==============================================
 Outline                         3102.72 x 2252.88 um, 6.990 mm2
 Aspect ratio                    1.377:1, width to height
@@ -107,24 +114,24 @@ the sum bounds the block's drop.
 =========== ======= ================= ================= ==========
 Level       Limit   ``VDD``           ``VSS``           Run
 =========== ======= ================= ================= ==========
-Partition   2.0%    0.094% (1.13 mV)  0.092% (1.10 mV)  signoff-4
-Top         1.0%    0.147% (1.76 mV)  0.149% (1.78 mV)  signoff-4
-Sum         3.0%    0.24%             0.24%
+Partition   2.0%    0.094% (1.13 mV)  0.092% (1.10 mV)  signoff-6
+Top         1.0%    0.155% (1.86 mV)  0.157% (1.88 mV)  signoff-6
+Sum         3.0%    0.25%             0.25%
 =========== ======= ================= ================= ==========
 
 By the limits nothing of the 3% remains for the chip, and your grid would
 have to hold the straps at the nominal voltage. By the measured drops the
-block uses at most 0.24% of each rail, which leaves about 2.76% for your
+block uses at most 0.25% of each rail, which leaves about 2.75% for your
 grid up to the TopMetal2 straps. If you take that share, check your grid
-with the block's current, about 225 mA from the 270 mW that the top's
-``ir`` check of signoff-4 solved for.
+with the block's current, about 226 mA from the 270.8 mW that the top's
+``ir`` check of signoff-6 solved for.
 
 Clock
 -----
 
 ``clk`` is the block's only clock. It runs at 6.451 ns (155 MHz) in the
-functional mode and at 50 ns (20 MHz) in the shift mode, and it enters on
-the west edge. The block's own tree runs from the ``clk`` pin to the spine's
+functional mode and at 50 ns (20 MHz) in the shift mode, high for the
+first 15 ns of each period there, and it enters on the west edge. The block's own tree runs from the ``clk`` pin to the spine's
 registers, on to each partition's ``clk`` pin and the partition's registers,
 and on a branch of its own to the memories.
 
@@ -142,14 +149,16 @@ Corner   Insertion  Spine           Spine port Partition  Partition
                                     skew (ns)  (ns)       register
                                                           skew (ns)
 ======== ========== =============== ========== ========== ==========
-slow     2.760      2.677 to 2.880  0.092      1.572      0.077
-typ      1.774      1.707 to 1.841  0.045      0.984      0.040
-fast     1.233      1.165 to 1.274  0.057      0.653      0.053
+slow     2.884      2.643 to 2.863  0.134      1.572      0.077
+typ      1.870      (not reported)  0.060      0.984      0.040
+fast     1.313      1.189 to 1.263  0.031      0.653      0.053
 ======== ========== =============== ========== ========== ==========
 
-All figures come from the functional mode in signoff-4. The top's come from
-its sign-off, which times the partitions as their timing views, and the
-partition's from its own sign-off, as the mean arrival at its registers from
+All figures come from the functional mode in signoff-6. The top's come from
+its sign-off, which times the partitions as their timing views, except the
+range of the spine's registers, which is the flow's final report and has
+the slow and fast corners only. The partition's come from its own sign-off,
+as the mean arrival at its registers from
 its ``clk`` pin. The skews are those of each level's ``clocks`` check.
 
 Balance the block in your tree by the insertion delay, so that the spine's
@@ -162,16 +171,16 @@ clock skew to that register, to reach the pin.
 The memories are clocked from their own branch, which runs about 0.9 ns
 ahead of the registers' mean at the slow corner so that their inputs meet
 hold (specification, "Clock offset of the memories"). Do not balance the
-block by the memories' clock pins. The flow's final report of signoff-4 gives
+block by the memories' clock pins. The flow's final report of signoff-6 gives
 these offsets between mean arrivals, each midway between early and late:
 
 =================================================== ============= =============
-Figure (signoff-4, flow's final report)             Slow (ns)     Fast (ns)
+Figure (signoff-6, flow's final report)             Slow (ns)     Fast (ns)
 =================================================== ============= =============
-Top's memories ahead of the spine's registers       0.857         0.353
+Top's memories ahead of the spine's registers       0.866         0.373
 A partition's memories ahead of its registers       0.942         0.386
-A partition's registers after the spine's registers 0.037 to      0.026 to
-                                                    0.119         0.057
+A partition's registers after the spine's registers 0.070 to      0.029 to
+                                                    0.121         0.049
 =================================================== ============= =============
 
 Reset
@@ -183,7 +192,7 @@ through the two-stage synchronizer ``sme_reset_sync`` at the top and again
 through one in each partition, so the release may come at any time in the
 functional mode. Inside the block every path from ``rst_n`` must arrive
 within 6.0 ns (``set_max_delay 6.0 -ignore_clock_latency``) and has no
-removal check. The flow's final report of signoff-4 gives those paths 0.870 ns
+removal check. The flow's final report of signoff-6 gives those paths 1.150 ns
 to spare at the slow corner. In the functional mode your chip need not
 time ``rst_n`` against ``clk``.
 
@@ -218,34 +227,41 @@ Hold both low in the functional mode.
 Mode      ``scan_en`` ``test_mode`` Clock
 ========= =========== ============= ======================================
 ``func``  0           0             155 MHz, period 6.451 ns
-``shift`` 1           1             20 MHz, period 50 ns
+``shift`` 1           1             20 MHz, period 50 ns, high for 15 ns
 ========= =========== ============= ======================================
 
-The top has 8 chains. Chain k runs from ``scan_in[k]`` through a segment of
+The top has 8 chains. Chain k runs from ``scan_in[k]`` through a head of
 spine flip-flops and a lockup latch, which is open while ``clk`` is low,
-into one of a partition's 2 chains, and from there to ``scan_out[k]``. Each
+into one of a partition's 2 chains, and from the partition's ``scan_out``
+through a tail of 4 spine flip-flops to ``scan_out[k]``. The tail is taken
+from the spine flip-flops nearest the partition's ``scan_out`` pin, so that
+pin drives a flip-flop beside it and not the port across the die. Each
 partition chain holds 1774 flip-flops. The lengths come from the flow's
-floorplan check of signoff-4, and ``make scan-flush`` shifted every chain of
-both levels of that run at these lengths.
+floorplan check of the release run, and ``make scan-flush`` shifted every
+chain of both levels of that run at these lengths.
 
-======= ================ ==================== ====================
-Chain   Spine segment    Partition chain      Length (flip-flops)
-======= ================ ==================== ====================
-0       812              ``u_part_sw`` 0      2586
-1       812              ``u_part_sw`` 1      2586
-2       812              ``u_part_nw`` 0      2586
-3       814              ``u_part_nw`` 1      2588
-4       812              ``u_part_se`` 0      2586
-5       812              ``u_part_se`` 1      2586
-6       812              ``u_part_ne`` 0      2586
-7       813              ``u_part_ne`` 1      2587
-======= ================ ==================== ====================
+======= ====== ==================== ====== ====================
+Chain   Head   Partition chain      Tail   Length (flip-flops)
+======= ====== ==================== ====== ====================
+0       808    ``u_part_sw`` 0      4      2586
+1       808    ``u_part_sw`` 1      4      2586
+2       808    ``u_part_nw`` 0      4      2586
+3       810    ``u_part_nw`` 1      4      2588
+4       808    ``u_part_se`` 0      4      2586
+5       808    ``u_part_se`` 1      4      2586
+6       808    ``u_part_ne`` 0      4      2586
+7       809    ``u_part_ne`` 1      4      2587
+======= ====== ==================== ====== ====================
 
-A load of the longest chain takes 2588 shift cycles, 129.4 us at 20 MHz. In
-the shift mode the constraints give every input and output a delay of 0 to
+A load of the longest chain takes 2588 shift cycles, 129.4 us at 20 MHz. The
+shift clock is high from 0 to 15 ns of each 50 ns period, so the lockup
+latches open 15 ns after the rising edge. Your tester must drive ``clk`` with
+this waveform, because a 50% duty cycle opens the latches at 25 ns and the
+partitions' ``scan_in`` then arrives after its shift budget of 20 ns. In the
+shift mode the constraints give every input and output a delay of 0 to
 20 ns (40% of the period) from the mean clock arrival at the spine's
 registers, drive the inputs with an ``sg13g2_buf_4`` and load the outputs
-with 10 fF.
+with 10 fF. ``rst_n`` is held at 1 in this mode (see below).
 
 Test port timing
 ~~~~~~~~~~~~~~~~
@@ -260,13 +276,25 @@ keeps these rules (specification, "Test port timing"):
 * A change comes after the rising edge it follows has reached the spine's
   registers, that is no sooner than the insertion delay after that edge at
   the ``clk`` pin.
+* ``rst_n`` is high from before ``scan_en`` rises until after it falls.
 
 With the 50 ns shift clock a change must therefore fall between the
 insertion delay and 4.84 ns after a rising edge at the ``clk`` pin (from
 2.76 to 4.84 ns at the slow corner), or the clock must be held until
 45.157 ns have passed. The testbench module ``sme_port_rules``
-(``tb/sme_port_rules.sv``) checks the first two rules in simulation. Your
-tester program must keep all three itself.
+(``tb/sme_port_rules.sv``) checks the first, second and fourth rules in
+simulation, in every scan flush. Your tester program must keep all four
+itself.
+
+The shift mode's constraints hold ``rst_n`` at 1 by case analysis, which the
+fourth rule makes sound, so no reset path is timed in shift. The reset
+release in test mode (``test_mode`` high, ``scan_en`` low) lies in neither
+mode, because the functional mode holds ``test_mode`` at 0, and no sign-off
+mode times it. Only the layout flow's multicycle path of 7 periods covers it.
+The scan flush releases ``rst_n`` 50 ns before a rising edge, gives that edge
+with ``scan_en`` low, and raises ``scan_en`` 50 ns before the first shift
+edge, so two rising edges and 105 ns lie between the release and the first
+shift edge. Leave at least as much on your tester.
 
 Views
 -----
@@ -412,7 +440,7 @@ left up to 7.7 ps in signoff-1, and 0.02 ns is more than twice that. In
 signoff-1 a model of the fast corner was off from slow flat timing by up to
 3.1 ns, so a model of the wrong corner fails.
 
-The views of signoff-4 passed every check within the tolerance. The worst
+The views of signoff-6 passed every check within the tolerance. The worst
 differences below, model less flat, were measured on the layouts of
 signoff-1:
 
@@ -554,41 +582,48 @@ Port                Outside,       Maximum    Outside,       Minimum
 =================== ============== ========== ============== ==========
 
 The outside delays are trial-b3's. ``scan_in`` comes from the top's lockup
-latches, which open half a period after the edge, and ``scan_out`` leaves
-through the top's own ``scan_out`` ports, so both have large budgets.
+latches, which open half a period after the edge, and ``scan_out`` then left
+through the top's own ``scan_out`` ports, so both have large budgets. Since
+release 1.2 a tail of spine flip-flops beside the pin takes ``scan_out``.
 ``scan_en`` and ``test_mode`` keep 0 to 2.6 ns, because the functional mode
 holds them. In the shift mode every port has 0 to 40% of the period. The
-partition's sign-off of signoff-4 passes against these budgets with
+partition's sign-off of signoff-6 passes against these budgets with
 +0.486 ns of setup (functional mode, slow corner) and +0.067 ns of hold
 (both modes, fast corner).
 
 ``make signoff`` writes ``runs/rebudget.rst`` and ``runs/rebudget.csv``
 (``make rebudget-table``). They give the worst slack of every port over the
 four instances before the rebudget (trial-b3) and in the flat run of the
-release run after it (signoff-5), setup at the slow corner and hold at the
+release run after it (signoff-6), setup at the slow corner and hold at the
 fast one, and the .csv also holds the shift mode and the outside delays. No
 port has a negative slack after the rebudget. The worst slack of each port
 group in the functional mode:
 
 =============== ============ ============ ============ ============ ============ ============
 Group           Setup (ns),  Setup (ns),  Setup (ns),  Hold (ns),   Hold (ns),   Hold (ns),
-                trial-b3     signoff-4    signoff-5    trial-b3     signoff-4    signoff-5
+                trial-b3     signoff-5    signoff-6    trial-b3     signoff-5    signoff-6
 =============== ============ ============ ============ ============ ============ ============
-``dsp_left``    0.774        0.686        1.131        0.301        0.337        0.310
-``dsp_right``   1.147        1.223        1.498        0.360        0.400        0.387
-``cmd``         2.924        2.784        3.029        0.310        0.419        0.459
-``sts``         3.054        2.781        2.817        0.320        0.288        0.551
-``res``         3.987        4.356        4.287        0.223        0.221        0.324
-``res_credit``  2.427        1.595        2.891        0.393        0.489        0.471
-``rst_n``       2.043        0.528        2.133        0.602        1.077        0.692
-``scan``        0.871        1.054        0.660        0.388        0.353        0.464
+``dsp_left``    0.774        1.131        0.874        0.301        0.310        0.277
+``dsp_right``   1.147        1.498        1.322        0.360        0.387        0.425
+``cmd``         2.924        3.029        2.571        0.310        0.459        0.494
+``sts``         3.054        2.817        2.531        0.320        0.551        0.466
+``res``         3.987        4.287        4.305        0.223        0.324        0.324
+``res_credit``  2.427        2.891        2.564        0.393        0.471        0.514
+``rst_n``       2.043        2.133        2.235        0.602        0.692        0.993
+``scan``        0.871        0.660        1.040        0.388        0.464        0.518
 =============== ============ ============ ============ ============ ============ ============
 
 How the spine is held to the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's flow times the partition by a budget model from the floorplan to
-routing, and by the partition's real timing views only from the finish on.
+The top's flow times the partition by a budget model in placement and
+global and detailed routing, and by the partition's real timing views in
+the clock tree stage and from the finish on. The repair after the tree
+reads the real views because the budget model's ports fail there before
+routing, and a repair that starts with failing ends resizes every cell of
+the spine and took about 0.2 ns from the normalizers' paths in signoff-5
+(``runs/setup_margin.rst``). The repair at global route closes those ports
+against the budget model again.
 The real views carry the partition's own paths behind each pin, so a top
 closed against them sees the slack that the partition leaves behind each
 budget and can spend it. In signoff-4, built that way, the spine missed
@@ -637,31 +672,32 @@ slow corner, and hold against the minimum at the fast corner. A port
 outside its budget fails ``make flat-timing`` unless ``signoff/pending``
 lists it with its figure (keys ``flat-budget-MODE-CHECK-PORT``), and
 ``FLAT_TIGHTEN="PORT=NS"`` makes a budget tighter for one run to show the
-check failing. In signoff-5 every functional budget holds in all four
-instances, the closest being ``scan_out[1]`` of ``u_part_sw``, 0.028 ns
-inside its setup budget of 4.3 ns, and ``dsp_right_data[8]`` of
-``u_part_nw``, 0.077 ns above its hold budget of 0.15 ns
+check failing. In signoff-6 every functional budget holds in all four
+instances, the closest being ``dsp_left_addr[7]`` of ``u_part_se``, 0.018 ns
+inside its setup budget of 2.5 ns, and ``dsp_left_data[47]`` of
+``u_part_sw``, 0.069 ns above its hold budget of 0.1 ns
 (``runs/budget_closure.rst`` gives the seven groups that signoff-4 missed,
-before and after). Three shift-mode budgets are missed by construction and
-are listed:
+before and after). The three shift-mode ports that signoff-5 missed now meet
+their budgets or are held (``runs/shift_budgets.rst``):
 
-=================== ============ ============== ==========================================
-Port                Budget (ns)  Outside (ns)   Reason
-=================== ============ ============== ==========================================
-``scan_in``         20.0         25.8           Launched by the top's lockup latches, which
-                                                open half a period after the edge
-``scan_out``        20.0         21.7           Captured by the top's lockup latches, which
-                                                open half a period after the edge
-``rst_n``           20.0         23.9           In test mode it comes from the top's own
-                                                ``rst_n`` port, whose budget is 40% of the
-                                                period before the spine's buffers
-=================== ============ ============== ==========================================
+============ ============ =============== =============== =========================================
+Port         Budget (ns)  signoff-5 (ns)  signoff-6 (ns)  Change
+============ ============ =============== =============== =========================================
+``scan_in``  20.0         25.8            16.1            The shift clock is high for 15 ns, so the
+                                                          lockup latches open 15 ns after the edge
+``scan_out`` 20.0         21.7            1.7             A tail of spine flip-flops beside the pin
+                                                          takes the chain, not the top's port
+``rst_n``    20.0         23.9            held at 1       The tester keeps ``rst_n`` high across
+                                                          shift, and the top's shift constraints
+                                                          hold it at 1
+============ ============ =============== =============== =========================================
 
-The ports were rebudgeted once, from trial-b3, and the budgets stay as they
-are. These three would need a second rebudget of the shift mode or a change
-of the scan structure. They hold
-no risk to the partition, whose shift-mode setup slack is above 20 ns at
-every port.
+In signoff-5 ``scan_out`` ran straight to the top's ``scan_out`` port, whose
+own shift budget is 20 ns, so the partition saw 20 ns plus the spine's wire.
+The first tail flip-flop sits beside the pin, and the top's hold repair pads
+that net to the functional minimum of 0.2 ns with margin (0.502 ns in
+``u_part_ne``, the lowest instance). The budget table was not changed for
+any of the three.
 
 Flat timing
 -----------
@@ -696,60 +732,63 @@ File                                          Content
                                               delay over the four instances, with its budget
 ============================================= ===============================================
 
-These lines come from the flat timing of signoff-4, one block for each mode
+These lines come from the flat timing of signoff-6, one block for each mode
 and corner:
 
 .. code-block:: text
 
-   func slow setup: worst slack 0.323 ns, TNS 0.000 ns, 0 failing endpoints
-   func slow setup:      0.323  u_norm_left.divisor[28]$_DFF_P_/Q -> u_norm_left.g_divider[3].u_divider.rem_c[13]$_DFF_P_/D (inside top)
-   func slow setup:   rst_n         0.528  u_part_se: u_reset_sync.stage2$_DFF_PN0_/Q -> u_part_se/u_reset_sync.stage2$_DFF_PN0_/RESET_B
+   func slow setup: worst slack 0.148 ns, TNS 0.000 ns, 0 failing endpoints
+   func slow setup:      0.148  u_output.current[0]$_DFFE_PP0P_/Q -> u_output.m_tdata[24]$_DFFE_PP0P_/D (inside top)
+   func slow setup:   rst_n         2.235  u_part_se: u_reset_sync.stage2$_DFF_PN0_/Q -> u_part_se/u_reset_sync.stage2$_DFF_PN0_/RESET_B
 
 .. code-block:: text
 
-   func fast hold: worst slack 0.069 ns, TNS 0.000 ns, 0 failing endpoints
-   func fast hold:      0.069  u_part_se/u_rowbuf.right_write_data[20]$_DFF_P_/Q -> u_part_se/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[20] (inside u_part_se)
-   func fast hold:   res           0.221  u_part_nw: u_part_nw/u_drain.res_data[31]$_DFF_P_/Q -> u_output.west_data[63]$_DFF_P_/D
+   func fast hold: worst slack 0.070 ns, TNS 0.000 ns, 0 failing endpoints
+   func fast hold:      0.070  u_part_nw/u_rowbuf.right_write_data[20]$_DFF_P_/Q -> u_part_nw/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[20] (inside u_part_nw)
+   func fast hold:   scan          0.518  u_part_sw: u_part_sw/u_drain.res_data[23]$_DFF_P_/Q -> u_output.west_data[10]$_DFF_P_/SCD
 
 .. code-block:: text
 
-   shift slow setup: worst slack 7.302 ns, TNS 0.000 ns, 0 failing endpoints
-   shift slow setup:      7.302  rst_n -> s_left_tready (inside top)
-   shift slow setup:   rst_n        19.935  u_part_se: rst_n -> u_part_se/u_part_gate.u_cell/GATE
+   shift slow setup: worst slack 13.161 ns, TNS 0.000 ns, 0 failing endpoints
+   shift slow setup:     13.161  u_dispatch.last_q1[3]$_DFF_PP0_/Q -> scan_lockup_4/D (inside top)
+   shift slow setup:   scan         32.815  u_part_se: scan_lockup_4/Q -> u_part_se/u_winner.st_last_pass[1]$_DFF_PP0_/SCD
 
 .. code-block:: text
 
-   shift fast hold: worst slack 0.069 ns, TNS 0.000 ns, 0 failing endpoints
-   shift fast hold:      0.069  u_part_se/u_rowbuf.right_write_data[20]$_DFF_P_/Q -> u_part_se/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[20] (inside u_part_se)
-   shift fast hold:   res           0.221  u_part_nw: u_part_nw/u_drain.res_data[31]$_DFF_P_/Q -> u_output.west_data[63]$_DFF_P_/D
+   shift fast hold: worst slack 0.070 ns, TNS 0.000 ns, 0 failing endpoints
+   shift fast hold:      0.070  u_part_nw/u_rowbuf.right_write_data[20]$_DFF_P_/Q -> u_part_nw/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[20] (inside u_part_nw)
+   shift fast hold:   res           0.324  u_part_se: u_part_se/u_drain.res_data[1]$_DFF_P_/Q -> u_output.near_data[65]$_DFF_P_/D
 
 The whole block meets setup and hold in both modes, and every partition
-port has a path with positive slack. In the ``make signoff`` of signoff-4
-the step first failed on a fault of the script: the timer gave a partition
-input pin no slack once a diode without timing arcs shared its net
-(``pin_diode_*``, new in that partition), so all 644 input rows failed. The
-script now takes such a pin's slack from the worst path through it (commit
-2eb924c), and ``make flat-timing``, ``make rebudget-table`` and
-``make views`` were run again on the same build: 36 passed, 0 failed, and
-all 796 pins timed. The lines above are from that rerun.
+port has a path with positive slack, except ``rst_n`` in the shift mode,
+which case analysis holds at 1 in all four instances:
+
+.. code-block:: text
+
+   held by case analysis in shift setup, in all four instances: rst_n 1, scan_en 1, test_mode 1
+   HELD flat-timing-setup-shift-rst_n: every port of the group held by case analysis in all four instances
+   828 passed, 0 failed, 2 held
+
+In signoff-4 the step first failed on a fault of the script: the timer gave
+a partition input pin no slack once a diode without timing arcs shared its
+net (``pin_diode_*``), so all 644 input rows failed. The script takes such a
+pin's slack from the worst path through it since commit 2eb924c.
 
 Not run or not checked
 ----------------------
 
-* The views of signoff-5 were built and passed every check (``make views``:
+* The views of signoff-6 were built and passed every check (``make views``:
   signed 4, GDS 8, pins 12 and the timing comparison of both modes at three
   corners, within 0.02 ns). The wrong-corner and bad-abstract failing
   cases and the worst-difference figures quoted in Views were run on
-  signoff-1 and not repeated. The other figures of this guide that name
-  signoff-4 (outline, supply, clock, flat-timing lines and views) were not
-  updated from signoff-5, whose partition is the same and whose spine was
-  placed anew. Its sign-off figures are in ``runs/signoff.rst``.
+  signoff-1 and not repeated.
 * Flat timing checks setup at the slow corner and hold at the fast corner
   only. The typical corner is timed by the sign-off alone, with the
   partitions as their timing views.
-* Three shift-mode budgets (``scan_in``, ``scan_out``, ``rst_n``) are
-  missed by construction and stay on ``signoff/pending`` (see How the spine
-  is held to the budgets). Every functional budget holds.
+* ``rst_n`` is held at 1 in the shift mode, on the tester rule of Test port
+  timing, so the reset release in test mode is timed by no sign-off mode,
+  only by the layout flow's multicycle path. The 15 ns high phase of the
+  shift clock is a rule for your tester, which no bench here runs.
 * The budget model's setup margin was carried to flat timing at 0.1 and
   0.3 ns only (``runs/budget_closure.rst``).
 * No crosstalk, dynamic drop or current density was analysed, and no view
@@ -758,9 +797,9 @@ Not run or not checked
 * The DRC deck's density rules were not run, and DRC and LVS treat the
   memories as black boxes.
 * The routed netlists are proven equal to the RTL with ``scan_en`` and
-  ``test_mode`` at 0 only, by ``make equiv`` in signoff-5. The sign-off's
+  ``test_mode`` at 0 only, by ``make equiv`` in signoff-6. The sign-off's
   own comparison with the RTL leaves 69 of the top's 21318 and 266 of the
-  partition's 12372 compare points to 20000 random cycles in signoff-5. The scan chains
+  partition's 12372 compare points to 20000 random cycles in signoff-6. The scan chains
   are only shifted, in the simulator, by ``make scan-flush``. No test
   patterns were generated and no fault coverage was measured.
 * The test port rule is checked in simulation on its setup side only. Its
@@ -768,8 +807,8 @@ Not run or not checked
   by ``set_false_path -hold``) and the tester program are not checked.
 * The views' checks do not compare pin capacitances, and the effect of the
   long input wires on a real driver was measured in signoff-1 only.
-* The top's global route of signoff-5 has 46 edges over the router's
-  reserve-adjusted capacity around the right staging pair (59 in
-  signoff-4), by up to 7 tracks and none short of tracks in the router's
+* The top's global route of signoff-6 has 8 edges over the router's
+  reserve-adjusted capacity around the corners of both staging pairs (46 in
+  signoff-5), each by one track and none short of tracks in the router's
   last pass, and stays on ``signoff/pending``. The detailed route has no
   marker.

@@ -1,6 +1,73 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 8012575. ``make signoff`` ran once on a clean clone of
+it (run signoff-6, 179 minutes): both levels were rebuilt to GDS, both
+whole sign-off runs ended in SIGNOFF PASS, and equivalence, the scan flush,
+the four-state reset check, flat timing with the budget check, the rebudget
+table and the views all passed. The commit after it adds that run's records
+to ``runs/`` and its figures to the README and the documents, and changes
+no file that the build reads.
+
+Changes since 1.1:
+
+* Each top scan chain ends in a tail of 4 spine flip-flops, taken from
+  those nearest the partition's ``scan_out`` pin, instead of running from
+  the partition straight to the top's port. No cell is added. The
+  partition's shift-mode outside delay of ``scan_out`` falls from 21.7 ns to
+  at most 1.7 ns, and the hold repair pads each pin's net to at least
+  0.50 ns against the functional minimum of 0.2 ns. The floorplan check
+  follows every chain through head, lockup latch, partition and tail.
+* The shift clock is high from 0 to 15 ns of its 50 ns period at both
+  levels, so the lockup latches open 15 ns after the edge and ``scan_in``
+  arrives by 16.1 ns against 20 ns. The partition's shift constraints
+  changed in that waveform alone, and its layout did not change.
+* The specification states the tester rule that ``rst_n`` stays high from
+  before ``scan_en`` rises until after it falls. The port rules assert it
+  in every scan flush, ``scripts/scan_flush.py --reset-pulse`` shows it
+  failing, and the top's shift constraints hold ``rst_n`` at 1. Flat timing
+  names every port that case analysis holds and reports the shift-mode
+  ``rst_n`` group as held.
+* The top's repair after the clock tree times the partition by its real
+  views instead of the budget model, which left ports failing there and
+  made the repair resize the whole spine (``runs/setup_margin.rst``).
+* The top's placer is kept out of a corner beside the right staging pair's
+  upper memory, where the global route overflowed in every layout since the
+  turned memories: 8 edges instead of 46.
+* The three shift-mode rows left ``signoff/pending``. The budget table, the
+  locked limits and the RTL did not change, and no instance has constraints
+  of its own.
+
+Sign-off of the release run:
+
+* ``sme_part``: SIGNOFF PASS, 29 checks passed (setup +0.486 ns, hold
+  +0.067 ns, static drop 0.09%).
+* ``sme_top``: SIGNOFF PASS, 30 checks passed (setup +0.146 ns, hold
+  +0.079 ns, static drop 0.16%, 6.990 mm2 at 1.377:1, 270.8 mW).
+* Own checks: equivalence 2 of 2, scan flush 10 of 10, four-state reset 11
+  of 11, flat timing 828 passed with the ``rst_n`` group held in shift
+  (setup +0.148 ns, hold +0.070 ns, with all 794 port budget checks
+  within), rebudget table with no negative slack, views with every check
+  passed.
+
+Releases 1.0 and 1.1 stay buildable: the build commits of signoff-4
+(d28a4c2, the build of 1.0) and of 1.1 (0e2e841) were rebuilt on clean
+clones for the comparison in ``runs/setup_margin.rst`` and gave their
+recorded figures.
+
+What stays open:
+
+* The top's global route shows 8 gcell edges over the router's
+  reserve-adjusted capacity, each by one track; the detailed route is clean.
+* The top's setup margin is +0.146 ns, set by two long nets of the output
+  unit (``runs/setup_margin.rst``).
+* The reset release in test mode is timed by no sign-off mode.
+* Eight surviving mutants are argued equivalent in the testbench notes, not
+  caught by a test.
+
 Release 1.1
 -----------
 

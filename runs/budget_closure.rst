@@ -75,7 +75,8 @@ Port                Budget   ``u_part_sw``  ``u_part_nw``  ``u_part_se``  ``u_pa
 
 Each cell gives signoff-4, then signoff-5. ``scan_out`` moved closer to its
 budget in the west instances (4.272 and 4.256 ns), because its nets to the
-lockup latches were made longer to serve the others, and stays inside it.
+top's ``scan_out`` ports were made longer to serve the others, and stays
+inside it.
 
 Causes and what moved
 ---------------------
@@ -131,10 +132,13 @@ each ran on one or two small buffers across the spine (``res_credit`` from
 strong first stage with repeaters every 280 um (``res_credit``: six
 ``sg13g2_inv_4``).
 
-``scan_out``. The path from ``u_part_ne``'s ``scan_out[1]`` to its lockup
-latch ran on two ``sg13g2_buf_2`` across the spine, 0.036 ns over the
-budget. It now runs on ``sg13g2_inv_16`` and ``sg13g2_inv_8`` repeaters,
-with two hold buffers in front of the latch.
+``scan_out``. The path from ``u_part_ne``'s ``scan_out[1]`` to the top's
+``scan_out`` port ran on two ``sg13g2_buf_2`` across the spine, 0.036 ns
+over the budget. It now runs on ``sg13g2_inv_16`` and ``sg13g2_inv_8``
+repeaters, with two hold buffers in front of the port. (An earlier version
+of this record had the path end at a lockup latch. The latches stand only
+ahead of the partitions' ``scan_in``; since release 1.2 a tail of spine
+flip-flops beside the pin takes ``scan_out``, ``shift_budgets.rst``.)
 
 The budget check
 ----------------
@@ -181,5 +185,5 @@ Not checked
 
 The margin's three settings between 0.1 and 0.3 ns that were only routed
 globally were not carried to flat timing. The shift mode's budgets of
-``scan_in``, ``scan_out`` and ``rst_n`` are missed by construction (the
-integration notes, "Partition port budgets") and stay on the pending list.
+``scan_in``, ``scan_out`` and ``rst_n`` were missed in this run and were
+met or held in release 1.2 (``shift_budgets.rst``).

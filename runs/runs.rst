@@ -31,6 +31,13 @@ trial-c1    (work)   sme_top   routed     +0.200  0       +0.080   99        0  
 trial-c2    6d5ad70  sme_top   routed     +0.160  0       +0.080   46        0     6.990
 signoff-5   0e2e841  sme_part  sign-off   +0.486  0       +0.067   0         0     1.322
 signoff-5   0e2e841  sme_top   sign-off   +0.130  0       +0.077   46        0     6.990
+tail-1      af32344  sme_top   routed     +0.180  0       +0.070   60        0     6.990
+trial-d1    (work)   sme_top   routed     +0.070  0       +0.070   68        0     6.990
+trial-d2    (work)   sme_top   routed     +0.050  0       +0.070   58        0     6.990
+trial-d3    b2b2fb1  sme_top   routed     +0.420  0       +0.070   60        0     6.990
+trial-d4    f3f1896  sme_top   routed     +0.500  0       +0.060   8         0     6.990
+signoff-6   8012575  sme_part  sign-off   +0.486  0       +0.067   0         0     1.322
+signoff-6   8012575  sme_top   sign-off   +0.146  0       +0.079   8         0     6.990
 =========== ======== ========= ========== ======= ======= ======== ========= ===== ==========
 
 \* Hold at the memory pins before the memory clock branch exists (slow corner).
@@ -42,7 +49,12 @@ trial-b3's). The top's overflow counts edges over the router's
 reserve-adjusted capacity. trial-c1 and trial-c2 are the top against the partition's budget model on
 the partition of signoff-4, with 0.3 and 0.1 ns of setup margin; trial-c1
 was not committed as built (its margin changed before 6d5ad70).
-signoff-2a and signoff-2b are the sign-off
+tail-1 is the top with the scan tail stitch and the shift
+constraints of release 1.2, and trial-d1 to trial-d4 its repair and
+placement trials (``setup_margin.rst``); trial-d1 and trial-d2 were not
+committed as built. Their figures are the flow's final report, which timed
+trial-d3 at +0.420 ns and trial-d4 at +0.500 ns where the sign-off gave
++0.397 and +0.146 ns. signoff-2a and signoff-2b are the sign-off
 command's whole runs of the partition in release runs of ``make signoff``;
 the top runs of both were not carried to the end (``burn_down.rst``).
 
@@ -56,8 +68,14 @@ Records
 * ``bench.rst``: throughput, random start states and the sign-off build of
   the testbench.
 * ``signoff.rst``: the whole sign-off runs of both levels of the release
-  run (signoff-5); signoff-1's and signoff-4's are in the history of that
-  file.
+  run (signoff-6); signoff-1's, signoff-4's and signoff-5's are in the
+  history of that file.
+* ``shift_budgets.rst``: the shift-mode budgets of ``scan_in``,
+  ``scan_out`` and ``rst_n`` per instance before and after release 1.2,
+  with the checks seen failing.
+* ``setup_margin.rst``: why the top lost setup margin under the budget
+  model, the repair and placement trials, and the global route's overflow
+  (tail-1, trial-d1 to trial-d4).
 * ``flat_timing.rst``: the first flat timing run of the top with its four
   partitions, and each partition port's worst slack over the placements.
 * ``floorplan_b.rst``: the turned-memory floorplan on one partition and the

@@ -17,17 +17,17 @@ sme_part,wire_length_um,1.07763e+06
 sme_top,bench_cycles,92352
 sme_top,bench_cycles_per_pixel,8.2632
 sme_top,bench_pass_overhead_pct,3.29
-sme_top,cell_area_um2,755990
+sme_top,cell_area_um2,759807
 sme_top,core_area_um2,6.96229e+06
 sme_top,die_area_um2,6.99006e+06
 sme_top,die_aspect_ratio,1.37722
 sme_top,excepted_endpoints,6
-sme_top,exceptions,6
-sme_top,hold_slack_ns,0.07656
+sme_top,exceptions,7
+sme_top,hold_slack_ns,0.079032
 sme_top,max_delays_ns,6
 sme_top,period_ns,6.451
-sme_top,power_mw,270.274
-sme_top,setup_slack_ns,0.129935
+sme_top,power_mw,270.759
+sme_top,setup_slack_ns,0.14616
 sme_top,synth_cells,32837
-sme_top,timed_endpoints,28583
-sme_top,wire_length_um,2.65121e+06
+sme_top,timed_endpoints,28268
+sme_top,wire_length_um,2.65737e+06
