@@ -81,8 +81,9 @@ set_output_delay {*}$outside -max 0.9 [get_ports {res_valid res_last}]
 set_output_delay {*}$outside -min 0.05 [get_ports res_last]
 set_output_delay {*}$outside -min 0.10 [get_ports res_valid]
 
-# Scan ports through the top's lockup latches, which open half a period
-# after the edge. scan_en and test_mode are held in this mode.
+# scan_in comes from the top's lockup latches, which open half a period
+# after the edge, and scan_out goes to the first flop of the spine's tail.
+# scan_en and test_mode are held in this mode.
 set_input_delay {*}$outside -max 4.6 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 3.15 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 4.3 [get_ports {scan_out*}]

@@ -142,7 +142,7 @@ modes = ["func"]
 output_ns = [0.05, 0.9]
 load_ff = 10
 
-# scan ports through the top's lockup latches, and test ports held in this mode
+# scan_in from the top's lockup latches, scan_out to the spine's tail, and test ports held in this mode
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
