@@ -30,6 +30,8 @@ GROUP_PORTS = {"dsp_left": ["dsp_left_*"], "dsp_right": ["dsp_right_*"], "cmd": 
                "scan": ["scan_in*", "scan_out*"]}
 PARTITIONS = ["u_part_sw", "u_part_nw", "u_part_se", "u_part_ne"]
 SESSION_TIMEOUT = 1200
+# speed grades, each with the suffix of its functional constraint files
+GRADES = {"155": "", "180": "_180"}
 
 # A bus whose bits lie closer than this in slack and outside delay takes one
 # row. It is half the 0.1 ns step of the partition's port budgets.
@@ -346,6 +348,8 @@ def main():
                         help="port table, written as TABLE.csv and TABLE.rst")
     parser.add_argument("--note", default=os.environ.get("FLAT_NOTE", ""),
                         help="a sentence for the port table's header, such as what the layouts are")
+    parser.add_argument("--grade", choices=sorted(GRADES), default="155",
+                        help="speed grade, whose functional constraints are read")
     parser.add_argument("--tighten", action="append", default=[], metavar="PORT=NS",
                         help="make a port's budget NS tighter in this run, to see the budget check fail")
     args = parser.parse_args()
@@ -386,7 +390,8 @@ def main():
         return 1
     args.out.mkdir(parents=True, exist_ok=True)
     started = time.time()
-    say(f"top {shown(top_run)}, partition {shown(part_run)}, partition timing views {shown(views)}")
+    say(f"top {shown(top_run)}, partition {shown(part_run)}, partition timing views {shown(views)}, "
+        f"{args.grade} MHz grade")
     say("The top's port delays count from the spine's own mean clock arrival, over its registers alone with the "
         "partitions as macros, as sign-off times the top. Each partition's outside delays count from the "
         "partition's own reference register in that instance.")
@@ -403,7 +408,8 @@ def main():
         stem = args.out / f"{mode}_{corner}"
         for suffix in ("part", "budgets", "sdc", "rows", "ports", "misses"):
             stem.with_suffix(f".{suffix}").unlink(missing_ok=True)
-        environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(args.out), **files)
+        environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(args.out),
+                           FLAT_GRADE=GRADES[args.grade], **files)
         environment.pop("FLOW_SCAN_FREE", None)
         begun = time.time()
         for step in STEPS:

@@ -9,6 +9,10 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set root [file normalize [file dirname [info script]]/..]
+
+# The functional constraints are the speed grade's own, and both grades
+# share the shift constraints.
+set grade [expr {$mode eq "func" ? $::env(FLAT_GRADE) : ""}]
 set side [dict get {slow max fast min} $corner]
 set check [dict get {slow setup fast hold} $corner]
 set partitions {u_part_sw u_part_nw u_part_se u_part_ne}
@@ -89,7 +93,7 @@ if {$step eq "part"} {
   read_verilog $::env(FLAT_PART_NETLIST)
   link_design sme_part
   read_spef $::env(FLAT_PART_SPEF)
-  source $root/constraints/sme_part_$mode.sdc
+  source $root/constraints/sme_part${grade}_$mode.sdc
   set reference [lindex $outside 3]
   set mean [mean_clock_arrival clk]
 
@@ -121,7 +125,7 @@ if {$step eq "spine"} {
     }
   }
   read_spef $::env(FLAT_TOP_SPEF)
-  source $root/constraints/sme_top_$mode.sdc
+  source $root/constraints/sme_top${grade}_$mode.sdc
   set reference [lindex $outside 3]
   set mean [mean_clock_arrival clk]
   write_sdc -no_timestamp $out/${mode}_$corner.sdc
@@ -186,7 +190,7 @@ foreach {name pattern} {setup {set_clock_uncertainty -setup ([0-9.]+)} hold {set
   dict set uncertainty $name $value
 }
 set period [get_property [get_clocks clk] period]
-say [format "read sme_top_$mode.sdc as the spine session read it: top port delays count from the spine's own mean clock arrival, at %s (%.3f ns from the edge), partition registers excluded (%s)" \
+say [format "read sme_top${grade}_$mode.sdc as the spine session read it: top port delays count from the spine's own mean clock arrival, at %s (%.3f ns from the edge), partition registers excluded (%s)" \
   [get_full_name $reference] [get_property $reference arrival_${side}_rise] [seconds]]
 
 # worst slack and total negative slack
