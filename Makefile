@@ -27,6 +27,11 @@ VIEWS := $(BUILD)/sme_part/views
 PART_VIEWS := $(VIEWS)/sme_part.lef $(VIEWS)/sme_part_slow.lib $(VIEWS)/sme_part_typ.lib $(VIEWS)/sme_part_fast.lib
 BUDGET_MODELS := $(foreach corner,slow typ fast,$(VIEWS)/sme_part_budget_$(corner).lib)
 
+# Both speed grades share one layout, which the flow implements at the
+# faster grade's functional constraints, the tighter of the two.
+FLOW_GRADE := 180
+flow_sdc = $(ROOT)/constraints/$(1)_$(FLOW_GRADE)_func.sdc
+
 # known misses of the project, which the route checks let through
 PENDING := $(ROOT)/signoff/pending
 
@@ -135,20 +140,20 @@ $(1)-finish: $(BUILD)/$(1)/stamps/finish.done
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish
 
 $(BUILD)/$(1)/stamps/synth.sig: FORCE $(2)
-	$$(call signature,Synthesis,$(ROOT)/flow/$(1)/config.mk,$(RTL) $(ROOT)/constraints/$(1)_func.sdc $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk $(3))
+	$$(call signature,Synthesis,$(ROOT)/flow/$(1)/config.mk,$(RTL) $(call flow_sdc,$(1)) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk $(3))
 
 $(BUILD)/$(1)/stamps/synth.done: $(BUILD)/$(1)/stamps/synth.sig
 	@echo "== $(1): synthesis"
 	@mkdir -p $(BUILD)/$(1)/synth $(call results,$(1)) $(call reports,$(1)) $(call logs,$(1))
 	cd $(BUILD)/$(1)/synth && env SYNTH_TOP=$(1) SYNTH_FILES="$(RTL)" \
-	  SYNTH_SDC=$(ROOT)/constraints/$(1)_func.sdc FLOW_SCAN_FREE=1 \
+	  SYNTH_SDC=$(call flow_sdc,$(1)) FLOW_SCAN_FREE=1 \
 	  SYNTH_MACRO_LIBS="$(SRAM_SLOW_LIB) $(3)" SYNTH_MACRO_LEFS="$(SRAM_LEF)" \
 	  SYNTH_BLACKBOXES="$(4)" SYNTH_REPORTS=$(BUILD)/$(1)/synth \
 	  SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
 	  $(SYNTH_CMD) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
-	cp $(ROOT)/constraints/$(1)_func.sdc $(call results,$(1))/1_2_yosys.sdc
+	cp $(call flow_sdc,$(1)) $(call results,$(1))/1_2_yosys.sdc
 	$$(call FLOW,$(1)) do-1_synth
 	@cat $(BUILD)/$(1)/synth/synth_results.txt
 	@touch $$@
@@ -162,7 +167,7 @@ $(BUILD)/$(1)/stamps/floorplan.done: $(BUILD)/$(1)/stamps/floorplan.sig
 	@touch $$@
 
 $(BUILD)/$(1)/stamps/place.sig: FORCE $(BUILD)/$(1)/stamps/floorplan.done
-	$$(call signature,Placement,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/2_floorplan.odb $(call results,$(1))/2_floorplan.sdc $(ROOT)/flow/$(1)/pins.tcl $(PLACE_SCRIPTS) $(7))
+	$$(call signature,Placement,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/2_floorplan.odb $(call results,$(1))/2_floorplan.sdc $(ROOT)/flow/$(1)/pins.tcl $(wildcard $(ROOT)/flow/$(1)/unit_place.tcl) $(PLACE_SCRIPTS) $(7))
 
 $(BUILD)/$(1)/stamps/place.done: $(BUILD)/$(1)/stamps/place.sig
 	@echo "== $(1): placement"
@@ -174,7 +179,7 @@ $(BUILD)/$(1)/stamps/place.done: $(BUILD)/$(1)/stamps/place.sig
 	@touch $$@
 
 $(BUILD)/$(1)/stamps/cts.sig: FORCE $(BUILD)/$(1)/stamps/place.done
-	$$(call signature,Clock tree,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc $(ROOT)/constraints/$(1)_func.sdc $(CTS_SCRIPTS) $(7))
+	$$(call signature,Clock tree,$(ROOT)/flow/$(1)/config.mk,$(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc $(call flow_sdc,$(1)) $(CTS_SCRIPTS) $(7))
 
 $(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.sig
 	@echo "== $(1): clock tree"
@@ -235,12 +240,12 @@ $(eval $(call LEVEL,sme_top,$(VIEWS)/views.done $(VIEWS)/budget.done,$(VIEWS)/sm
 # abstract LEF and one timing view a corner, each corner in a session of
 # its own.
 $(BUILD)/sme_part/stamps/views.sig: FORCE $(BUILD)/sme_part/stamps/finish.done
-	$(call signature,Views,$(ROOT)/flow/sme_part/config.mk,$(call results,sme_part)/6_final.odb $(call results,sme_part)/6_final.spef $(ROOT)/constraints/sme_part_func.sdc $(ROOT)/flow/views.tcl)
+	$(call signature,Views,$(ROOT)/flow/sme_part/config.mk,$(call results,sme_part)/6_final.odb $(call results,sme_part)/6_final.spef $(call flow_sdc,sme_part) $(ROOT)/flow/views.tcl)
 
 $(VIEWS)/views.done: $(BUILD)/sme_part/stamps/views.sig
 	@echo "== sme_part: views"
 	@mkdir -p $(VIEWS)
-	sed '/set_driving_cell/d' $(ROOT)/constraints/sme_part_func.sdc > $(VIEWS)/sme_part_views.sdc
+	sed '/set_driving_cell/d' $(call flow_sdc,sme_part) > $(VIEWS)/sme_part_views.sdc
 	for corner in slow typ fast; do \
 	  $(call FLOW,sme_part) VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) FLOW_SCAN_FREE=0 \
 	    RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner run || exit 1; \

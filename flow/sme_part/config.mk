@@ -7,9 +7,10 @@ export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export FLOW_DIR = $(PROJECT_DIR)/flow
 export LEVEL_DIR = $(FLOW_DIR)/sme_part
 
-# The functional constraints with scan left free, also after synthesis,
-# where the flow no longer exports SDC_FILE.
-export SDC_FILE = $(PROJECT_DIR)/constraints/sme_part_func.sdc
+# The functional constraints of the 180 MHz grade, the tighter of the two,
+# with scan left free, also after synthesis, where the flow no longer
+# exports SDC_FILE.
+export SDC_FILE = $(PROJECT_DIR)/constraints/sme_part_180_func.sdc
 export LEVEL_SDC = $(SDC_FILE)
 export FLOW_SCAN_FREE = 1
 
@@ -45,9 +46,12 @@ export MEMORY_STRAP_BARS = 4
 export MEMORY_STRAP_WIDTH = 2.0
 export MEMORY_GRID_HALO = 1.0
 
-# Utilization of the placed partition, cells and memories over its area,
-# and the growth of the cell area from synthesis to placement that sizes it.
-export PARTITION_UTILIZATION = 0.74
+# The core's width, fixed with the outline, and the highest utilization of
+# the placed partition, cells and memories over its core, with the growth of
+# the cell area from synthesis to placement that estimates it. At 0.76 the
+# logic area east of the memories reaches about 80% density.
+export PARTITION_CORE_WIDTH = 1538.40
+export PARTITION_UTILIZATION = 0.76
 export PLACEMENT_GROWTH = 0.06
 
 # Memory group: pairs from the west edge, each named by a pattern of its

@@ -35,12 +35,19 @@ set cell_area [expr {$cell_area * (1.0 + $::env(PLACEMENT_GROWTH))}]
 
 # Take the height from the turned memories, which stand upright in the south
 # with a keep-out above and below, and a strip of rows along the spine edge
-# for the pins and the row copy's capture registers. Take the width from the
-# area at the target utilization.
+# for the pins and the row copy's capture registers. The width is fixed
+# since the outline of release 1.0, so the cells must fit it by density.
 set macro_rows [expr {([$sram getWidth] + 2 * [ord::microns_to_dbu $::env(MACRO_HALO)] + $row - 1) / $row}]
 set height [expr {($macro_rows + $::env(SPINE_STRIP_ROWS)) * $row}]
-set area [expr {($cell_area + $macro_area) / $::env(PARTITION_UTILIZATION)}]
-set width [expr {int(ceil($area / $height / $site_width)) * $site_width}]
+set width [ord::microns_to_dbu $::env(PARTITION_CORE_WIDTH)]
+if {$width % $site_width != 0} {
+  error "PARTITION_CORE_WIDTH $::env(PARTITION_CORE_WIDTH) um is no whole number of sites"
+}
+set utilization [expr {($cell_area + $macro_area) / (double($width) * $height)}]
+if {$utilization > $::env(PARTITION_UTILIZATION)} {
+  error [format "cells at placement and memories fill %.3f of the core, above %.2f" $utilization \
+    $::env(PARTITION_UTILIZATION)]
+}
 
 # Keep the core inside the die, two sites on the sides and one row (the row
 # grid starts at the die's edge) at the top and bottom, so that no rail or
@@ -54,8 +61,8 @@ set width_um [expr {double($width) / $dbu}]
 set height_um [expr {double($height) / $dbu}]
 set die "0 0 [expr {$width_um + 2 * $margin_x}] [expr {$height_um + 2 * $margin_y}]"
 set core "$margin_x $margin_y [expr {$width_um + $margin_x}] [expr {$height_um + $margin_y}]"
-puts [format "Partition: %d memories %.0f um2, cells at placement %.0f um2, utilization %.2f" \
-  $memories [expr {$macro_area / $um2}] [expr {$cell_area / $um2}] $::env(PARTITION_UTILIZATION)]
+puts [format "Partition: %d memories %.0f um2, cells at placement %.0f um2, utilization %.3f, at most %.2f" \
+  $memories [expr {$macro_area / $um2}] [expr {$cell_area / $um2}] $utilization $::env(PARTITION_UTILIZATION)]
 puts [format "Partition: die %s um, core %s um, %.3f mm2" $die $core \
   [expr {($width_um + 2 * $margin_x) * ($height_um + 2 * $margin_y) / 1e6}]]
 set ::env(DIE_AREA) $die

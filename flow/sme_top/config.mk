@@ -7,9 +7,10 @@ export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export FLOW_DIR = $(PROJECT_DIR)/flow
 export LEVEL_DIR = $(FLOW_DIR)/sme_top
 
-# The functional constraints with scan left free, also after synthesis,
-# where the flow no longer exports SDC_FILE.
-export SDC_FILE = $(PROJECT_DIR)/constraints/sme_top_func.sdc
+# The functional constraints of the 180 MHz grade, the tighter of the two,
+# with scan left free, also after synthesis, where the flow no longer
+# exports SDC_FILE.
+export SDC_FILE = $(PROJECT_DIR)/constraints/sme_top_180_func.sdc
 export LEVEL_SDC = $(SDC_FILE)
 export FLOW_SCAN_FREE = 1
 
@@ -66,9 +67,11 @@ export STRAP_END_GAP = 6.0
 export STRAP_CLEARANCE = 20.0
 export STACK_CUTS = 2
 
-# Utilization of the spine's cells and memories, and the growth of the cell
-# area from synthesis to placement, which size the spine's height.
-export SPINE_UTILIZATION = 0.67
+# The spine's height in rows, fixed with the outline, and the highest
+# utilization of its cells and memories, with the growth of the cell area
+# from synthesis to placement that estimates it.
+export SPINE_ROWS = 140
+export SPINE_UTILIZATION = 0.72
 export PLACEMENT_GROWTH = 0.06
 
 # Partitions in two rows around the spine, the channel between the west and
@@ -95,7 +98,7 @@ export PLACE_DENSITY = 0.74
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capture_place.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/unit_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_release.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_setup.tcl
@@ -103,6 +106,17 @@ export SCAN_CHAINS = 8
 export SCAN_PARTITIONS = u_part_sw u_part_nw u_part_se u_part_ne
 export STITCH_STRIP = 20
 export SCAN_TAIL = 4
+# Registers held through global placement besides the read capture flops:
+# the output unit's in a corner beside the east pins, OUTPUT_BOX_HEIGHT um
+# tall, the output and spare registers nearest the pins, and the row copy's
+# second bus registers towards the east partitions in a box of RELAY_BOX um
+# (width and height) west of the right pair
+export OUTPUT_FIRST = u_output.m_t* u_output.spare*
+export OUTPUT_REGISTERS = u_output.*
+export OUTPUT_AWAY = u_output.west_* u_output.res_credit\[0\]* u_output.res_credit\[1\]*
+export OUTPUT_BOX_HEIGHT = 230
+export RELAY_REGISTERS = u_dispatch.east_left_*
+export RELAY_BOX = 80 160
 
 # Clock tree
 export CLOCK_NAME = clk

@@ -36,13 +36,21 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$cell_area * (1.0 + $::env(PLACEMENT_GROWTH))}]
 
 # Two rows of partitions with the spine between them. The spine is as wide
-# as the rows and as high as its area at the target utilization needs, and
-# never lower than a staging pair with a row of margin above and below.
+# as the rows, and its height of SPINE_ROWS is fixed since the outline of
+# release 1.0, so the spine's cells must fit it by density. It is never
+# lower than a staging pair with a row of margin above and below.
 set channel [ord::microns_to_dbu $::env(PARTITION_CHANNEL)]
 set width [expr {2 * [$partition getWidth] + $channel}]
 set pair [stack_height 1 [$sram getHeight] $row [tcl::mathfunc::max {*}$::env(CHANNEL_ROWS)] 0]
-set spine [expr {($cell_area + $macro_area) / $::env(SPINE_UTILIZATION) / $width}]
-set spine [expr {max(int(ceil($spine / $row)) * $row, $pair + 2 * $row)}]
+set spine [expr {$::env(SPINE_ROWS) * $row}]
+if {$spine < $pair + 2 * $row} {
+  error "SPINE_ROWS $::env(SPINE_ROWS) leave no row above and below a staging pair"
+}
+set utilization [expr {($cell_area + $macro_area) / (double($width) * $spine)}]
+if {$utilization > $::env(SPINE_UTILIZATION)} {
+  error [format "the spine's cells at placement and memories fill %.3f of it, above %.2f" $utilization \
+    $::env(SPINE_UTILIZATION)]
+}
 set height [expr {2 * [$partition getHeight] + $spine}]
 
 # Keep the core two sites and one row inside the die, as in the partition.
@@ -55,9 +63,10 @@ set die "0 0 [expr {$width_um + 2 * $margin_x}] [expr {$height_um + 2 * $margin_
 set core "$margin_x $margin_y [expr {$width_um + $margin_x}] [expr {$height_um + $margin_y}]"
 set die_width [expr {$width_um + 2 * $margin_x}]
 set die_height [expr {$height_um + 2 * $margin_y}]
-puts [format "Top: partition %.2f x %.2f um, spine %.2f um high, cells at placement %.0f um2, memories %.0f um2" \
+puts [format "Top: partition %.2f x %.2f um, spine %.2f um high, cells at placement %.0f um2, memories %.0f um2, utilization %.3f, at most %.2f" \
   [expr {double([$partition getWidth]) / $dbu}] [expr {double([$partition getHeight]) / $dbu}] \
-  [expr {double($spine) / $dbu}] [expr {$cell_area / $um2}] [expr {$macro_area / $um2}]]
+  [expr {double($spine) / $dbu}] [expr {$cell_area / $um2}] [expr {$macro_area / $um2}] $utilization \
+  $::env(SPINE_UTILIZATION)]
 puts [format "Top: die %s um, %.3f mm2, aspect ratio %.3f" $die \
   [expr {$die_width * $die_height / 1e6}] [expr {max($die_width, $die_height) / min($die_width, $die_height)}]]
 set ::env(DIE_AREA) $die

@@ -1,0 +1,121 @@
+# Held registers of the spine
+
+source $::env(FLOW_DIR)/capture_place.tcl
+source $::env(FLOW_DIR)/column.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set site [[[lindex $rows 0] getSite] getWidth]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set corridor [ord::microns_to_dbu $::env(MOUTH_CORRIDOR)]
+
+# Registers whose names match any of the patterns, in name order
+proc registers_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+
+# Fill the rows of a box with registers, one column after another from the
+# side given, each register followed by a gap of its own width so that the
+# logic between them fits. Returns the number held.
+proc hold_in_box {insts x0 y0 x1 y1 from} {
+  set placed 0
+  set column_width 0
+  set x [expr {$from eq "east" ? $x1 : $x0}]
+  set lines {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      lappend lines $row
+    }
+  }
+  set lines [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $lines]
+  if {[llength $lines] == 0} {
+    error "no whole row inside the box [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]\
+      [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]"
+  }
+  set site [[[lindex $lines 0] getSite] getWidth]
+  set line 0
+  foreach inst $insts {
+    set width [[$inst getMaster] getWidth]
+    set column_width [expr {max($column_width, 2 * $width)}]
+    if {$line == [llength $lines]} {
+      set line 0
+      set x [expr {$from eq "east" ? $x - $column_width : $x + $column_width}]
+      set column_width [expr {2 * $width}]
+    }
+    set left [expr {$from eq "east" ? $x - $width : $x}]
+    set left [expr {$x0 + (($left - $x0) / $site) * $site}]
+    if {$left < $x0 || $left + $width > $x1} {
+      error "box [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1]\
+        [ord::dbu_to_microns $y1] is full after $placed registers"
+    }
+    set row [lindex $lines $line]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    incr placed
+    incr line
+  }
+  return $placed
+}
+
+# the staging pairs, west first
+set pairs {}
+foreach pattern $::env(COLUMN_PAIRS) {
+  set xs {}
+  set ys {}
+  foreach memory [find_memories $pattern] {
+    set box [$memory getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  lappend pairs [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+lassign [lindex $pairs 1] right_x0 right_y0 right_x1 right_y1
+
+# Hold the output unit's registers in the south-east corner of the spine,
+# east of the right pair's corridor, with the output and spare registers
+# nearest the east pins. The enable from m_depth_tready then reaches them
+# within the corner, and the oldest row's word passes no staging pair.
+set partition [[ord::get_db] findMaster $::env(PARTITION_MASTER)]
+set spine_bottom [expr {[$core yMin] + [$partition getHeight] + $halo}]
+set x0 [expr {$right_x1 + $halo + $corridor}]
+set y1 [expr {$spine_bottom + [ord::microns_to_dbu $::env(OUTPUT_BOX_HEIGHT)]}]
+set first [registers_matching $::env(OUTPUT_FIRST)]
+set away [registers_matching $::env(OUTPUT_AWAY)]
+set rest {}
+foreach inst [registers_matching $::env(OUTPUT_REGISTERS)] {
+  if {$inst ni $first && $inst ni $away} {
+    lappend rest $inst
+  }
+}
+set held [hold_in_box [concat $first $rest] $x0 $spine_bottom [$core xMax] $y1 east]
+puts "Held registers: $held of the output unit in [ord::dbu_to_microns $x0] [ord::dbu_to_microns $spine_bottom]\
+  [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns $y1]"
+
+# Hold the row copy's second bus registers towards the east partitions west
+# of the right pair's corridor, about midway between the left pair's channel
+# mouth and the east partitions' pins, so that neither stage of the copy
+# crosses the whole spine.
+set relay [registers_matching $::env(RELAY_REGISTERS)]
+lassign $::env(RELAY_BOX) box_width box_height
+set x1 [expr {$right_x0 - $halo - $corridor}]
+set x0 [expr {$x1 - [ord::microns_to_dbu $box_width]}]
+set y0 [expr {($right_y0 + $right_y1 - [ord::microns_to_dbu $box_height]) / 2}]
+set y1 [expr {$y0 + [ord::microns_to_dbu $box_height]}]
+set held [hold_in_box $relay $x0 $y0 $x1 $y1 east]
+puts "Held registers: $held of the row copy's relay in [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]\
+  [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]"
