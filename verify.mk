@@ -2,8 +2,6 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
-# cores of a whole sign-off run, as -j N; empty lets the command choose
-SIGNOFF_JOBS ?=
 LEVELS := sme_part sme_top
 placed_def = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_place.def
 
@@ -29,10 +27,18 @@ lanes:
 
 # Run the sign-off groups that CI needs, each level into its own folder, since
 # a run empties its folder first.
+# The 180 MHz grade's configurations share the design and testbench, so
+# they run the groups that read their own files.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
+SIGNOFF_CI_GRADE_CHECKS ?= lock,design
+GRADE_LEVELS := sme_part_180 sme_top_180
 signoff-ci:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_CI_CHECKS) \
+	    --out $(BUILD)/signoff-ci/$$level || exit 1; \
+	done
+	for level in $(GRADE_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_CI_GRADE_CHECKS) \
 	    --out $(BUILD)/signoff-ci/$$level || exit 1; \
 	done
 
@@ -51,32 +57,48 @@ scan-flush:
 four-state-reset:
 	THREADS=$(CHECK_THREADS) scripts/four_state.sh
 
-# Time the top flat with its four partitions, from both levels' sign-off
-# runs (the netlist and the slow and fast extractions of each), hold every
-# partition port in every instance to its budget, and write the partition's
-# port table, runs/flat_ports.csv and .rst. FLAT_NOTE adds a
-# sentence to the table.
-FLAT_TOP_RUN ?= $(BUILD)/signoff/sme_top
-FLAT_PART_RUN ?= $(BUILD)/signoff/sme_part
-FLAT_OUT ?= $(BUILD)/checks/flat_timing
-FLAT_TABLE ?= $(ROOT)/runs/flat_ports
+# Time the top flat with its four partitions at one grade's clock, from
+# both levels' sign-off runs of that grade (the netlist and the slow and
+# fast extractions of each), hold every partition port in every instance to
+# that grade's budget, and write the partition's port table,
+# runs/flat_ports.csv and .rst at 155 MHz and runs/flat_ports_180.* at
+# 180 MHz. FLAT_NOTE adds a sentence to the table.
+FLAT_GRADE ?= 155
+grade_suffix = $(if $(filter 180,$(1)),_180)
+FLAT_TOP_RUN ?= $(BUILD)/signoff/sme_top$(call grade_suffix,$(FLAT_GRADE))
+FLAT_PART_RUN ?= $(BUILD)/signoff/sme_part$(call grade_suffix,$(FLAT_GRADE))
+FLAT_OUT ?= $(BUILD)/checks/flat_timing$(call grade_suffix,$(FLAT_GRADE))
+FLAT_TABLE ?= $(ROOT)/runs/flat_ports$(call grade_suffix,$(FLAT_GRADE))
 FLAT_NOTE ?=
 # FLAT_TIGHTEN="PORT=NS ..." makes those budgets tighter for one run, which
 # shows the budget check failing.
 FLAT_TIGHTEN ?=
 flat-timing:
-	TIMER="$(TIMER_CMD)" $(PYTHON) scripts/flat_timing.py --top-run $(FLAT_TOP_RUN) --part-run $(FLAT_PART_RUN) \
+	TIMER="$(TIMER_CMD)" $(PYTHON) scripts/flat_timing.py --grade $(FLAT_GRADE) \
+	  --top-run $(FLAT_TOP_RUN) --part-run $(FLAT_PART_RUN) \
 	  --views $(VIEWS) --out $(FLAT_OUT) --table $(FLAT_TABLE) --note "$(FLAT_NOTE)" --pending $(PENDING) \
 	  $(foreach item,$(FLAT_TIGHTEN),--tighten $(item))
 
+# both grades, each at its own clock
+.PHONY: flat-timing-grades
+flat-timing-grades:
+	$(MAKE) --no-print-directory flat-timing FLAT_GRADE=155
+	$(MAKE) --no-print-directory flat-timing FLAT_GRADE=180
+
 # CI has no whole sign-off run, so it extracts both levels as the sign-off
-# does and keeps its table under build/.
+# does, times both grades on that extraction and keeps the tables under
+# build/.
 flat-timing-ci:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only parasitics --out $(BUILD)/signoff-parasitics/$$level || exit 1; \
 	done
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(BUILD)/signoff-parasitics/sme_top \
-	  FLAT_PART_RUN=$(BUILD)/signoff-parasitics/sme_part FLAT_TABLE=$(BUILD)/checks/flat_ports
+	status=0; \
+	for grade in 155 180; do \
+	  $(MAKE) --no-print-directory flat-timing FLAT_GRADE=$$grade FLAT_TOP_RUN=$(BUILD)/signoff-parasitics/sme_top \
+	    FLAT_PART_RUN=$(BUILD)/signoff-parasitics/sme_part FLAT_OUT=$(BUILD)/checks/flat_timing_$$grade \
+	    FLAT_TABLE=$(BUILD)/checks/flat_ports_$$grade || status=1; \
+	done; \
+	exit $$status
 
 # everything that CI runs, with one closing count
 ci:
@@ -98,14 +120,32 @@ equiv: finish
 	echo "equiv: $$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Rebuild both levels to GDS, run the whole sign-off of the partition and then
-# of the top (whose levels check reads the partition's run), recording the
-# figures in runs/signoff.csv, the project's own checks, the partition's port
-# slack against the first flat run of the floorplan, and the hand-off views.
+# of the top (whose levels check reads the partition's run), each level at
+# both grades side by side on SIGNOFF_THREADS cores each, recording the
+# figures in runs/signoff.csv. Then run the project's own checks at both
+# clocks, the partition's port slack against the first flat run of the
+# floorplan, and the hand-off views.
+SIGNOFF_THREADS ?= 7
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
 .PHONY: signoff rebudget-table
 signoff: finish
-	$(SIGNOFF) run signoff/sme_part.toml --record $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/sme_top.toml --record $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory equiv scan-flush four-state-reset flat-timing rebudget-table views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@for pair in "sme_part sme_part_180" "sme_top sme_top_180"; do \
+	  pids=""; \
+	  for config in $$pair; do \
+	    echo "signoff: $$config on $(SIGNOFF_THREADS) cores, log $(SIGNOFF_LOGS)/$$config.log"; \
+	    $(SIGNOFF) run signoff/$$config.toml --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  failed=0; \
+	  for pid in $$pids; do wait $$pid || failed=1; done; \
+	  for config in $$pair; do grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' $(SIGNOFF_LOGS)/$$config.log; done; \
+	  [ $$failed -eq 0 ] || exit 1; \
+	done
+	@for config in sme_part sme_part_180 sme_top sme_top_180; do \
+	  grep -q "^$$config," runs/signoff.csv || { echo "signoff: no row of $$config in runs/signoff.csv"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory equiv scan-flush four-state-reset flat-timing-grades rebudget-table views
 
 # port slack before the rebudget (the first flat run of the turned-memory
 # floorplan, runs/flat_ports_before.csv) and in the last flat run
