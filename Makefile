@@ -113,13 +113,13 @@ logs = $(BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
 # scripts of each stage, both levels
 FLOORPLAN_SCRIPTS := $(addprefix $(ROOT)/flow/,tracks.tcl fastroute.tcl rows.tcl column.tcl scan_swap.tcl)
 PLACE_SCRIPTS := $(addprefix $(ROOT)/flow/,capture_place.tcl capture_release.tcl scan_stitch.tcl \
-  repair_setup.tcl report_place.tcl picture.tcl fastroute.tcl column.tcl) $(ROOT)/scripts/check_floorplan.tcl
+  repair_setup.tcl report_place.tcl picture.tcl fastroute.tcl column.tcl layer_rc.tcl) $(ROOT)/scripts/check_floorplan.tcl
 SUMMARY_SCRIPTS := $(addprefix $(ROOT)/flow/,stage_summary.tcl clock_arrival.tcl)
 CTS_SCRIPTS := $(addprefix $(ROOT)/flow/,memory_clock_detach.tcl memory_clock.tcl cts_repair.tcl column.tcl) \
   $(SUMMARY_SCRIPTS)
 ROUTE_SCRIPTS := $(addprefix $(ROOT)/flow/,route_prepare.tcl channel_routing.tcl partition_antennas.tcl pin_diodes.tcl hold_mend.tcl grt_report.tcl) \
   $(SUMMARY_SCRIPTS)
-FINISH_SCRIPTS := $(addprefix $(ROOT)/flow/,final_report.tcl picture.tcl) $(SUMMARY_SCRIPTS)
+FINISH_SCRIPTS := $(addprefix $(ROOT)/flow/,final_extraction.tcl final_report.tcl picture.tcl) $(SUMMARY_SCRIPTS)
 
 # Stages of one level: synthesis, floorplan (with macros, power grid and
 # scan swap), placement (with pins and scan stitching), clock tree (with
@@ -240,7 +240,7 @@ $(eval $(call LEVEL,sme_top,$(VIEWS)/views.done $(VIEWS)/budget.done,$(VIEWS)/sm
 # abstract LEF and one timing view a corner, each corner in a session of
 # its own.
 $(BUILD)/sme_part/stamps/views.sig: FORCE $(BUILD)/sme_part/stamps/finish.done
-	$(call signature,Views,$(ROOT)/flow/sme_part/config.mk,$(call results,sme_part)/6_final.odb $(call results,sme_part)/6_final.spef $(call flow_sdc,sme_part) $(ROOT)/flow/views.tcl)
+	$(call signature,Views,$(ROOT)/flow/sme_part/config.mk,$(call results,sme_part)/6_final.odb $(foreach corner,slow typ fast,$(call results,sme_part)/6_final_$(corner).spef) $(call flow_sdc,sme_part) $(ROOT)/flow/views.tcl)
 
 $(VIEWS)/views.done: $(BUILD)/sme_part/stamps/views.sig
 	@echo "== sme_part: views"

@@ -14,13 +14,11 @@ proc verdict {check item ok detail} {
 # read the routed design and its extracted wires at each corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/final_extraction.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/5_route_check.spef
 write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+read_corner_extractions $spef
 
 # Read the level's own constraints as sign-off does, after the tree, and
 # keep every warning about a name that matches nothing.

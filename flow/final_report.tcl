@@ -1,25 +1,8 @@
 # Final timing and static drop
 
-# Give each corner its own copy of the extraction, with the capacitance
-# scaled as the sign-off scales it (1.12 at the slow corner, 0.88 at the
-# fast one, the resistance unchanged), and read it into that corner. The
-# stock report reads the nominal extraction into every corner.
-set capacitance_scales {slow 1.12 typ 1.0 fast 0.88}
-set source [open $::env(RESULTS_DIR)/6_final.spef]
-set nominal [read $source]
-close $source
-foreach corner $::env(CORNERS) {
-  set scale [dict get $capacitance_scales $corner]
-  if {![regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF" scaled]} {
-    error "6_final.spef has no capacitance unit of 1 PF to scale"
-  }
-  set spef $::env(RESULTS_DIR)/6_final_$corner.spef
-  set target [open $spef w]
-  puts -nonewline $target $scaled
-  close $target
-  read_spef -corner $corner $spef
-}
-unset nominal scaled
+# Read the extraction into each corner, scaled as the sign-off scales it.
+# The stock report reads the nominal extraction into every corner.
+read_corner_extractions $::env(RESULTS_DIR)/6_final.spef
 
 source $::env(FLOW_DIR)/stage_summary.tcl
 write_stage_summary 6_final

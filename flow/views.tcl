@@ -8,8 +8,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final_$corner.spef
 
 # The constraints without set_driving_cell, which would count the driver of
 # the clock port into every arc of the view, timed through the built tree.

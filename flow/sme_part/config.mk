@@ -65,6 +65,8 @@ export MACRO_HALO = 3.78
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 
 # Placement
+# wire values of the estimates up to routing, fitted to the sign-off's extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export PLACE_DENSITY = 0.74
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H = Metal3
@@ -108,6 +110,9 @@ export HOLD_MEND_SETUP_ROOM = 1.0
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # Finish
+# the kit's via resistances for the final extraction, and the sign-off's
+# scaling of it at each corner
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_extraction.tcl
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 # The stock report's drop analysis is off (empty supply lists). The final
