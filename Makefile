@@ -219,14 +219,17 @@ $(1)-route-check: $(BUILD)/$(1)/stamps/route.done
 
 endef
 
-# Draw both routed levels small for the documents, as runs/LEVEL.png.
+# Draw both routed levels small for the documents, as runs/LEVEL.png: the
+# memories and the placed cells coloured by unit, the partitions' own
+# layout in each instance, and no supply grid or fill.
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) $(VIEWS)/sme_part.lef
 .PHONY: pictures
 pictures: finish
-	for level in sme_part sme_top; do \
-	  QT_QPA_PLATFORM=offscreen $(call FLOW,$$level) OPENROAD_EXE=$(OPENROAD) PICTURE_STAGE=6_final \
-	    PICTURE_WIDTH=640 PICTURE_FILE=$(ROOT)/runs/$$level.png \
-	    RUN_SCRIPT=$(ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=6_small_picture run > /dev/null || exit 1; \
-	done
+	$(PYTHON) $(ROOT)/scripts/layout_picture.py --top-def $(call results,sme_top)/6_final.def \
+	  --part-def $(call results,sme_part)/6_final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --width 800 --out $(ROOT)/runs/sme_top.png
+	$(PYTHON) $(ROOT)/scripts/layout_picture.py --part-def $(call results,sme_part)/6_final.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --width 640 --out $(ROOT)/runs/sme_part.png
 
 # draw a level's DEF of one stage with the open tools
 picture = QT_QPA_PLATFORM=offscreen $(call FLOW,$(1)) OPENROAD_EXE=$(OPENROAD) PICTURE_STAGE=$(2) \
