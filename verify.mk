@@ -147,8 +147,12 @@ signoff: finish
 	done
 	$(MAKE) --no-print-directory equiv scan-flush four-state-reset flat-timing-grades rebudget-table views
 
-# port slack before the rebudget (the first flat run of the turned-memory
-# floorplan, runs/flat_ports_before.csv) and in the last flat run
+# Port slack before each grade's rebudget (the first flat run of the
+# turned-memory floorplan, runs/flat_ports_before.csv, and the grade's first
+# flat run, runs/flat_ports_180_before.csv) and in the last flat run of
+# that grade.
 rebudget-table:
-	$(PYTHON) scripts/compare_ports.py --before runs/flat_ports_before.csv --after $(FLAT_TABLE).csv \
+	$(PYTHON) scripts/compare_ports.py --before runs/flat_ports_before.csv --after runs/flat_ports.csv \
 	  --before-run trial-b3 --after-run "make signoff at $$(git rev-parse --short HEAD)" --out runs/rebudget
+	$(PYTHON) scripts/compare_ports.py --before runs/flat_ports_180_before.csv --after runs/flat_ports_180.csv \
+	  --before-run trial-g1 --after-run "make signoff at $$(git rev-parse --short HEAD)" --out runs/rebudget_180

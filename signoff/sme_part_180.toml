@@ -41,28 +41,29 @@ reason = "asynchronous assertion, released through the partition's own two-stage
 name = "clk"
 driver = "sg13g2_buf_4"
 
-# Port budgets of the functional mode, each the worst outside delay over the
-# four placements of the first flat run of the turned-memory floorplan, plus
-# 0.3 ns for setup and less 0.1 ns for hold (integration notes, "Partition
-# port budgets")
+# Port budgets of the functional mode, each the 155 MHz grade's, tightened
+# on the spine's side to the worst outside delay over the four placements of
+# the grade's first flat run, plus 0.3 ns for setup and less 0.1 ns for
+# hold, wherever that is tighter (integration notes, "Partition port
+# budgets")
 
 # row copy from the dispatcher
 [[timing.port]]
 name = "dsp_left_data*"
 modes = ["func"]
-input_ns = [0.1, 4.8]
+input_ns = [0.10, 2.7]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "dsp_left_addr*"
 modes = ["func"]
-input_ns = [0.1, 2.5]
+input_ns = [0.10, 2.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "dsp_left_valid"
 modes = ["func"]
-input_ns = [0.05, 2.0]
+input_ns = [0.10, 2.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -74,85 +75,85 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "dsp_right_addr*"
 modes = ["func"]
-input_ns = [0.1, 3.8]
+input_ns = [0.10, 3.3]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "dsp_right_valid"
 modes = ["func"]
-input_ns = [0.3, 2.5]
+input_ns = [0.30, 2.2]
 driver = "sg13g2_buf_4"
 
 # commands from the dispatcher
 [[timing.port]]
 name = "cmd_conf_min*"
 modes = ["func"]
-input_ns = [0.25, 2.6]
+input_ns = [0.35, 2.6]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "cmd_valid"
 modes = ["func"]
-input_ns = [0.05, 2.0]
+input_ns = [0.10, 1.9]
 driver = "sg13g2_buf_4"
 
 # credits from the output unit
 [[timing.port]]
 name = "res_credit"
 modes = ["func"]
-input_ns = [0.1, 2.0]
+input_ns = [0.15, 2.0]
 driver = "sg13g2_buf_4"
 
 # synchronized reset from the top
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.4, 3.7]
+input_ns = [0.40, 3.4]
 driver = "sg13g2_buf_4"
 
 # status to the dispatcher and the output unit
 [[timing.port]]
 name = "sts_idle"
 modes = ["func"]
-output_ns = [0.1, 1.3]
+output_ns = [0.30, 1.3]
 load_ff = 10
 
 [[timing.port]]
 name = "sts_last_pass"
 modes = ["func"]
-output_ns = [0.15, 1.5]
+output_ns = [0.25, 1.5]
 load_ff = 10
 
 # results to the output unit
 [[timing.port]]
 name = "res_data*"
 modes = ["func"]
-output_ns = [0.05, 1.0]
+output_ns = [0.10, 1.0]
 load_ff = 10
 
 [[timing.port]]
 name = "res_valid"
 modes = ["func"]
-output_ns = [0.1, 0.9]
+output_ns = [0.15, 0.9]
 load_ff = 10
 
 [[timing.port]]
 name = "res_last"
 modes = ["func"]
-output_ns = [0.05, 0.9]
+output_ns = [0.15, 0.9]
 load_ff = 10
 
 # scan_in from the top's lockup latches, scan_out to the spine's tail, and test ports held in this mode
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [2.70, 4.2]
+input_ns = [2.80, 4.1]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.2, 4.3]
+output_ns = [0.35, 1.7]
 load_ff = 10
 
 [[timing.port]]
