@@ -337,25 +337,40 @@ def sha256(path):
 
 
 def check_signed(args, verdict):
-    """Both sign-off runs passed, and read the files that the views take."""
-    inputs = {}
-    for run in args.run:
-        report = json.loads(readable(Path(run) / "report.json").read_text())
-        verdict.check(report.get("verdict") == "PASS",
-                      f"sign-off of {report.get('name')} in {run}: {report.get('verdict')}")
-        inputs.update(report.get("inputs", {}))
-    for pair in args.read:
-        key, _, path = pair.partition("=")
-        if key not in inputs:
-            verdict.check(False, f"{key}: the sign-off runs read no such file")
-            continue
-        same = sha256(readable(path)) == inputs[key]
-        text = f"{path} is the {key} that the sign-off read" if same else \
-            f"{path} differs from the {key} that the sign-off read"
-        if same or not args.unsigned:
-            verdict.check(same, text)
+    """Every sign-off run passed, and read the files that the views take."""
+
+    def signed(ok, text):
+        if ok or not args.unsigned:
+            verdict.check(ok, text)
         else:
             say(f"UNSIGNED {text}")
+
+    reports = {}
+    for run in args.run:
+        report = json.loads(readable(Path(run) / "report.json").read_text())
+        reports[run] = report
+        signed(report.get("verdict") == "PASS", f"sign-off of {report.get('name')} in {run}: {report.get('verdict')}")
+
+    # Check the file against every run that recorded it, so that the runs of
+    # both grades are known to stand on the same layout.
+    for pair in args.read:
+        key, _, path = pair.partition("=")
+        digest = sha256(readable(path))
+        readers = [run for run, report in reports.items() if key in report.get("inputs", {})]
+        if not readers:
+            verdict.check(False, f"{key}: the sign-off runs read no such file")
+            continue
+        for run in readers:
+            name = reports[run].get("name")
+            same = reports[run]["inputs"][key] == digest
+            signed(same, f"{path} is the {key} that {name} read" if same else
+                   f"{path} differs from the {key} that {name} read")
+
+    # compare the netlists that both grades exported
+    for pair in args.same:
+        first, _, second = pair.partition("=")
+        same = sha256(readable(first)) == sha256(readable(second))
+        verdict.check(same, f"{first} and {second} are " + ("the same" if same else "different"))
 
 
 def check_gds(args, verdict):
@@ -649,7 +664,9 @@ def main():
     signed = commands.add_parser("signed", help="sign-off verdicts and the files that they read")
     signed.add_argument("--run", action="append", required=True, help="a sign-off run folder")
     signed.add_argument("--read", action="append", default=[], help="KEY=PATH, KEY as the sign-off names the file")
-    signed.add_argument("--unsigned", action="store_true", help="report a changed file instead of failing")
+    signed.add_argument("--same", action="append", default=[], help="PATH=PATH, two files that must be equal")
+    signed.add_argument("--unsigned", action="store_true",
+                        help="report a failed run or a changed file instead of failing")
 
     gds = commands.add_parser("gds", help="the merged GDS against the netlists and the abstract")
     gds.add_argument("--gds", required=True)
