@@ -48,8 +48,17 @@ foreach group $groups {
   set table "timing_type : ${kind}_clock_tree_path;\n        cell_rise($template) \{\n values(\"[join $rises ,]\");\n        \}\n        cell_fall($template) \{\n values(\"[join $falls ,]\");"
   set text [string replace $text {*}$whole $table]
 }
+# The writer's arcs count from the clock edge, so the models of both grades
+# hold the same figures. Name the mode's clock period in the library's
+# comment, which the timing check compares with flat timing.
+set period [format %.3f [get_property [get_clocks clk] period]]
+set comment "comment : \"$::env(VIEWS_MODE) at $::env(VIEWS_CORNER), clk period $period ns\";"
+if {![regsub {comment : "[^"]*";} $text $comment text]} {
+  error "no library comment in $lib.raw"
+}
+
 set channel [open $lib w]
 puts -nonewline $channel $text
 close $channel
 file delete $lib.raw
-puts "views: wrote $lib"
+puts "views: wrote $lib at clk period $period ns"

@@ -493,7 +493,7 @@ def check_pins(args, verdict):
 
 def write_shell(lib, path):
     """A module holding one instance of the model, its ports wired out."""
-    _, cell = liberty_cell(lib, "sme_top")
+    library, cell = liberty_cell(lib, "sme_top")
     buses = {}
     for name, pin in liberty_pins(cell).items():
         match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
@@ -511,7 +511,7 @@ def write_shell(lib, path):
     lines.append(f"  sme_top u_model ({', '.join(f'.{base}({base})' for base in sorted(buses))});")
     lines.append("endmodule")
     Path(path).write_text("\n".join(lines) + "\n")
-    return cell
+    return library, cell
 
 
 def session(timer, script, environment, log, rows):
@@ -556,13 +556,19 @@ def check_timing(args, verdict):
     say(f"model {args.model} against flat timing at {args.corner}, mode {args.mode}")
     readable(args.model)
 
-    # find the sign-off's reference register
+    # find the sign-off's reference register and clock period
     pin = ""
+    signoff_period = None
     if args.signoff_sdc:
-        found = re.search(r"-reference_pin \[get_pins \{([^}]+)\}\]", readable(args.signoff_sdc).read_text())
+        text = readable(args.signoff_sdc).read_text()
+        found = re.search(r"-reference_pin \[get_pins \{([^}]+)\}\]", text)
         if not found:
             raise Broken(f"{args.signoff_sdc}: no reference pin")
         pin = found.group(1)
+        found = re.search(r"^create_clock -name clk -period (\d+(?:\.\d+)?)", text, re.M)
+        if not found:
+            raise Broken(f"{args.signoff_sdc}: no clock clk")
+        signoff_period = float(found.group(1))
 
     common = {"VIEWS_SDC": str(readable(args.sdc)), "VIEWS_MACROS": args.memory}
     flat = session(timer, script, dict(common, VIEWS_SUBJECT="flat", VIEWS_LIBS=" ".join(args.lib),
@@ -570,7 +576,7 @@ def check_timing(args, verdict):
                                        VIEWS_TOP_SPEF=args.top_spef, VIEWS_PART_SPEF=args.part_spef,
                                        VIEWS_SIGNOFF_PIN=pin),
                    out / f"flat_{tag}.log", out / f"flat_{tag}.tsv")
-    cell = write_shell(args.model, out / f"shell_{tag}.v")
+    library, cell = write_shell(args.model, out / f"shell_{tag}.v")
     model = session(timer, script, dict(common, VIEWS_SUBJECT="model", VIEWS_LIBS=" ".join(args.lib + [args.model]),
                                         VIEWS_SHELL=str(out / f"shell_{tag}.v")),
                     out / f"model_{tag}.log", out / f"model_{tag}.tsv")
@@ -623,6 +629,18 @@ def check_timing(args, verdict):
         if entry is not None:
             verdict.check(entry["failed"] == 0, f"{title}: {entry['count'] - entry['failed']} of {entry['count']} "
                           f"within {args.tolerance:.3f} ns")
+
+    # A model of the other grade has the same figures, so the period that
+    # it was written at must be the one of flat timing and of the sign-off.
+    found = re.search(r"clk period (\d+(?:\.\d+)?) ns", library.attributes.get("comment", ""))
+    written = float(found.group(1)) if found else None
+    periods = [("flat timing", flat.get(("period", "clk", "rise")))]
+    if args.signoff_sdc:
+        periods.append(("the sign-off", signoff_period))
+    verdict.check(written is not None and all(value is not None and abs(value - written) < 0.0005
+                                              for _, value in periods),
+                  f"model written at clk period {'no' if written is None else f'{written:.3f}'} ns, "
+                  + ", ".join(f"{name} at {'no' if value is None else f'{value:.3f}'} ns" for name, value in periods))
 
     # compare the insertion delay with the port reference
     pins = liberty_pins(cell)

@@ -96,8 +96,9 @@ foreach port $inputs {
   }
 }
 
-# record the port reference and the sign-off's reference register
+# record the period, the port reference and the sign-off's reference register
 if {$subject eq "flat"} {
+  row period clk rise $period
   row reference clk rise [spine_mean ^]
   row reference clk fall [spine_mean v]
   if {[info exists ::env(VIEWS_SIGNOFF_PIN)] && $::env(VIEWS_SIGNOFF_PIN) ne ""} {
