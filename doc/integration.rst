@@ -302,12 +302,13 @@ Views
 You take ``sme_top`` as a hardened block. ``make views`` builds its hand-off
 views from the routed top that the sign-off passed, into
 ``build/sme_top/views``, and ``make signoff`` runs it at its end. It reads
-both sign-off runs of ``make signoff`` (``build/signoff/sme_top`` and
-``build/signoff/sme_part``) and the top's flow results, and it stops unless
-both runs ended in SIGNOFF PASS and the flow's GDS and DEF are the files that
-the top's run read. The views are built beside the folder and replace it
-only once every check below has passed. On the layouts of signoff-1 a run
-took about two minutes and up to 1 GB.
+the four sign-off runs of ``make signoff`` (``build/signoff/NAME`` for
+``sme_top``, ``sme_part``, ``sme_top_180`` and ``sme_part_180``) and the top's
+flow results. It stops unless every run ended in SIGNOFF PASS, the flow's GDS
+and DEF are the files that both top runs read, and the runs of both grades
+exported the same netlists. The views are built beside the folder and
+replace it only once every check below has passed. On the layouts of
+signoff-6 a run took about three minutes on four threads.
 
 The partition's own abstract and timing views (``sme_part.lef`` and
 ``sme_part_{slow,typ,fast}.lib``), which the top's flow and ``make
@@ -322,12 +323,12 @@ File                            Content
 ``sme_top.lef``                 The abstract, with the outline, the signal pins on Metal3,
                                 ``VDD`` and ``VSS`` on TopMetal2, and obstructions over the
                                 whole block on Metal1 to TopMetal2
-``sme_top_{slow,typ,fast}.lib`` Timing model of the functional mode at each corner
-``sme_top_shift_*.lib``         Timing model of the shift mode at each corner
+``sme_top*_CORNER.lib``         Timing models, one for each mode and corner (see below)
 ``sme_top.v``, ``sme_part.v``   Routed netlists of both levels, as the sign-off exported them
 ``*_max.spef``, ``*_min.spef``  Parasitics of each level at maximum RC (slow corner) and
                                 minimum RC (fast corner), as the sign-off extracted them
-``sdc/LEVEL_MODE.sdc``          The constraints of both modes of both levels
+``sdc/LEVEL_MODE.sdc``          The constraints of every mode of both levels, named as in
+                                ``constraints/`` (``sme_top_180_func.sdc`` for 180 MHz)
 ``sdc/LEVEL_MODE_CORNER.sdc``   The same constraints as the sign-off's timer held them at
                                 each corner, with the port reference resolved to a register
 ``SHA256SUMS``                  Checksums of every file
@@ -335,8 +336,22 @@ File                            Content
 
 The committed constraints source the sign-off's own Tcl file for the port
 reference (``at_mean_arrival``). Where you don't have it, use the files of
-each corner. There is one model for
-each mode at each corner:
+each corner.
+
+Both speed grades share one layout, so the functional mode has a model of
+each grade and the shift mode one for both. Each model is timed from the
+sign-off runs of its grade:
+
+============ ============ ============================ ========================== ============================
+Mode         ``clk``      Constraints                  Sign-off runs              Models
+============ ============ ============================ ========================== ============================
+``func``     6.451 ns     ``sme_top_func.sdc``         ``sme_top``, ``sme_part``  ``sme_top_CORNER.lib``
+``func_180`` 5.555 ns     ``sme_top_180_func.sdc``     ``sme_top_180``,           ``sme_top_180_CORNER.lib``
+                                                       ``sme_part_180``
+``shift``    50 ns        ``sme_top_shift.sdc``        ``sme_top``, ``sme_part``  ``sme_top_shift_CORNER.lib``
+============ ============ ============================ ========================== ============================
+
+There is one model for each mode at each corner:
 
 ======== ========================== ======================== =============
 Corner   Standard cells             Memories                 Extraction
@@ -364,17 +379,20 @@ A model holds, for the rising edge of ``clk``:
 * setup and hold of every input, by input edge and slew and clock slew,
 * the latest and earliest clock to output of every output, by clock slew
   and load,
-* in the shift mode, the delay from ``rst_n`` to ``s_left_tready``,
-  ``s_right_tready`` and ``m_depth_tvalid``, through the test bypass of the
-  reset synchronizers and the asynchronous reset of the registers that
-  drive them,
 * the pin capacitance of every port and the insertion delay of ``clk``.
 
 ``scan_en`` and ``test_mode`` have no arcs, because each mode holds them
-constant. The setup and hold tables already hold the 5% on-chip variation
-of the block's constraints. The clock-to-output tables are nominal, and your
+constant. For the same reason ``rst_n`` has none in the shift mode. The
+setup and hold tables already hold the 5% on-chip variation of the block's
+constraints. The clock-to-output tables are nominal, and your
 timer's own early and late cell derates of 5% give the figures of flat
 timing. No table holds clock uncertainty.
+
+The writer's arcs count from the clock edge and not from the period, so the
+models of ``func`` and ``func_180`` hold the same tables. In signoff-6 they
+differed only in their names and comments. Take the model of your grade all
+the same, because its library comment names the mode, the corner and the
+period that it was checked at (``func_180 at slow, clk period 5.555 ns``).
 
 The model times the release of ``rst_n`` as a recovery check against
 ``clk``. The block's own constraints treat the reset as asynchronous and
@@ -403,9 +421,10 @@ failure.
 =================== ===========================================================================
 Check               It fails unless
 =================== ===========================================================================
-signed              Both sign-off runs ended in SIGNOFF PASS, and the flow's ``6_final.gds``
-                    and ``6_final.def`` have the checksums that the top's ``report.json``
-                    records for them
+signed              All four sign-off runs ended in SIGNOFF PASS, the flow's ``6_final.gds``
+                    and ``6_final.def`` have the checksums that each run's ``report.json``
+                    records for them, and each level's ``layout/final.v`` is the same in
+                    both grades' runs
 gds                 The GDS has the one top cell ``sme_top``, places the partition and the
                     memory as often as the netlists do (4 and 4 in the top, 6 memories in the
                     partition), every master that either level places holds shapes, the memory
@@ -414,13 +433,14 @@ gds                 The GDS has the one top cell ``sme_top``, places the partiti
 pins                ``VDD`` and ``VSS`` lie on TopMetal2, every signal pin touches the west or
                     east edge, and the signal pins match the netlist's ports and every
                     model's pins in name and direction
-timing              Each model agrees with flat timing of the same layout, as below
+timing              Each model agrees with flat timing of the same layout, and was written at
+                    the ``clk`` period of flat timing and of the sign-off, as below
 =================== ===========================================================================
 
 The timing check runs two sessions of the layout tool for each corner and
 mode, one on the flat layout with the netlists, parasitics and constraints
-that the model was written from, and one on the model alone, placed in a
-shell module. Both read the same constraints. Because the model holds no
+that the model was written from (the 180 MHz runs for ``func_180``), and
+one on the model alone, placed in a shell module. Both read the same constraints. Because the model holds no
 port delay, uncertainty or exception, both sessions then give every port a
 zero delay on a virtual clock of its own, set the uncertainty to zero and
 lift the setup bound of ``rst_n``. For every input and input edge the check
@@ -429,7 +449,10 @@ output edge it compares the latest and earliest clock to output, and for
 every path from an input to an output the delay. It also compares the
 model's insertion delay with the mean arrival at the spine's registers, and
 that mean with the arrival at the register that the sign-off's constraints
-chose as their reference at this corner. Each port's figures stand in
+chose as their reference at this corner. Because both grades' models hold
+the same figures, the check also compares the period in the model's comment
+with the period of ``clk`` in flat timing and in the sign-off's constraints
+of that corner. Each port's figures stand in
 ``build/checks/top_views/compare_MODE_CORNER.csv``.
 
 The tolerance is 0.02 ns. A difference between the model and flat timing is
@@ -441,20 +464,24 @@ signoff-1 a model of the fast corner was off from slow flat timing by up to
 3.1 ns, so a model of the wrong corner fails.
 
 The views of signoff-6 passed every check within the tolerance. The worst
-differences below, model less flat, were measured on the layouts of
-signoff-1:
+differences below, model less flat, were measured on its layouts, with the
+180 MHz runs of the same layout in which only the sign-off's slack and clock
+checks had run:
 
-======== ========= ============ ============ ================ ================ =================
-Mode     Corner    Setup (ps)   Hold (ps)    Clock to output, Clock to output, Input to output
-                                             late (ps)        early (ps)       (ps)
-======== ========= ============ ============ ================ ================ =================
-func     slow      0.0          0.0          +7.7             -3.2
-func     typ       0.0          0.0          +2.4             -1.9
-func     fast      0.0          0.0          +1.3             -1.4
-shift    slow      0.0          0.0          +7.7             -2.8             +1.1
-shift    typ       0.0          0.0          +2.4             -2.6             +0.7
-shift    fast      0.0          0.0          +1.3             -0.9             +0.3
-======== ========= ============ ============ ================ ================ =================
+============ ========= ============ ============ ================ ================
+Mode         Corner    Setup (ps)   Hold (ps)    Clock to output, Clock to output,
+                                                 late (ps)        early (ps)
+============ ========= ============ ============ ================ ================
+func         slow      0.0          0.0          +6.8             -4.1
+func         typ       0.0          0.0          +5.2             -2.8
+func         fast      0.0          0.0          +1.6             -1.7
+func_180     slow      0.0          0.0          +6.8             -4.1
+func_180     typ       0.0          0.0          +5.2             -2.8
+func_180     fast      0.0          0.0          +1.6             -1.7
+shift        slow      0.0          0.0          +6.8             -4.0
+shift        typ       0.0          0.0          +5.2             -2.2
+shift        fast      0.0          0.0          +1.6             -1.4
+============ ========= ============ ============ ================ ================
 
 The insertion delays equalled the spine's mean arrival, and the sign-off's
 reference register arrived within 0.3 ps of it at every corner.
@@ -467,8 +494,19 @@ delay. An abstract with ``s_left_tready`` turned into an input and
 ``scan_in[3]`` renamed ``scan_in[9]`` failed the pins check. Sign-off runs
 that had ended in SIGNOFF FAIL stopped the views at the signed check.
 
-``TOP_VIEWS_UNSIGNED=1`` builds the views from layouts that the sign-off did
-not read, for trials, and marks the folder with a file ``UNSIGNED``.
+On signoff-6 the 155 MHz models, compared in the ``func_180`` checks (``make
+top-views-check VIEWS_MODEL_MODE=func``), agreed with flat timing at 180 MHz
+in every port figure and failed on the period alone:
+
+.. code-block:: text
+
+   FAIL model written at clk period 6.451 ns, flat timing at 5.555 ns, the sign-off at 5.555 ns
+   views timing func_180 slow: 9 passed, 1 failed
+
+``TOP_VIEWS_UNSIGNED=1`` builds the views from runs that did not end in
+SIGNOFF PASS or layouts that the sign-off did not read, for trials, and
+marks the folder with a file ``UNSIGNED``. Each such run or file is then
+reported as ``UNSIGNED`` instead of failing.
 
 Limits of the model
 ~~~~~~~~~~~~~~~~~~~
@@ -780,8 +818,11 @@ Not run or not checked
 * The views of signoff-6 were built and passed every check (``make views``:
   signed 4, GDS 8, pins 12 and the timing comparison of both modes at three
   corners, within 0.02 ns). The wrong-corner and bad-abstract failing
-  cases and the worst-difference figures quoted in Views were run on
-  signoff-1 and not repeated.
+  cases quoted in Views were run on signoff-1 and not repeated.
+* The 180 MHz models were built and checked only from runs in which the
+  sign-off's slack and clock checks alone had run, with
+  ``TOP_VIEWS_UNSIGNED=1``. The views of both grades have not yet been built
+  from four runs that ended in SIGNOFF PASS.
 * Flat timing checks setup at the slow corner and hold at the fast corner
   only. The typical corner is timed by the sign-off alone, with the
   partitions as their timing views.
