@@ -36,6 +36,90 @@ set root [add_clock_cell $::env(MEMORY_CLOCK_ROOT) clkbuf_memory_root $::memory_
 set trunk [add_clock_net clknet_memory_root]
 [$root findITerm X] connect $trunk
 
+# With MEMORY_CLOCK_TAP set, feed the branch from the register tree instead
+# of the port, at the deepest
+# net that the read capture flops of every pair share, that is driven at
+# MEMORY_CLOCK_TAP ns or earlier at the slow corner, and that is not
+# inverted. The memories and their capture flops then share that much of
+# the tree, which the timer credits back from the on-chip variation.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc clock_chain {flop} {
+  set chain {}
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set chain [linsert $chain 0 $net]
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} break
+    set inputs [lmap iterm [[$driver getInst] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+      set iterm
+    }]
+    if {[llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $chain
+}
+
+set tap $port_net
+if {[info exists ::env(MEMORY_CLOCK_TAP)]} {
+  set chains {}
+  foreach pattern $::env(COLUMN_PAIRS) {
+    foreach memory [find_memories $pattern] {
+      foreach iterm [$memory getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[[$load getInst] getMaster] ne [$memory getMaster] && [[[$load getInst] getMaster] isSequential]} {
+            lappend chains [clock_chain [$load getInst]]
+          }
+        }
+      }
+    }
+  }
+  set shared {}
+  foreach net [lindex $chains 0] {
+    set depth [llength $shared]
+    set common 1
+    foreach chain $chains {
+      if {[lindex $chain $depth] ne $net} {
+        set common 0
+        break
+      }
+    }
+    if {!$common} break
+    lappend shared $net
+  }
+  set inversions 0
+  estimate_parasitics -placement
+  foreach net [lrange $shared 1 end] {
+    set driver [clock_driver $net]
+    if {[string match *inv* [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    if {$inversions % 2 != 0} continue
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {[pin_clock_arrival $pin $clock slow] > $::env(MEMORY_CLOCK_TAP)} break
+    set tap $net
+  }
+  if {$tap ne $port_net} {
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $tap
+    lassign [[clock_driver $tap] getAvgXY] found tap_x tap_y
+    $root setLocation $tap_x $tap_y
+    set ::memory_clock_x [ord::dbu_to_microns $tap_x]
+    set ::memory_clock_y [ord::dbu_to_microns $tap_y]
+  }
+  puts [format "Memory clock: branch fed from %s, %d nets shared by %d capture flops" [$tap getName] \
+    [expr {[lsearch -exact $shared $tap] + 1}] [llength $chains]]
+}
+
 # put a leaf buffer for each pair midway between its two clock pins
 set waiting [$block findNet clk_memory]
 set leaves 0

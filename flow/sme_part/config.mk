@@ -86,11 +86,13 @@ export CTS_BUF_DISTANCE = 160
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # The memories hang on their own branch from the clock port, which runs
-# MEMORY_CLOCK_OFFSET ns ahead of the registers' mean at the slow corner,
-# and the repair after the tree keeps a hold margin for their inputs.
+# MEMORY_CLOCK_OFFSET ns ahead of the registers' mean at the slow corner
+# after the tree, and the repair after the tree keeps a hold margin for
+# their inputs. The routed layout ends about 0.07 ns below the aim, and the
+# row buffers' input hold at the fast corner needs the rest.
 export MEMORY_CLOCK_ROOT = sg13g2_buf_16
 export MEMORY_CLOCK_LEAF = sg13g2_buf_8
-export MEMORY_CLOCK_OFFSET = 0.9
+export MEMORY_CLOCK_OFFSET = 1.0
 export MEMORY_CLOCK_TOLERANCE = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 

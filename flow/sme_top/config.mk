@@ -110,14 +110,18 @@ export STITCH_STRIP = 20
 export SCAN_TAIL = 4
 # Registers held through global placement besides the read capture flops:
 # the output unit's in a corner beside the east pins, OUTPUT_BOX_HEIGHT um
-# tall, the output and spare registers nearest the pins, and the row copy's
-# second bus registers towards the east partitions in a box of RELAY_BOX um
-# (width and height) west of the right pair
+# tall and OUTPUT_PIN_CLEARANCE um east of the south-east partition's
+# row-copy pins, in columns OUTPUT_PITCH register widths apart, the output
+# and spare registers nearest the pins, and the
+# row copy's second data registers towards the east partitions in a box of
+# RELAY_BOX um (width and height) west of the right pair
 export OUTPUT_FIRST = u_output.m_t* u_output.spare*
 export OUTPUT_REGISTERS = u_output.*
 export OUTPUT_AWAY = u_output.west_* u_output.res_credit\[0\]* u_output.res_credit\[1\]*
-export OUTPUT_BOX_HEIGHT = 230
-export RELAY_REGISTERS = u_dispatch.east_left_*
+export OUTPUT_BOX_HEIGHT = 260
+export OUTPUT_PIN_CLEARANCE = 20
+export OUTPUT_PITCH = 2
+export RELAY_REGISTERS = u_dispatch.east_left_data*
 export RELAY_BOX = 80 160
 
 # Clock tree
@@ -127,13 +131,18 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-# The memories hang on their own branch from the clock port, which runs
-# MEMORY_CLOCK_OFFSET ns ahead of the registers' mean at the slow corner,
-# and the repair after the tree keeps a hold margin for their inputs.
+# The memories hang on their own branch, which runs MEMORY_CLOCK_OFFSET ns
+# ahead of the registers' mean at the slow corner after the tree, and the
+# repair after the tree keeps a hold margin for their inputs. The routed
+# layout ends about 0.1 ns below the aim, which the staging read needs.
 export MEMORY_CLOCK_ROOT = sg13g2_buf_16
 export MEMORY_CLOCK_LEAF = sg13g2_buf_8
-export MEMORY_CLOCK_OFFSET = 0.9
+export MEMORY_CLOCK_OFFSET = 1.15
 export MEMORY_CLOCK_TOLERANCE = 0.05
+# The branch leaves the register tree where the staging pairs' read capture
+# flops' clock is driven at 1.0 ns or earlier, so that the read and the
+# memories' inputs lose less to on-chip variation.
+export MEMORY_CLOCK_TAP = 1.0
 export HOLD_SLACK_MARGIN = 0.1
 # Repair after the tree against the partition's real views. The budget
 # model's ports fail there before routing, and a repair that starts with

@@ -27,9 +27,9 @@ proc registers_matching {patterns} {
 }
 
 # Fill the rows of a box with registers, one column after another from the
-# side given, each register followed by a gap of its own width so that the
-# logic between them fits. Returns the number held.
-proc hold_in_box {insts x0 y0 x1 y1 from} {
+# side given, the columns a pitch of that many register widths apart so
+# that the logic between them fits. Returns the number held.
+proc hold_in_box {insts x0 y0 x1 y1 from pitch} {
   set placed 0
   set column_width 0
   set x [expr {$from eq "east" ? $x1 : $x0}]
@@ -49,11 +49,11 @@ proc hold_in_box {insts x0 y0 x1 y1 from} {
   set line 0
   foreach inst $insts {
     set width [[$inst getMaster] getWidth]
-    set column_width [expr {max($column_width, 2 * $width)}]
+    set column_width [expr {max($column_width, int($pitch * $width))}]
     if {$line == [llength $lines]} {
       set line 0
       set x [expr {$from eq "east" ? $x - $column_width : $x + $column_width}]
-      set column_width [expr {2 * $width}]
+      set column_width [expr {int($pitch * $width)}]
     }
     set left [expr {$from eq "east" ? $x - $width : $x}]
     set left [expr {$x0 + (($left - $x0) / $site) * $site}]
@@ -90,9 +90,21 @@ lassign [lindex $pairs 1] right_x0 right_y0 right_x1 right_y1
 # east of the right pair's corridor, with the output and spare registers
 # nearest the east pins. The enable from m_depth_tready then reaches them
 # within the corner, and the oldest row's word passes no staging pair.
+# Start the corner east of the south-east partition's row-copy and command
+# pins, so that their buses pass no held register.
 set partition [[ord::get_db] findMaster $::env(PARTITION_MASTER)]
 set spine_bottom [expr {[$core yMin] + [$partition getHeight] + $halo}]
 set x0 [expr {$right_x1 + $halo + $corridor}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst getMaster] ne $partition || [$box yMin] > [$core yMin] || [$box xMax] < [$core xMax]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match dsp_* $pin] && ![string match cmd_* $pin]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x0 [expr {max($x0, $pin_x + [ord::microns_to_dbu $::env(OUTPUT_PIN_CLEARANCE)])}]
+  }
+}
 set y1 [expr {$spine_bottom + [ord::microns_to_dbu $::env(OUTPUT_BOX_HEIGHT)]}]
 set first [registers_matching $::env(OUTPUT_FIRST)]
 set away [registers_matching $::env(OUTPUT_AWAY)]
@@ -102,7 +114,7 @@ foreach inst [registers_matching $::env(OUTPUT_REGISTERS)] {
     lappend rest $inst
   }
 }
-set held [hold_in_box [concat $first $rest] $x0 $spine_bottom [$core xMax] $y1 east]
+set held [hold_in_box [concat $first $rest] $x0 $spine_bottom [$core xMax] $y1 east $::env(OUTPUT_PITCH)]
 puts "Held registers: $held of the output unit in [ord::dbu_to_microns $x0] [ord::dbu_to_microns $spine_bottom]\
   [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns $y1]"
 
@@ -116,6 +128,6 @@ set x1 [expr {$right_x0 - $halo - $corridor}]
 set x0 [expr {$x1 - [ord::microns_to_dbu $box_width]}]
 set y0 [expr {($right_y0 + $right_y1 - [ord::microns_to_dbu $box_height]) / 2}]
 set y1 [expr {$y0 + [ord::microns_to_dbu $box_height]}]
-set held [hold_in_box $relay $x0 $y0 $x1 $y1 east]
+set held [hold_in_box $relay $x0 $y0 $x1 $y1 east 2]
 puts "Held registers: $held of the row copy's relay in [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]\
   [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]"
