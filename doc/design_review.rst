@@ -9,7 +9,10 @@ rows F1 to F4 from the review of the floorplan revised at the RTL freeze
 (turned memories), by one reader with the requirements and the plan only.
 Rows S1 to S4 come from the review of the plan for the shift-mode budgets at
 the partition boundary after release 1.1, by one reader with the
-requirements, the plan and the design of release 1.1.
+requirements, the plan and the design of release 1.1. Rows G1 to G5 come from
+the review of the plan for the 180 MHz grade after release 1.2, by one reader
+with the requirements, the plan and the design of release 1.2, who looked for
+faults in its budgets.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +240,78 @@ requirements, the plan and the design of release 1.1.
      - Flat timing, functional hold of ``scan_out`` against 0.2 ns in all
        four instances.
      - 0.502 ns in ``u_part_ne``, the lowest instance, in signoff-6.
+   * - G1
+     - The top's memory budgets left out the on-chip variation on the memory
+       branch. The staging memories ran 0.866 ns ahead of a 2.884 ns mean
+       with almost nothing shared, so 5% costs about 0.245 ns: the staging
+       read keeps about +0.14 ns, not +0.4 ns, input hold is about 0.18 ns
+       short and the input setup budget is about 3.06 ns.
+     - costs margin
+     - Budgets stated net of the derate. The memories' branch leaves the
+       register tree at the deepest net that the staging pairs' capture
+       flops share and that is driven by 1.0 ns, and the top's offset aims
+       at 1.15 ns, which the routed layout takes to about 1.06 ns.
+     - Sign-off of ``sme_top_180``: setup at every staging memory's read
+       capture and hold at its inputs, slow and fast corners. The offsets in
+       the flow's clock report.
+     - The read capture set the top's worst setup slack at the grade,
+       +0.058 ns in trial-g4 at a routed offset of 0.864 ns. With the aim
+       raised, trial-g6 gave +0.163 ns at 1.062 ns, and the input setup
+       keeps more than 1 ns (runs/grade_trials.rst).
+   * - G2
+     - The top's port budgets ignored the derate on 2.9 ns of insertion
+       delay and the port registers' 0.134 ns skew. From ``m_depth_tready``
+       to about 70 load enables 1.78 ns remain (1.69 ns nominal), and the
+       output unit's worst register in release 1.2 sat 1.3 mm from the east
+       pins.
+     - costs margin
+     - Port budgets stated net of derate and skew. The output unit's
+       registers are held in the south-east corner of the spine through
+       global placement, the output and spare registers in the columns
+       nearest the east pins.
+     - Sign-off of ``sme_top_180``: the port paths of ``m_depth_*`` and
+       ``s_*``. The floorplan check's placement of the held registers.
+     - ``m_depth_tready`` to the load enables at +0.194 ns and the output
+       unit's own paths no longer among the worst in trial-g4, from
+       -0.750 ns on the release layout (runs/grade_baseline.rst).
+   * - G3
+     - A row-copy stage of 5.2 ns does not fit: it needs
+       0.2 + 1.05 x 5.2 + 0.1 = 5.76 ns plus about 0.15 ns of derate. The
+       ``dsp_left`` stage of release 1.2 already misses by about 0.02 ns at
+       5.555 ns, and the 5-cycle latency allows no added register.
+     - blocks the grade
+     - The second bus registers towards the east partitions are held west of
+       the right pair, about midway along the copy, and the grade's budget
+       of ``dsp_left_data`` falls to 2.7 ns.
+     - Flat timing at 5.555 ns of every row-copy stage into all four
+       instances, and the specification's row copy table.
+     - ``dsp_left_data``'s worst outside delay fell from 4.358 ns (release
+       layout, -0.022 ns flat) to 2.353 ns in trial-g1, and every row-copy
+       port holds the grade's table in all four instances from trial-g2 on.
+   * - G4
+     - A grade table derived afresh by the 155 MHz rule can be looser than
+       the locked table: ``dsp_left_addr`` would get 2.8 ns against 2.5 ns,
+       and ``dsp_left_data`` a minimum of 0.05 ns against 0.10 ns. A spine
+       built to it fails the 155 MHz flat check.
+     - blocks the grade
+     - The grade's table started from the 155 MHz table with only
+       ``scan_in``'s functional row moved by the half-period difference, and
+       the one rebudget only tightened rows on the spine's side.
+     - Flat timing at both clocks with both tables in all four instances,
+       and the rebudget record with each port's slack before and after.
+     - Seventeen rows tightened and none loosened (7eed891). Both tables
+       held in all four instances in trial-g2: 828 checks passed at each
+       clock.
+   * - G5
+     - The outline has no room. A 2% growth of a partition's cells at 75%
+       density widens it by 13.3 um and the die to 7.05 mm2; the first run
+       at the grade's constraints did widen the die to 7.036 mm2.
+     - blocks the grade
+     - The outline is fixed: the partition's core width and the spine's
+       140 rows no longer follow the synthesized area, and the floorplan
+       stops above 0.76 of the partition's core or 0.72 of the spine.
+     - Synthesis and floorplan estimate against the allowance, the
+       floorplan check and the global route of both levels at the present
+       outline.
+     - No cell was added to the RTL. The estimate is 0.744 of the
+       partition's core and 0.673 of the spine, and the die stays 6.990 mm2.

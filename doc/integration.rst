@@ -6,8 +6,9 @@ It holds the spine, with the stream inputs, the two normalizers, the staging
 buffers, the dispatcher and the output unit, and four placed instances of the
 hardened partition ``sme_part``: ``u_part_sw`` and ``u_part_se`` in R0 along
 the south edge, ``u_part_nw`` and ``u_part_ne`` in MX along the north edge.
-The block runs at 155 MHz in IHP SG13G2 and holds 28 memories, 4 in the
-spine and 6 in each partition. Its ports and protocols are given in the
+The block runs at 155 MHz or, in its faster speed grade, at 180 MHz, in
+IHP SG13G2, from one layout, and holds 28 memories, 4 in the spine and 6 in
+each partition. Its ports and protocols are given in the
 interface document, and its floorplan and power plan in the specification.
 
 Each figure in this guide names the run it comes from:
@@ -129,8 +130,8 @@ with the block's current, about 226 mA from the 270.8 mW that the top's
 Clock
 -----
 
-``clk`` is the block's only clock. It runs at 6.451 ns (155 MHz) in the
-functional mode and at 50 ns (20 MHz) in the shift mode, high for the
+``clk`` is the block's only clock. It runs at 6.451 ns (155 MHz) or
+5.555 ns (180 MHz) in the functional mode and at 50 ns (20 MHz) in the shift mode, high for the
 first 15 ns of each period there, and it enters on the west edge. The block's own tree runs from the ``clk`` pin to the spine's
 registers, on to each partition's ``clk`` pin and the partition's registers,
 and on a branch of its own to the memories.
@@ -534,9 +535,12 @@ delivered netlists and parasitics, or keep that margin.
 Constraints
 -----------
 
-Each level has one SDC file for each mode in ``constraints/``. The
-functional mode runs ``clk`` at 6.451 ns with 0.2 ns of setup and 0.05 ns of
-hold uncertainty and 5% on-chip variation on cells and nets, early and late.
+Each level has one SDC file for each mode in ``constraints/``, and the
+180 MHz grade a functional file of its own (``sme_top_180_func.sdc`` and
+``sme_part_180_func.sdc``). The functional mode runs ``clk`` at 6.451 ns, or
+5.555 ns in the 180 MHz grade, with 0.2 ns of setup and 0.05 ns of hold
+uncertainty and 5% on-chip variation on cells and nets, early and late. The
+top's port budgets below are the same in both grades.
 Every input is driven by an ``sg13g2_buf_4``, and the outputs carry 10 fF
 (20 fF on ``m_depth_*``). The shift mode is described under Test mode and
 scan. Port delays count from the mean clock arrival at the level's own
@@ -650,6 +654,53 @@ Group           Setup (ns),  Setup (ns),  Setup (ns),  Hold (ns),   Hold (ns),  
 ``rst_n``       2.043        2.133        2.235        0.602        0.692        0.993
 ``scan``        0.871        0.660        1.040        0.388        0.464        0.518
 =============== ============ ============ ============ ============ ============ ============
+
+The 180 MHz grade's budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 180 MHz grade has its own constraint set,
+``constraints/sme_part_180_func.sdc`` with the shared
+``constraints/sme_part_shift.sdc``, and its own table in
+``signoff/sme_part_180.toml``, again one for all four instances. It started
+as the table above with only ``scan_in``'s functional row moved by the
+0.448 ns by which the lockup latches open earlier at 5.555 ns (maximum
+4.2 ns, minimum 2.70 ns). It was rebudgeted once, from the grade's first
+flat run (trial-g1, ``runs/flat_ports_180_before.csv``), by the rule above,
+but a row only took the new value where that is tighter on the spine's
+side: a smaller maximum or a larger minimum. A spine that meets this table
+therefore meets the 155 MHz table as well, and the one layout is held to
+both.
+
+=================== ============ ========== ========== ============ ========== ==========
+Port                Outside,     Maximum,   Maximum,   Outside,     Minimum,   Minimum,
+                    setup (ns),  155 MHz    180 MHz    hold (ns),   155 MHz    180 MHz
+                    trial-g1     (ns)       (ns)       trial-g1     (ns)       (ns)
+=================== ============ ========== ========== ============ ========== ==========
+``dsp_left_data``   2.353        4.8        2.7        0.190        0.10       0.10
+``dsp_left_addr``   2.553        2.5        2.5        0.182        0.10       0.10
+``dsp_left_valid``  1.681        2.0        2.0        0.205        0.05       0.10
+``dsp_right_data``  3.820        3.9        3.9        0.234        0.15       0.15
+``dsp_right_addr``  2.984        3.8        3.3        0.207        0.10       0.10
+``dsp_right_valid`` 1.807        2.5        2.2        0.416        0.30       0.30
+``cmd_conf_min``    2.299        2.6        2.6        0.488        0.25       0.35
+``cmd_valid``       1.584        2.0        1.9        0.218        0.05       0.10
+``res_credit``      1.677        2.0        2.0        0.283        0.10       0.15
+``rst_n``           3.020        3.7        3.4        0.501        0.40       0.40
+``scan_in``         3.788        4.2        4.1        2.919        2.70       2.80
+``sts_idle``        1.261        1.3        1.3        0.405        0.10       0.30
+``sts_last_pass``   1.195        1.5        1.5        0.375        0.15       0.25
+``res_data``        0.926        1.0        1.0        0.219        0.05       0.10
+``res_valid``       0.765        0.9        0.9        0.267        0.10       0.15
+``res_last``        0.697        0.9        0.9        0.258        0.05       0.15
+``scan_out``        1.309        4.3        1.7        0.466        0.20       0.35
+=================== ============ ========== ========== ============ ========== ==========
+
+The 155 MHz column of ``scan_in`` is the grade's starting row. In trial-g1
+the spine missed ``dsp_left_addr`` by 0.053 ns in ``u_part_se``, because the
+relay then held the address registers as well. The row was not loosened;
+from trial-g2 on the relay holds the data registers alone and the address
+keeps its own placement. ``make signoff`` writes ``runs/rebudget_180.rst``
+and ``.csv`` with each port's worst slack before (trial-g1) and after.
 
 How the spine is held to the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -304,7 +304,9 @@ t from the input setup:
   and bank multiplexer logic.
 
 An offset of t = 0.9 ns at the slow corner closes the input hold with 0.1 ns
-to spare and leaves 4.35 ns for the input logic. At the fast corner the same
+to spare and leaves 4.35 ns for the input logic. For the 180 MHz grade the
+offsets are larger, and at the top the branch leaves the register tree, not
+the clock port (see Speed grades). At the fast corner the same
 branch is about 0.45 ns early against 0.4 ns of hold, and delay cells mend
 what remains.
 
@@ -398,6 +400,18 @@ and the east area, which holds the result collection and the output unit.
 Inputs enter on the west edge, beside the bands above and below the left
 pair, and the output leaves on the east edge.
 
+Two groups of registers are held in place through global placement, beside
+the read capture flops. The output unit's registers fill the south-east
+corner of the spine, east of the south-east partition's row-copy pins and
+about 260 um tall, with the output and spare registers in the columns
+nearest the east pins. Only the first result registers of the west pair
+(``west_*``) and their credit registers stay free, near the west
+partitions' pins. The row copy's second data registers towards the east
+partitions (``east_left_data``) stand in a box 80 um wide west of the right
+pair's corridor, about midway between the left pair's mouth and the east
+partitions' pins, so that neither stage of that copy crosses the whole
+spine.
+
 =============================== ====================================================
 Item                            Size
 =============================== ====================================================
@@ -454,7 +468,7 @@ There is one clock, ``clk``, and no asynchronous clock.
 ========= =========== ============= ======================================
 Mode      ``scan_en`` ``test_mode`` Clock
 ========= =========== ============= ======================================
-``func``  0           0             155 MHz, period 6.451 ns
+``func``  0           0             155 MHz, period 6.451 ns, or 180 MHz, period 5.555 ns
 ``shift`` 1           1             20 MHz, period 50 ns, high for 15 ns
 ========= =========== ============= ======================================
 
@@ -494,7 +508,8 @@ rising edge of ``clk`` before then can capture the new value, so the tester
 and every testbench must keep this rule:
 
 * After every change of ``scan_en`` or ``test_mode``, the next rising edge of
-  ``clk`` comes no sooner than 45.157 ns later.
+  ``clk`` comes no sooner than 45.157 ns later. The 180 MHz grade's seven
+  periods are 38.885 ns, so the same rule covers both grades.
 * The same holds for every change of ``rst_n`` while ``test_mode`` is high.
 * ``rst_n`` is high from before ``scan_en`` rises until after it falls. The
   shift mode's constraints of the top hold ``rst_n`` at 1, so a reset during
@@ -573,15 +588,118 @@ The check does not cover:
 * The tester program, whose timing set must keep the rule itself.
 * A bench that does not compile ``tb/sme_port_rules.sv``.
 
+Speed grades
+------------
+
+The block is delivered in two speed grades from one layout. The 180 MHz grade
+lets a camera with a faster projector run the same silicon at about 110 frames
+a second. Both grades share the function, the ports, the memories, the
+outline, the shift mode and every constraint that does not rest on the
+period.
+
+=============================== ============================ ==================================
+Item                            155 MHz grade                180 MHz grade
+=============================== ============================ ==================================
+Functional period               6.451 ns                     5.555 ns
+Frames a second at 512 x 384    95 (8.263 cycles a pixel)    110 (at least 108)
+Configurations                  ``signoff/sme_part.toml``,   ``signoff/sme_part_180.toml``,
+                                ``signoff/sme_top.toml``     ``signoff/sme_top_180.toml``
+Functional constraints          ``sme_part_func.sdc``,       ``sme_part_180_func.sdc``,
+                                ``sme_top_func.sdc``         ``sme_top_180_func.sdc``
+Partition budget table          the rebudgeted table of      the 155 MHz table, tightened on
+                                release 1.1                  the spine's side (see below)
+=============================== ============================ ==================================
+
+Uncertainty (0.2 ns setup, 0.05 ns hold), the 5% derate, the corners, the
+DMA and post-filter port delays (2.6 ns and 3.2 ns) and the shift mode
+(20 MHz, high from 0 to 15 ns) are the same in both grades. The layout is
+implemented against the 180 MHz grade's constraints, which are the tighter,
+and signed off against both.
+
+Budgets at 5.555 ns
+~~~~~~~~~~~~~~~~~~~
+
+Every budget below is net of the 5% derate on the clock paths that launch
+and capture do not share. At the top those paths are long: the registers'
+mean insertion delay is about 2.9 ns at the slow corner.
+
+* Memory read. 5.555 - 0.2 - 1.05 x 5.46 - 0.1 = -0.48 ns before the early
+  memory clock, so the read rests on the offset t. At the top the memories'
+  branch leaves the register tree at the deepest net that the staging pairs'
+  capture flops share and that is driven by 1.0 ns, so about 0.8 ns of the
+  tree is shared and not derated. The flow aims t at 1.15 ns at the top and
+  1.0 ns in the partition when it builds the branch, and the routed layouts
+  end about 0.1 ns lower, at about 1.06 ns and 0.93 ns. The staging read is
+  edge 0 of the row copy and cannot take a register.
+* Memory inputs. The early clock leaves 5.555 - 0.2 - 1.0 - t ns for the
+  address, enables and data, less the derate: about 3.1 ns at the top and
+  3.3 ns in the partition. Input hold gains t and is mended by delay cells.
+* Top ports. From a DMA input to its register the nominal path has
+  5.555 - 2.6 - 0.2 = 2.755 ns, and 2.155 ns from an output register to
+  ``m_depth_*``. The derate on the capture clock (about 0.14 ns), the port
+  register's distance from the mean arrival (up to 0.3 ns, which the sign-off
+  allows) and the register's setup come off that. From ``m_depth_tready`` to
+  the load enables of the output and spare registers, about 70 flip-flops,
+  about 1.7 ns of nominal delay remain. The output unit's registers are
+  therefore held beside the east pins (see Floorplan).
+* Row copy. A middle stage of nominal delay D needs 0.2 + 1.05 D + 0.1 ns plus
+  the derate on its unshared clock, at least 0.15 ns into a partition, so D
+  must stay within about 4.7 ns. The last stage, from the ``dsp`` capture
+  register to the row buffer's write, lies in the partition within its memory
+  input budget. The latency stays 5 cycles, so no register can be added.
+* Results and credits. The west pair's credit round trip fills the 16-word
+  result buffer exactly, so the grade adds no register on the result or
+  credit path.
+
+================================= ================== ============================================
+Row copy stage                    Nominal delay      Where at the 180 MHz grade
+================================= ================== ============================================
+Read capture to first bus         within 4.7 ns      Staging channel to the pair's mouth
+register (edges 1 to 2)
+First to second bus register      within 4.7 ns      Left pair to the relay registers west of the
+(edges 2 to 3)                                       right pair, for the east partitions
+Second bus register to ``dsp``    within 4.7 ns,     Relay to the east partitions' pins. The
+capture register (edges 3 to 4)   budget 2.7 ns      partition's ``dsp_left_data`` row is 2.7 ns.
+                                  outside
+================================= ================== ============================================
+
+Partition budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 155 MHz table holds absolute outside delays, and the one layout must
+meet every row of both tables. Only ``scan_in``'s functional row rests on the
+period: it comes from the lockup latch that opens half a period after the
+edge, 0.448 ns earlier at 5.555 ns. The grade's table therefore started as the
+155 MHz table with that row moved to a maximum of 4.2 ns and a minimum of
+2.70 ns. It was rebudgeted once, from the grade's first flat run, and a row
+could only be tightened on the spine's side: a smaller maximum or a larger
+minimum outside delay, each the worst outside delay over the four instances
+plus 0.3 ns for setup and less 0.1 ns for hold. A spine that meets the
+grade's table therefore meets the 155 MHz table too. The integration notes,
+"Partition port budgets", give both tables.
+
+Area
+~~~~
+
+The outline does not grow with the grade. The partition's core is fixed at
+1538.40 um by 850.50 um and the spine at 140 rows, and the floorplan stops if
+the cells at placement and the memories would fill more than 0.76 of the
+partition's core (about 80% in its logic area) or 0.72 of the spine. The
+grade adds no cell to the RTL: the 180 MHz grade's constraints at synthesis
+and the flow's repair close the paths, at 0.744 of the partition's core and
+0.673 of the spine.
+
 Levels
 ------
 
-========= ============ ========================== ================ ===================
-Level     Module       Configuration              Signal layers    Supply layers
-========= ============ ========================== ================ ===================
-top       ``sme_top``  ``signoff/sme_top.toml``   Metal1 to Metal5 TopMetal1, TopMetal2
-partition ``sme_part`` ``signoff/sme_part.toml``  Metal1 to Metal5 TopMetal1
-========= ============ ========================== ================ ===================
+========= ============ ============================== ================ ===================
+Level     Module       Configurations                 Signal layers    Supply layers
+========= ============ ============================== ================ ===================
+top       ``sme_top``  ``signoff/sme_top.toml``,      Metal1 to Metal5 TopMetal1, TopMetal2
+                       ``signoff/sme_top_180.toml``
+partition ``sme_part`` ``signoff/sme_part.toml``,     Metal1 to Metal5 TopMetal1
+                       ``signoff/sme_part_180.toml``
+========= ============ ============================== ================ ===================
 
 The partition instances are ``u_part_sw``, ``u_part_nw``, ``u_part_se`` and
 ``u_part_ne``. The partition has one constraint set and one port budget table
