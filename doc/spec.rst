@@ -732,4 +732,7 @@ message. At the freeze the routed top measures 2886.72 x 2396.52 um
 (6.92 mm2), each partition 1432.32 x 922.32 um at 75.3% utilization, and the
 channel between the west and east partitions is 20.16 um. The floorplan was
 revised after the freeze to meet the outline's aspect ratio (see
-Floorplan), with no change of the RTL.
+Floorplan), with no change of the RTL. The 180 MHz grade changed no RTL
+either: implemented at that grade's constraints, with the flow's wire values
+fitted to the sign-off's extraction, the paths that had failed on the
+release 1.2 layout at 5.555 ns closed in the layout alone.

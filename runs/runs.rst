@@ -38,6 +38,16 @@ trial-d3    b2b2fb1  sme_top   routed     +0.420  0       +0.070   60        0  
 trial-d4    f3f1896  sme_top   routed     +0.500  0       +0.060   8         0     6.990
 signoff-6   8012575  sme_part  sign-off   +0.486  0       +0.067   0         0     1.322
 signoff-6   8012575  sme_top   sign-off   +0.146  0       +0.079   8         0     6.990
+trial-g1    76b3eea  sme_part  routed     -0.110  n/a     +0.020   1         n/a   1.322
+trial-g1    76b3eea  sme_top   routed     -0.080  n/a     +0.080   16        n/a   6.990
+trial-g2    (work)   sme_part  routed     -0.180  n/a     +0.030   0         n/a   1.322
+trial-g2    (work)   sme_top   routed     +0.080  n/a     +0.070   47        n/a   6.990
+trial-g4    (work)   sme_top   routed     +0.080  n/a     +0.080   20        n/a   6.990
+trial-g5    (work)   sme_top   global     n/a     n/a     n/a      377       n/a   6.990
+trial-g6    1503eaa  sme_part  routed     +0.280  n/a     +0.030   n/a       n/a   1.322
+trial-g6    1503eaa  sme_top   routed     +0.140  n/a     +0.090   88        n/a   6.990
+trial-g8    (work)   sme_top   routed     n/a     n/a     n/a      632       n/a   6.990
+trial-g9    (work)   sme_top   routed     n/a     n/a     n/a      97        0     6.990
 =========== ======== ========= ========== ======= ======= ======== ========= ===== ==========
 
 \* Hold at the memory pins before the memory clock branch exists (slow corner).
@@ -54,7 +64,11 @@ constraints of release 1.2, and trial-d1 to trial-d4 its repair and
 placement trials (``setup_margin.rst``); trial-d1 and trial-d2 were not
 committed as built. Their figures are the flow's final report, which timed
 trial-d3 at +0.420 ns and trial-d4 at +0.500 ns where the sign-off gave
-+0.397 and +0.146 ns. signoff-2a and signoff-2b are the sign-off
++0.397 and +0.146 ns. trial-g1 to trial-g9 are the 180 MHz grade's trials
+(``grade_trials.rst``), timed at 5.555 ns; their figures are the flow's
+final report with the fitted extraction from trial-g2 on, and the
+sign-off's figures are in that record. trial-g6 was built with the settings
+of 1503eaa before they were committed. signoff-2a and signoff-2b are the sign-off
 command's whole runs of the partition in release runs of ``make signoff``;
 the top runs of both were not carried to the end (``burn_down.rst``).
 
@@ -92,3 +106,12 @@ Records
   and their fixes.
 * ``ir_flow.rst``: the flow's own static-drop estimate, and why the design's
   figure is the sign-off command's.
+* ``grade_baseline.rst``: the release 1.2 layouts timed at the 180 MHz
+  grade, failing endpoints by class (run base-180).
+* ``correlation.rst``: the flow's wire values and final extraction fitted to
+  the sign-off's, worst 100 paths of both levels before and after.
+* ``grade_trials.rst``: the 180 MHz grade's trials and the global route's
+  overflow (trial-g1 to trial-g9).
+* ``flat_ports_180_before.rst``: every partition port's worst slack and
+  outside delay in the grade's first flat run (trial-g1), from which the
+  grade's table was rebudgeted.
