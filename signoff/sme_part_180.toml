@@ -8,6 +8,10 @@ synth = "build/sme_part/results/ihp-sg13g2/sme_part/base/1_2_yosys.v"
 def = "build/sme_part/results/ihp-sg13g2/sme_part/base/6_final.def"
 gds = "build/sme_part/results/ihp-sg13g2/sme_part/base/6_final.gds"
 
+# the workload's activity at this grade's clock
+[power]
+workload = "test=workload +period_ns=5.555"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

@@ -8,6 +8,10 @@ synth = "build/sme_top/results/ihp-sg13g2/sme_top/base/1_2_yosys.v"
 def = "build/sme_top/results/ihp-sg13g2/sme_top/base/6_final.def"
 gds = "build/sme_top/results/ihp-sg13g2/sme_top/base/6_final.gds"
 
+# the workload's activity at this grade's clock
+[power]
+workload = "test=workload +period_ns=5.555"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

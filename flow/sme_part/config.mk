@@ -95,6 +95,7 @@ export MEMORY_CLOCK_LEAF = sg13g2_buf_8
 export MEMORY_CLOCK_OFFSET = 1.0
 export MEMORY_CLOCK_TOLERANCE = 0.05
 export HOLD_SLACK_MARGIN = 0.1
+export KEEP_PORT_BUFFERS = 1
 
 # Routing
 
