@@ -118,6 +118,9 @@ export SCAN_TAIL = 4
 export OUTPUT_FIRST = u_output.m_t* u_output.spare*
 export OUTPUT_REGISTERS = u_output.*
 export OUTPUT_AWAY = u_output.west_* u_output.res_credit\[0\]* u_output.res_credit\[1\]*
+# Registers of OUTPUT_AWAY that meet a west partition's pin are held beside
+# it, over the pins' span and AWAY_MARGIN um on either side.
+export AWAY_MARGIN = 40
 export OUTPUT_BOX_HEIGHT = 260
 export OUTPUT_PIN_CLEARANCE = 20
 export OUTPUT_PITCH = 2

@@ -131,3 +131,91 @@ set y1 [expr {$y0 + [ord::microns_to_dbu $box_height]}]
 set held [hold_in_box $relay $x0 $y0 $x1 $y1 east 2]
 puts "Held registers: $held of the row copy's relay in [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]\
   [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]"
+
+# The partition pin that a register meets, through buffers and inverters
+# on its data input or output, or NULL.
+proc partition_pin {inst} {
+  foreach side {D Q} {
+    set iterm [$inst findITerm $side]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach other [$net getITerms] {
+          set master [[$other getInst] getMaster]
+          if {[$other getInst] eq $inst} continue
+          if {[$master isBlock] && [$master getName] eq $::env(PARTITION_MASTER)} {
+            return $other
+          }
+          if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} continue
+          foreach pin [[$other getInst] getITerms] {
+            if {$pin ne $other && [$pin getNet] ne "NULL" && [$pin getNet] ne $net && [[$pin getNet] getSigType] eq "SIGNAL"} {
+              lappend next [$pin getNet]
+            }
+          }
+        }
+      }
+      set nets [lsort -unique $next]
+    }
+  }
+  return "NULL"
+}
+
+# Hold the west pair's first result and credit registers beside the pins
+# that they meet, so that the pull of the output corner leaves them within
+# the partition's output budget of 1.0 ns. The registers of each partition
+# fill the spine's rows next to its edge in the order of their pins, side by
+# side, over the pins' span and AWAY_MARGIN um on either side.
+set groups {}
+set free_registers 0
+foreach inst $away {
+  set pin [partition_pin $inst]
+  if {$pin eq "NULL"} {
+    incr free_registers
+    continue
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  dict lappend groups [[$pin getInst] getName] [list $pin_x $pin_y $inst]
+}
+set held 0
+set margin [ord::microns_to_dbu $::env(AWAY_MARGIN)]
+dict for {name members} $groups {
+  set members [lsort -integer -index 0 $members]
+  set xs [lmap member $members {lindex $member 0}]
+  set x0 [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+  set x1 [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+  set south [expr {[lindex $members 0 1] < ([$core yMin] + [$core yMax]) / 2}]
+  set lines {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $x0 || [$box xMax] < $x1} continue
+    if {$south && [$box yMin] >= $spine_bottom} {
+      lappend lines [list [$box yMin] $row]
+    } elseif {!$south && [$box yMax] <= [$core yMax] - [$partition getHeight] - $halo} {
+      lappend lines [list [expr {-[$box yMin]}] $row]
+    }
+  }
+  set lines [lmap line [lsort -integer -index 0 $lines] {lindex $line 1}]
+  set line 0
+  set x [expr {[$core xMin] + (($x0 - [$core xMin]) / $site) * $site}]
+  foreach member $members {
+    set inst [lindex $member 2]
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $x1} {
+      incr line
+      set x [expr {[$core xMin] + (($x0 - [$core xMin]) / $site) * $site}]
+    }
+    if {$line >= [llength $lines]} {
+      error "no row left for [$inst getName] beside $name"
+    }
+    set row [lindex $lines $line]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width}]
+    incr held
+  }
+}
+puts "Held registers: $held of the west pair's results and credits beside their partition pins,\
+  $free_registers that meet no partition pin left free"
