@@ -273,7 +273,9 @@ faults in its budgets.
        ``s_*``. The floorplan check's placement of the held registers.
      - ``m_depth_tready`` to the load enables at +0.194 ns and the output
        unit's own paths no longer among the worst in trial-g4, from
-       -0.750 ns on the release layout (runs/grade_baseline.rst).
+       -0.750 ns on the release layout (runs/grade_baseline.rst). The top's
+       setup is +0.100 ns in trial-g11; the whole sign-off of the top at the
+       grade has not passed on a release run yet.
    * - G3
      - A row-copy stage of 5.2 ns does not fit: it needs
        0.2 + 1.05 x 5.2 + 0.1 = 5.76 ns plus about 0.15 ns of derate. The
@@ -300,8 +302,10 @@ faults in its budgets.
      - Flat timing at both clocks with both tables in all four instances,
        and the rebudget record with each port's slack before and after.
      - Seventeen rows tightened and none loosened (7eed891). Both tables
-       held in all four instances in trial-g2: 828 checks passed at each
-       clock.
+       held in all four instances in trial-g2 and trial-g11, 828 checks
+       passed at each clock. Signoff-7's layout missed the shared
+       ``res_data`` row by 0.017 ns at both clocks, which holding the west
+       result registers beside their pins mended (runs/grade_trials.rst).
    * - G5
      - The outline has no room. A 2% growth of a partition's cells at 75%
        density widens it by 13.3 um and the die to 7.05 mm2; the first run

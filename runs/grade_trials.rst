@@ -30,7 +30,7 @@ trial-g5  trial-g4 with the placer also kept out of the corner below the right
           pair's lower memory, east of the corridor. Stopped at global route.
 trial-g6  trial-g4 with the memory offsets aimed higher, to 1.15 ns at the top
           and 1.0 ns in the partition, because the routed layouts ended about
-          0.15 ns and 0.07 ns below the aims. The release's settings.
+          0.15 ns and 0.07 ns below the aims.
 trial-g7  trial-g6 at a placement density of 0.70. The placer raised it to the
           same 0.81 as before, and the layout did not change.
 trial-g8  trial-g6 with the output corner 200 um tall and its columns 1.5
@@ -38,6 +38,11 @@ trial-g8  trial-g6 with the output corner 200 um tall and its columns 1.5
           east area. Stopped after routing.
 trial-g9  trial-g6 with the top's offset aimed at 1.0 ns. Not timed by the
           sign-off.
+signoff-7 ``make signoff`` on a clean clone of 1c038ab: trial-g6 with the
+          partition's input port buffers kept through the repairs and the
+          grade's power workload at 5.555 ns.
+trial-g11 signoff-7's layout with the west pair's first result and credit
+          registers held beside their partition pins (bf9823f).
 ========= ============================================================================
 
 Figures
@@ -59,6 +64,8 @@ trial-g5  not run    not run    not run    not run    not run        not run    
 trial-g6  +0.298     +0.029     +0.163     +0.094     828 of 828     1.062        88
 trial-g8  not run    not run    not run    not run    not run        not run      632
 trial-g9  not run    not run    not run    not run    not run        0.985        97
+signoff-7 +0.262     +0.025     see below  see below  826 of 828     1.085        17
+trial-g11 +0.262     +0.025     +0.100     +0.077     828 of 828     1.172        24
 ========= ========== ========== ========== ========== ============== ============ ========
 
 The release row is the release layout timed at the grade (run base-180). Its
@@ -105,11 +112,25 @@ as well (trial-g5) pushed more of the normalizer into the band and gave
 in the band. Trial-g4 and trial-g6 differ only in the clock tree stage and
 gave 20 and 88 edges, so the figure follows small changes of the repair's
 buffers. The detailed route of trial-g9 ended without a violation; those
-of the other trials were not counted. The release keeps trial-g6's settings for their timing margin, and the
-overflow stays open.
+of the other trials were not counted. The layout keeps trial-g6's settings
+for their timing margin, and the overflow stays open.
+
+The partition of trial-g6 lost the input buffers of six ``dsp_right_data``
+ports in the repairs after the tree, which the sign-off's port buffer check
+refused in the first release run (on 52540b6, stopped after the partition).
+The clock tree stage now marks every input port's buffer untouchable before
+its repair (``KEEP_PORT_BUFFERS``). Signoff-7's flat timing, run in CI on the
+same layout, then found ``res_data[22]`` and ``res_data[8]`` of ``u_part_nw``
+0.017 and 0.011 ns over their 1.0 ns output budget at both grades. The
+placer had pulled the west pair's first result registers up to 600 um east,
+towards the output corner. Trial-g11 holds them beside their pins, and its
+closest budget is ``res_data[11]`` of ``u_part_sw``, 0.103 ns inside. The
+partition's layout is signoff-7's, so its figures in the table are that
+run's.
 
 What was not run
 ----------------
 
 The trials ran the sign-off's timing groups only, not DRC, LVS, the grid or
-the drop. The flat checks of trial-g4 were not run.
+the drop; signoff-7 is the only whole run. The flat checks of trial-g4 were
+not run.
