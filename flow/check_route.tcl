@@ -6,9 +6,16 @@ source $::env(FLOW_DIR)/stage_summary.tcl
 set level $::env(DESIGN_NAME)
 set results {}
 
-# Record one check as {key ok detail}.
+# Record one check as {key ok detail}. The flow's own slack takes a key of
+# the project's (flow-slack-LEVEL-ITEM), not LEVEL:slack:ITEM, because the
+# sign-off holds rows of its own form to its own slack check.
 proc verdict {check item ok detail} {
-  lappend ::results [list "$::level:$check:$item" $ok $detail]
+  if {$check eq "slack"} {
+    set key "flow-slack-$::level-[string map {/ -} $item]"
+  } else {
+    set key "$::level:$check:$item"
+  }
+  lappend ::results [list $key $ok $detail]
 }
 
 # read the routed design and its extracted wires at each corner
