@@ -16,6 +16,9 @@ Each figure in this guide names the run it comes from:
 =========== ========= ============================================================
 Run         Commit    Content
 =========== ========= ============================================================
+trial-g1    76b3eea   The first layout implemented at the 180 MHz grade. Its
+                      flat run is the one from which the grade's partition
+                      budgets were derived.
 signoff-6   8012575   ``make signoff`` on a clean clone (release 1.2), with the
                       scan tail, the shift clock high for 15 ns, ``rst_n`` held
                       in shift, the repair after the top's tree against the
