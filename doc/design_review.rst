@@ -273,9 +273,9 @@ faults in its budgets.
        ``s_*``. The floorplan check's placement of the held registers.
      - ``m_depth_tready`` to the load enables at +0.194 ns and the output
        unit's own paths no longer among the worst in trial-g4, from
-       -0.750 ns on the release layout (runs/grade_baseline.rst). The top's
-       setup is +0.100 ns in trial-g11; the whole sign-off of the top at the
-       grade has not passed on a release run yet.
+       -0.750 ns on the release layout (runs/grade_baseline.rst). The whole
+       sign-off of ``sme_top_180`` passed in signoff-7 (+0.195 ns), and the
+       top's setup is +0.100 ns in trial-g11.
    * - G3
      - A row-copy stage of 5.2 ns does not fit: it needs
        0.2 + 1.05 x 5.2 + 0.1 = 5.76 ns plus about 0.15 ns of derate. The

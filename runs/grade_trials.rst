@@ -64,7 +64,7 @@ trial-g5  not run    not run    not run    not run    not run        not run    
 trial-g6  +0.298     +0.029     +0.163     +0.094     828 of 828     1.062        88
 trial-g8  not run    not run    not run    not run    not run        not run      632
 trial-g9  not run    not run    not run    not run    not run        0.985        97
-signoff-7 +0.262     +0.025     see below  see below  826 of 828     1.085        17
+signoff-7 +0.262     +0.025     +0.195     +0.092     826 of 828     1.085        17
 trial-g11 +0.262     +0.025     +0.100     +0.077     828 of 828     1.172        24
 ========= ========== ========== ========== ========== ============== ============ ========
 

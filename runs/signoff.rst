@@ -1,7 +1,50 @@
 Sign-off runs
 =============
 
-Run signoff-6 is ``make signoff`` on a clean clone of commit 8012575 (RTL as
+Run signoff-7 is ``make signoff`` on a clean clone of commit 1c038ab, the
+first layout of both levels at the 180 MHz grade. It rebuilt both levels to
+GDS and ran the whole sign-off command on all four configurations, each
+level's two side by side on seven cores each. It is not a release: the
+flat timing of its layout, run in CI on the same commit, finds two
+partition outputs over their budget (see below), which the layout of
+bf9823f mends.
+
+============= =============================== ================= ========= ======
+Configuration Verdict                         Setup / hold (ns) Power     Drop
+============= =============================== ================= ========= ======
+sme_part      SIGNOFF PASS, 29 checks passed  +0.144 / +0.025   60.3 mW   0.15%
+sme_part_180  SIGNOFF PASS, 29 checks passed  +0.262 / +0.025   70.0 mW   0.18%
+sme_top       SIGNOFF PASS, 30 checks passed  +1.091 / +0.092   271.5 mW  0.15%
+sme_top_180   SIGNOFF PASS, 30 checks passed  +0.195 / +0.092   276.4 mW  0.18%
+============= =============================== ================= ========= ======
+
+Every check passed in all four, DRC (about 8,600 s for each top, the long
+pole) and LVS included. ``sme_top_180`` gives 110.8 frames a second against its
+goal of at least 108.
+
+Both grades of a level read one layout: the partition at 75.5%
+utilization, the top at 6.990 mm2, no router violation in either.
+
+The flat timing of 1c038ab's layout (CI of 1c038ab, ``make flat-timing-ci``
+on the sign-off's extraction) failed at both grades:
+
+.. code-block:: text
+
+   FAIL flat-budget-func-setup-res_data[22]: outside 1.017 ns in u_part_nw against the budget 1.000 ns (0.017 ns above)
+   FAIL flat-budget-func-setup-res_data[8]: outside 1.011 ns in u_part_nw against the budget 1.000 ns (0.011 ns above)
+   826 passed, 2 failed, 2 held
+
+The placer had pulled the west pair's first result registers towards the
+output corner. Trial-g11 holds them beside their pins and passes 828 of 828
+at each grade (``grade_trials.rst``).
+
+The first release run, on 52540b6, was stopped after the partitions: both
+configurations failed the port buffer check (six ``dsp_right_data`` inputs
+drove registers directly), and ``sme_part_180`` also the power check
+(``the workload test=workload runs clk at 6.451 ns, and the mode func signs
+it off at 5.555 ns``). 1c038ab mended both.
+
+Run signoff-6, below, is ``make signoff`` on a clean clone of commit 8012575 (RTL as
 frozen at a306bbf), release 1.2: both levels rebuilt to GDS, then the whole
 sign-off command on the partition and on the top, each with ``--record``
 (figures in ``runs/signoff.csv``), and the project's own checks. It ran
