@@ -257,7 +257,10 @@ faults in its budgets.
      - The read capture set the top's worst setup slack at the grade,
        +0.058 ns in trial-g4 at a routed offset of 0.864 ns. With the aim
        raised, trial-g6 gave +0.163 ns at 1.062 ns, and the input setup
-       keeps more than 1 ns (runs/grade_trials.rst).
+       keeps more than 1 ns (runs/grade_trials.rst). In signoff-8 the
+       flow's final report gives an offset of 1.172 ns at the slow corner,
+       and no staging read is among the top's worst paths (+0.100 ns, in a
+       normalizer's divider).
    * - G2
      - The top's port budgets ignored the derate on 2.9 ns of insertion
        delay and the port registers' 0.134 ns skew. From ``m_depth_tready``
@@ -274,8 +277,9 @@ faults in its budgets.
      - ``m_depth_tready`` to the load enables at +0.194 ns and the output
        unit's own paths no longer among the worst in trial-g4, from
        -0.750 ns on the release layout (runs/grade_baseline.rst). The whole
-       sign-off of ``sme_top_180`` passed in signoff-7 (+0.195 ns), and the
-       top's setup is +0.100 ns in trial-g11.
+       sign-off of ``sme_top_180`` passed in signoff-7 (+0.195 ns) and in
+       signoff-8, the release run (+0.100 ns; ``m_depth_tready`` to the
+       spare registers +0.123 ns in flat timing).
    * - G3
      - A row-copy stage of 5.2 ns does not fit: it needs
        0.2 + 1.05 x 5.2 + 0.1 = 5.76 ns plus about 0.15 ns of derate. The
@@ -290,6 +294,9 @@ faults in its budgets.
      - ``dsp_left_data``'s worst outside delay fell from 4.358 ns (release
        layout, -0.022 ns flat) to 2.353 ns in trial-g1, and every row-copy
        port holds the grade's table in all four instances from trial-g2 on.
+       In signoff-8 the row copy's worst setup slack into any instance at
+       5.555 ns is +2.026 ns on ``dsp_left`` and +1.473 ns on
+       ``dsp_right``.
    * - G4
      - A grade table derived afresh by the 155 MHz rule can be looser than
        the locked table: ``dsp_left_addr`` would get 2.8 ns against 2.5 ns,
@@ -302,7 +309,7 @@ faults in its budgets.
      - Flat timing at both clocks with both tables in all four instances,
        and the rebudget record with each port's slack before and after.
      - Seventeen rows tightened and none loosened (7eed891). Both tables
-       held in all four instances in trial-g2 and trial-g11, 828 checks
+       held in all four instances in trial-g2, trial-g11 and signoff-8, 828 checks
        passed at each clock. Signoff-7's layout missed the shared
        ``res_data`` row by 0.017 ns at both clocks, which holding the west
        result registers beside their pins mended (runs/grade_trials.rst).
@@ -318,4 +325,7 @@ faults in its budgets.
        floorplan check and the global route of both levels at the present
        outline.
      - No cell was added to the RTL. The estimate is 0.744 of the
-       partition's core and 0.673 of the spine, and the die stays 6.990 mm2.
+       partition's core and 0.673 of the spine, and the die stays 6.990 mm2
+       in signoff-8 (partition at 75.5% utilization). The top's global
+       route overflows 24 edges in signoff-8 against 8 in release 1.2, and
+       stays open (runs/grade_trials.rst).

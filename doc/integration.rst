@@ -19,6 +19,14 @@ Run         Commit    Content
 trial-g1    76b3eea   The first layout implemented at the 180 MHz grade. Its
                       flat run is the one from which the grade's partition
                       budgets were derived.
+signoff-8   a21466f   ``make signoff`` on a clean clone (release 2.0), both
+                      levels implemented at the 180 MHz grade. All four
+                      sign-off runs (``sme_part``, ``sme_part_180``,
+                      ``sme_top``, ``sme_top_180``) ended in SIGNOFF PASS
+                      (29, 29, 30 and 30 checks passed), and every own check
+                      passed at both clocks, both budget tables included.
+trial-g11   bf9823f   The grade's layout with the west result registers held
+                      beside their pins; its routed DEFs equal signoff-8's.
 signoff-6   8012575   ``make signoff`` on a clean clone (release 1.2), with the
                       scan tail, the shift clock high for 15 ns, ``rst_n`` held
                       in shift, the repair after the top's tree against the
@@ -55,7 +63,7 @@ Outline and pins
 ----------------
 
 =============================== ==============================================
-Item (signoff-6)                Value
+Item (signoff-8)                Value
 =============================== ==============================================
 Outline                         3102.72 x 2252.88 um, 6.990 mm2
 Aspect ratio                    1.377:1, width to height
@@ -110,25 +118,38 @@ The specification allows a static drop of 3% on each rail and gives all of
 it to the block, 2.0% inside a partition from the partition's TopMetal1 pins
 and 1.0% at the top from the block's TopMetal2 pins. The sign-off's ``ir``
 check solves each level alone, from ideal supplies at all of its own pins,
-at the typical corner and the power of the workload. At the top each
-partition counts with the 60.10 mW of its own run. A cell in a partition
-sees the top's drop at the partition's pins plus the partition's own, so
-the sum bounds the block's drop.
+at the typical corner and the power of the workload at each grade's clock.
+At the top each partition counts with the power of its own sign-off run. A
+cell in a partition sees the top's drop at the partition's pins plus the
+partition's own, so the sum bounds the block's drop.
 
-=========== ======= ================= ================= ==========
+=========== ======= ================= ================= ===================
 Level       Limit   ``VDD``           ``VSS``           Run
-=========== ======= ================= ================= ==========
-Partition   2.0%    0.094% (1.13 mV)  0.092% (1.10 mV)  signoff-6
-Top         1.0%    0.155% (1.86 mV)  0.157% (1.88 mV)  signoff-6
-Sum         3.0%    0.25%             0.25%
-=========== ======= ================= ================= ==========
+=========== ======= ================= ================= ===================
+Partition   2.0%    0.151% (1.81 mV)  0.118% (1.42 mV)  signoff-8, 155 MHz
+Top         1.0%    0.197% (2.36 mV)  0.152% (1.82 mV)  signoff-8, 155 MHz
+Sum         3.0%    0.35%             0.27%
+Partition   2.0%    0.175% (2.10 mV)  0.137% (1.65 mV)  signoff-8, 180 MHz
+Top         1.0%    0.229% (2.74 mV)  0.176% (2.12 mV)  signoff-8, 180 MHz
+Sum         3.0%    0.40%             0.31%
+=========== ======= ================= ================= ===================
 
 By the limits nothing of the 3% remains for the chip, and your grid would
 have to hold the straps at the nominal voltage. By the measured drops the
-block uses at most 0.25% of each rail, which leaves about 2.75% for your
-grid up to the TopMetal2 straps. If you take that share, check your grid
-with the block's current, about 226 mA from the 270.8 mW that the top's
-``ir`` check of signoff-6 solved for.
+block uses at most 0.40% of each rail, at 180 MHz, which leaves about 2.6%
+for your grid up to the TopMetal2 straps. If you take that share, check
+your grid with the block's current: about 226 mA at 155 MHz, from the
+271.1 mW that the top's ``power`` check of signoff-8 solved for, and about
+262 mA at 180 MHz, from 314.8 mW.
+
+The 180 MHz top configuration of release 2.0 counts each partition with
+the power of the partition's 155 MHz run (60.26 mW), not of its 180 MHz run
+(69.98 mW), so its recorded power of 275.9 mW is 38.9 mW low. The figure of
+314.8 mW comes from the sign-off's ``power``, ``ir`` and ``levels`` checks
+run again on signoff-8's layouts with the configuration pointed at the
+180 MHz partition run (``signoff run signoff/sme_top_180.toml --only
+power,ir,levels``); the top's drop did not change. The configuration is
+corrected after the release.
 
 Clock
 -----
@@ -153,17 +174,27 @@ Corner   Insertion  Spine           Spine port Partition  Partition
                                     skew (ns)  (ns)       register
                                                           skew (ns)
 ======== ========== =============== ========== ========== ==========
-slow     2.884      2.643 to 2.863  0.134      1.572      0.077
-typ      1.870      (not reported)  0.060      0.984      0.040
-fast     1.313      1.189 to 1.263  0.031      0.653      0.053
+slow     2.790      2.705 to 2.994  0.106      1.524      0.065
+typ      1.799      1.734 to 1.912  0.044      0.947      0.056
+fast     1.257      1.208 to 1.323  0.033      0.624      0.055
 ======== ========== =============== ========== ========== ==========
 
-All figures come from the functional mode in signoff-6. The top's come from
-its sign-off, which times the partitions as their timing views, except the
-range of the spine's registers, which is the flow's final report and has
-the slow and fast corners only. The partition's come from its own sign-off,
-as the mean arrival at its registers from
-its ``clk`` pin. The skews are those of each level's ``clocks`` check.
+All figures come from the functional mode in signoff-8 and are the same at
+both clocks: both grades' sign-off runs read one layout and gave the same
+arrivals. The top's come from its sign-off, which times the partitions as
+their timing views. The range of the spine's registers, each register
+taken midway between its early and late arrival, comes from
+``scripts/spine_clock_range.tcl`` on the flat top of the same runs with the
+functional constraints as the sign-off reads them; its mean equals the
+sign-off's insertion delay at every corner. The partition's come from its
+own sign-off, as the mean arrival at its registers from its ``clk`` pin.
+The skews are those of each level's ``clocks`` check.
+
+The constraints drive ``clk`` with an ``sg13g2_buf_4`` like every input,
+and the slew of that driver counts into these insertion delays. The timing
+models are written without the driver (see Views) and give 2.714, 1.756 and
+1.232 ns at the slow, typical and fast corners in signoff-8; with your own
+driver on ``clk``, take the model's figure and your timer's slew.
 
 Balance the block in your tree by the insertion delay, so that the spine's
 registers line up with yours. The top's port budgets count from this mean
@@ -172,19 +203,19 @@ the timing model (specification, "Levels"). An input that your register
 launches at the same edge then has the budget of its port, less your own
 clock skew to that register, to reach the pin.
 
-The memories are clocked from their own branch, which runs about 0.9 ns
+The memories are clocked from their own branch, which runs about 1.2 ns
 ahead of the registers' mean at the slow corner so that their inputs meet
 hold (specification, "Clock offset of the memories"). Do not balance the
-block by the memories' clock pins. The flow's final report of signoff-6 gives
+block by the memories' clock pins. The flow's final report of signoff-8 gives
 these offsets between mean arrivals, each midway between early and late:
 
 =================================================== ============= =============
-Figure (signoff-6, flow's final report)             Slow (ns)     Fast (ns)
+Figure (signoff-8, flow's final report)             Slow (ns)     Fast (ns)
 =================================================== ============= =============
-Top's memories ahead of the spine's registers       0.866         0.373
-A partition's memories ahead of its registers       0.942         0.386
-A partition's registers after the spine's registers 0.070 to      0.029 to
-                                                    0.121         0.049
+Top's memories ahead of the spine's registers       1.172         0.505
+A partition's memories ahead of its registers       0.935         0.368
+A partition's registers after the spine's registers 0.135 to      0.024 to
+                                                    0.215         0.078
 =================================================== ============= =============
 
 Reset
@@ -196,8 +227,11 @@ through the two-stage synchronizer ``sme_reset_sync`` at the top and again
 through one in each partition, so the release may come at any time in the
 functional mode. Inside the block every path from ``rst_n`` must arrive
 within 6.0 ns (``set_max_delay 6.0 -ignore_clock_latency``) and has no
-removal check. The flow's final report of signoff-6 gives those paths 1.150 ns
-to spare at the slow corner. In the functional mode your chip need not
+removal check. The flow's final report of signoff-8, which leaves
+``test_mode`` free, gives those paths 0.150 ns to spare at the slow corner,
+on the test-mode bypass from ``rst_n`` through the synchronizer's bypass
+to ``s_left_tready``, whose output budget of 2.6 ns leaves 3.4 ns of the
+6.0 ns (1.150 ns in signoff-6). In the functional mode your chip need not
 time ``rst_n`` against ``clk``.
 
 The streams must behave as follows around a reset (interface document,
@@ -230,7 +264,8 @@ Hold both low in the functional mode.
 ========= =========== ============= ======================================
 Mode      ``scan_en`` ``test_mode`` Clock
 ========= =========== ============= ======================================
-``func``  0           0             155 MHz, period 6.451 ns
+``func``  0           0             155 MHz, period 6.451 ns, or 180 MHz,
+                                        period 5.555 ns
 ``shift`` 1           1             20 MHz, period 50 ns, high for 15 ns
 ========= =========== ============= ======================================
 
@@ -240,8 +275,8 @@ into one of a partition's 2 chains, and from the partition's ``scan_out``
 through a tail of 4 spine flip-flops to ``scan_out[k]``. The tail is taken
 from the spine flip-flops nearest the partition's ``scan_out`` pin, so that
 pin drives a flip-flop beside it and not the port across the die. Each
-partition chain holds 1774 flip-flops. The lengths come from the flow's
-floorplan check of the release run, and ``make scan-flush`` shifted every
+partition chain holds 1774 flip-flops. The lengths come from the scan flush's
+trace of the release run (signoff-8), and ``make scan-flush`` shifted every
 chain of both levels of that run at these lengths.
 
 ======= ====== ==================== ====== ====================
@@ -250,11 +285,11 @@ Chain   Head   Partition chain      Tail   Length (flip-flops)
 0       808    ``u_part_sw`` 0      4      2586
 1       808    ``u_part_sw`` 1      4      2586
 2       808    ``u_part_nw`` 0      4      2586
-3       810    ``u_part_nw`` 1      4      2588
+3       809    ``u_part_nw`` 1      4      2587
 4       808    ``u_part_se`` 0      4      2586
 5       808    ``u_part_se`` 1      4      2586
 6       808    ``u_part_ne`` 0      4      2586
-7       809    ``u_part_ne`` 1      4      2587
+7       810    ``u_part_ne`` 1      4      2588
 ======= ====== ==================== ====== ====================
 
 A load of the longest chain takes 2588 shift cycles, 129.4 us at 20 MHz. The
@@ -284,7 +319,7 @@ keeps these rules (specification, "Test port timing"):
 
 With the 50 ns shift clock a change must therefore fall between the
 insertion delay and 4.84 ns after a rising edge at the ``clk`` pin (from
-2.76 to 4.84 ns at the slow corner), or the clock must be held until
+2.79 to 4.84 ns at the slow corner, signoff-8), or the clock must be held until
 45.157 ns have passed. The testbench module ``sme_port_rules``
 (``tb/sme_port_rules.sv``) checks the first, second and fourth rules in
 simulation, in every scan flush. Your tester program must keep all four
@@ -393,8 +428,8 @@ timer's own early and late cell derates of 5% give the figures of flat
 timing. No table holds clock uncertainty.
 
 The writer's arcs count from the clock edge and not from the period, so the
-models of ``func`` and ``func_180`` hold the same tables. In signoff-6 they
-differed only in their names and comments. Take the model of your grade all
+models of ``func`` and ``func_180`` hold the same tables. In signoff-6 and
+signoff-8 they differed only in their names and comments. Take the model of your grade all
 the same, because its library comment names the mode, the corner and the
 period that it was checked at (``func_180 at slow, clk period 5.555 ns``).
 
@@ -467,24 +502,24 @@ left up to 7.7 ps in signoff-1, and 0.02 ns is more than twice that. In
 signoff-1 a model of the fast corner was off from slow flat timing by up to
 3.1 ns, so a model of the wrong corner fails.
 
-The views of signoff-6 passed every check within the tolerance. The worst
-differences below, model less flat, were measured on its layouts, with the
-180 MHz runs of the same layout in which only the sign-off's slack and clock
-checks had run:
+The views of signoff-8, the release run of release 2.0, were built from
+its four sign-off runs, which all ended in SIGNOFF PASS, and passed every
+check within the tolerance. The worst differences below, model less flat,
+were measured on its layouts:
 
 ============ ========= ============ ============ ================ ================
 Mode         Corner    Setup (ps)   Hold (ps)    Clock to output, Clock to output,
                                                  late (ps)        early (ps)
 ============ ========= ============ ============ ================ ================
-func         slow      0.0          0.0          +6.8             -4.1
-func         typ       0.0          0.0          +5.2             -2.8
-func         fast      0.0          0.0          +1.6             -1.7
-func_180     slow      0.0          0.0          +6.8             -4.1
-func_180     typ       0.0          0.0          +5.2             -2.8
-func_180     fast      0.0          0.0          +1.6             -1.7
-shift        slow      0.0          0.0          +6.8             -4.0
-shift        typ       0.0          0.0          +5.2             -2.2
-shift        fast      0.0          0.0          +1.6             -1.4
+func         slow      0.0          0.0          +9.4             -3.3
+func         typ       0.0          0.0          +5.1             -1.9
+func         fast      0.0          0.0          +3.2             -1.4
+func_180     slow      0.0          0.0          +9.4             -3.3
+func_180     typ       0.0          0.0          +5.1             -1.9
+func_180     fast      0.0          0.0          +3.2             -1.4
+shift        slow      0.0          0.0          +6.6             -2.3
+shift        typ       0.0          0.0          +3.0             -1.1
+shift        fast      0.0          0.0          +1.2             -1.2
 ============ ========= ============ ============ ================ ================
 
 The insertion delays equalled the spine's mean arrival, and the sign-off's
@@ -632,31 +667,34 @@ through the top's own ``scan_out`` ports, so both have large budgets. Since
 release 1.2 a tail of spine flip-flops beside the pin takes ``scan_out``.
 ``scan_en`` and ``test_mode`` keep 0 to 2.6 ns, because the functional mode
 holds them. In the shift mode every port has 0 to 40% of the period. The
-partition's sign-off of signoff-6 passes against these budgets with
-+0.486 ns of setup (functional mode, slow corner) and +0.067 ns of hold
-(both modes, fast corner).
+partition's sign-off of signoff-8 passes against these budgets with
++0.144 ns of setup (functional mode, slow corner, at ``dsp_left_data[27]``)
+and +0.025 ns of hold (both modes, fast corner).
 
 ``make signoff`` writes ``runs/rebudget.rst`` and ``runs/rebudget.csv``
 (``make rebudget-table``). They give the worst slack of every port over the
 four instances before the rebudget (trial-b3) and in the flat run of the
-release run after it (signoff-6), setup at the slow corner and hold at the
+release run (signoff-8), setup at the slow corner and hold at the
 fast one, and the .csv also holds the shift mode and the outside delays. No
 port has a negative slack after the rebudget. The worst slack of each port
 group in the functional mode:
 
 =============== ============ ============ ============ ============ ============ ============
 Group           Setup (ns),  Setup (ns),  Setup (ns),  Hold (ns),   Hold (ns),   Hold (ns),
-                trial-b3     signoff-5    signoff-6    trial-b3     signoff-5    signoff-6
+                trial-b3     signoff-6    signoff-8    trial-b3     signoff-6    signoff-8
 =============== ============ ============ ============ ============ ============ ============
-``dsp_left``    0.774        1.131        0.874        0.301        0.310        0.277
-``dsp_right``   1.147        1.498        1.322        0.360        0.387        0.425
-``cmd``         2.924        3.029        2.571        0.310        0.459        0.494
-``sts``         3.054        2.817        2.531        0.320        0.551        0.466
-``res``         3.987        4.287        4.305        0.223        0.324        0.324
-``res_credit``  2.427        2.891        2.564        0.393        0.471        0.514
-``rst_n``       2.043        2.133        2.235        0.602        0.692        0.993
-``scan``        0.871        0.660        1.040        0.388        0.464        0.518
+``dsp_left``    0.774        0.874        2.922        0.301        0.277        0.383
+``dsp_right``   1.147        1.322        2.369        0.360        0.425        0.414
+``cmd``         2.924        2.571        2.919        0.310        0.494        0.427
+``sts``         3.054        2.531        2.834        0.320        0.466        0.436
+``res``         3.987        4.305        3.969        0.223        0.324        0.320
+``res_credit``  2.427        2.564        2.172        0.393        0.514        0.587
+``rst_n``       2.043        2.235        2.697        0.602        0.993        0.947
+``scan``        0.871        1.040        1.169        0.388        0.518        0.607
 =============== ============ ============ ============ ============ ============ ============
+
+Signoff-8's layout is implemented at 5.555 ns, so at 6.451 ns its spine
+keeps far more setup slack on the row copy than release 1.2's.
 
 The 180 MHz grade's budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -703,7 +741,26 @@ the spine missed ``dsp_left_addr`` by 0.053 ns in ``u_part_se``, because the
 relay then held the address registers as well. The row was not loosened;
 from trial-g2 on the relay holds the data registers alone and the address
 keeps its own placement. ``make signoff`` writes ``runs/rebudget_180.rst``
-and ``.csv`` with each port's worst slack before (trial-g1) and after.
+and ``.csv`` with each port's worst slack before (trial-g1) and after, at
+5.555 ns. No port has a negative slack after the rebudget. The worst slack
+of each port group in the functional mode:
+
+=============== ============ ============ ============ ============
+Group           Setup (ns),  Setup (ns),  Hold (ns),   Hold (ns),
+                trial-g1     signoff-8    trial-g1     signoff-8
+=============== ============ ============ ============ ============
+``dsp_left``    1.485        2.026        0.258        0.383
+``dsp_right``   0.650        1.473        0.337        0.414
+``cmd``         1.681        2.023        0.470        0.427
+``sts``         2.285        1.938        0.479        0.436
+``res``         2.796        3.073        0.352        0.320
+``res_credit``  1.226        1.276        0.573        0.587
+``rst_n``       1.059        1.801        0.746        0.947
+``scan``        0.598        0.721        0.524        0.607
+=============== ============ ============ ============ ============
+
+The partition's sign-off of signoff-8 at the grade (``sme_part_180``)
+passes against this table with +0.262 ns of setup and +0.025 ns of hold.
 
 How the spine is held to the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -764,13 +821,16 @@ slow corner, and hold against the minimum at the fast corner. A port
 outside its budget fails ``make flat-timing`` unless ``signoff/pending``
 lists it with its figure (keys ``flat-budget-MODE-CHECK-PORT``), and
 ``FLAT_TIGHTEN="PORT=NS"`` makes a budget tighter for one run to show the
-check failing. In signoff-6 every functional budget holds in all four
-instances, the closest being ``dsp_left_addr[7]`` of ``u_part_se``, 0.018 ns
-inside its setup budget of 2.5 ns, and ``dsp_left_data[47]`` of
-``u_part_sw``, 0.069 ns above its hold budget of 0.1 ns
-(``runs/budget_closure.rst`` gives the seven groups that signoff-4 missed,
-before and after). The three shift-mode ports that signoff-5 missed now meet
-their budgets or are held (``runs/shift_budgets.rst``):
+check failing. In signoff-8 every functional budget of both tables holds in
+all four instances, at each table's clock. The closest are ``res_data[11]``
+of ``u_part_sw``, 0.103 ns inside its setup budget of 1.0 ns in both
+tables, ``dsp_left_addr[2]`` of ``u_part_nw``, 0.069 ns above its hold
+budget of 0.1 ns in the 155 MHz table, and ``cmd_conf_min[1]`` of
+``u_part_sw``, 0.044 ns above its hold budget of 0.35 ns in the 180 MHz
+table (``runs/budget_closure.rst`` gives the seven groups that signoff-4
+missed, before and after). The three shift-mode ports that signoff-5 missed
+meet their budgets or are held since release 1.2 (``runs/shift_budgets.rst``;
+signoff-8: ``scan_in`` 15.9 ns, ``scan_out`` 1.6 ns, ``rst_n`` held at 1):
 
 ============ ============ =============== =============== =========================================
 Port         Budget (ns)  signoff-5 (ns)  signoff-6 (ns)  Change
@@ -787,8 +847,8 @@ Port         Budget (ns)  signoff-5 (ns)  signoff-6 (ns)  Change
 In signoff-5 ``scan_out`` ran straight to the top's ``scan_out`` port, whose
 own shift budget is 20 ns, so the partition saw 20 ns plus the spine's wire.
 The first tail flip-flop sits beside the pin, and the top's hold repair pads
-that net to the functional minimum of 0.2 ns with margin (0.502 ns in
-``u_part_ne``, the lowest instance). The budget table was not changed for
+that net to the functional minimum of 0.2 ns with margin (0.552 ns in
+``u_part_se``, the lowest instance, in signoff-8; 0.502 ns in signoff-6). The budget table was not changed for
 any of the three.
 
 Flat timing
@@ -824,32 +884,40 @@ File                                          Content
                                               delay over the four instances, with its budget
 ============================================= ===============================================
 
-These lines come from the flat timing of signoff-6, one block for each mode
-and corner:
+These lines come from the flat timing of signoff-8 at 180 MHz, one block
+for each mode and corner. At 155 MHz the functional setup is +0.924 ns on
+the same path and the rest equals these lines:
 
 .. code-block:: text
 
-   func slow setup: worst slack 0.148 ns, TNS 0.000 ns, 0 failing endpoints
-   func slow setup:      0.148  u_output.current[0]$_DFFE_PP0P_/Q -> u_output.m_tdata[24]$_DFFE_PP0P_/D (inside top)
-   func slow setup:   rst_n         2.235  u_part_se: u_reset_sync.stage2$_DFF_PN0_/Q -> u_part_se/u_reset_sync.stage2$_DFF_PN0_/RESET_B
+   func slow setup: worst slack 0.028 ns, TNS 0.000 ns, 0 failing endpoints
+   func slow setup:      0.028  u_reset_sync.stage2$_DFF_PN0_/Q -> s_left_tready (inside top)
+   func slow setup:   scan          0.721  u_part_nw: scan_lockup_3/Q -> u_part_nw/u_drain.div_edge[5]$_DFF_P_/SCD
 
 .. code-block:: text
 
-   func fast hold: worst slack 0.070 ns, TNS 0.000 ns, 0 failing endpoints
-   func fast hold:      0.070  u_part_nw/u_rowbuf.right_write_data[20]$_DFF_P_/Q -> u_part_nw/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[20] (inside u_part_nw)
-   func fast hold:   scan          0.518  u_part_sw: u_part_sw/u_drain.res_data[23]$_DFF_P_/Q -> u_output.west_data[10]$_DFF_P_/SCD
+   func fast hold: worst slack 0.028 ns, TNS 0.000 ns, 0 failing endpoints
+   func fast hold:      0.028  u_part_sw/u_rowbuf.right_write_data[17]$_DFF_P_/Q -> u_part_sw/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[17] (inside u_part_sw)
+   func fast hold:   res           0.320  u_part_ne: u_part_ne/u_drain.res_data[11]$_DFF_P_/Q -> u_output.near_data[107]$_DFF_P_/D
 
 .. code-block:: text
 
-   shift slow setup: worst slack 13.161 ns, TNS 0.000 ns, 0 failing endpoints
-   shift slow setup:     13.161  u_dispatch.last_q1[3]$_DFF_PP0_/Q -> scan_lockup_4/D (inside top)
-   shift slow setup:   scan         32.815  u_part_se: scan_lockup_4/Q -> u_part_se/u_winner.st_last_pass[1]$_DFF_PP0_/SCD
+   shift slow setup: worst slack 13.387 ns, TNS 0.000 ns, 0 failing endpoints
+   shift slow setup:     13.387  u_dispatch.west_right_addr[1]$_DFFE_PP_/Q -> scan_lockup_0/D (inside top)
+   shift slow setup:   scan         32.943  u_part_nw: scan_lockup_3/Q -> u_part_nw/u_drain.div_edge[5]$_DFF_P_/SCD
 
 .. code-block:: text
 
-   shift fast hold: worst slack 0.070 ns, TNS 0.000 ns, 0 failing endpoints
-   shift fast hold:      0.070  u_part_nw/u_rowbuf.right_write_data[20]$_DFF_P_/Q -> u_part_nw/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[20] (inside u_part_nw)
-   shift fast hold:   res           0.324  u_part_se: u_part_se/u_drain.res_data[1]$_DFF_P_/Q -> u_output.near_data[65]$_DFF_P_/D
+   shift fast hold: worst slack 0.028 ns, TNS 0.000 ns, 0 failing endpoints
+   shift fast hold:      0.028  u_part_sw/u_rowbuf.right_write_data[17]$_DFF_P_/Q -> u_part_sw/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[17] (inside u_part_sw)
+   shift fast hold:   dsp_left      0.383  u_part_nw: u_dispatch.west_left_addr[2]$_DFFE_PP_/Q -> u_part_nw/u_rowbuf.left_write_addr[2]$_DFF_P_/D
+
+The functional setup path is the reset synchronizer's output to
+``s_left_tready`` against that port's 2.6 ns output budget: flat timing
+gives it +0.028 ns at 5.555 ns, the sign-off with the partitions as views
++0.131 ns. The worst hold is inside each partition, at the row buffer's
+write data into its memory, which the partition's own sign-off gives
++0.025 ns.
 
 The whole block meets setup and hold in both modes, and every partition
 port has a path with positive slack, except ``rst_n`` in the shift mode,
@@ -869,14 +937,12 @@ pin's slack from the worst path through it since commit 2eb924c.
 Not run or not checked
 ----------------------
 
-* The views of signoff-6 were built and passed every check (``make views``:
-  signed 4, GDS 8, pins 12 and the timing comparison of both modes at three
-  corners, within 0.02 ns). The wrong-corner and bad-abstract failing
-  cases quoted in Views were run on signoff-1 and not repeated.
-* The 180 MHz models were built and checked only from runs in which the
-  sign-off's slack and clock checks alone had run, with
-  ``TOP_VIEWS_UNSIGNED=1``. The views of both grades have not yet been built
-  from four runs that ended in SIGNOFF PASS.
+* The views of signoff-8 were built from its four sign-off runs and passed
+  every check (``make views``: signed 10, GDS 8, pins 15 and the timing
+  comparison of ``func``, ``func_180`` and ``shift`` at three corners,
+  within 0.02 ns). The wrong-corner and bad-abstract failing cases quoted
+  in Views were run on signoff-1 and not repeated; the wrong-grade case on
+  signoff-6.
 * Flat timing checks setup at the slow corner and hold at the fast corner
   only. The typical corner is timed by the sign-off alone, with the
   partitions as their timing views.
@@ -892,9 +958,10 @@ Not run or not checked
 * The DRC deck's density rules were not run, and DRC and LVS treat the
   memories as black boxes.
 * The routed netlists are proven equal to the RTL with ``scan_en`` and
-  ``test_mode`` at 0 only, by ``make equiv`` in signoff-6. The sign-off's
-  own comparison with the RTL leaves 69 of the top's 21318 and 266 of the
-  partition's 12372 compare points to 20000 random cycles in signoff-6. The scan chains
+  ``test_mode`` at 0 only, by ``make equiv`` in signoff-8. The sign-off's
+  own comparison with the RTL leaves 67 of the top's 21318 and 265 of the
+  partition's 12372 compare points to 64 random runs of 20000 cycles in
+  signoff-8. The scan chains
   are only shifted, in the simulator, by ``make scan-flush``. No test
   patterns were generated and no fault coverage was measured.
 * The test port rule is checked in simulation on its setup side only. Its
@@ -902,8 +969,12 @@ Not run or not checked
   by ``set_false_path -hold``) and the tester program are not checked.
 * The views' checks do not compare pin capacitances, and the effect of the
   long input wires on a real driver was measured in signoff-1 only.
-* The top's global route of signoff-6 has 8 edges over the router's
-  reserve-adjusted capacity around the corners of both staging pairs (46 in
-  signoff-5), each by one track and none short of tracks in the router's
-  last pass, and stays on ``signoff/pending``. The detailed route has no
-  marker.
+* The top's global route of signoff-8 has 24 gcell edges over the
+  router's reserve-adjusted capacity (31 tracks), at the east end of the
+  right staging pair, none short of tracks in the router's last pass (8 in
+  signoff-6), and the partition's has 2. Both stay on ``signoff/pending``;
+  the detailed routes have no marker.
+* The sign-off's antenna check and the kit's deck can miss antennas on nets
+  across a partition's edge. A stricter copy of the kit's antenna deck,
+  with the diode exemption taken out, was run by hand on signoff-8's top
+  GDS and found none; it is not part of ``make signoff``.

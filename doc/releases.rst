@@ -1,6 +1,102 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is commit a21466f. It adds the 180 MHz speed grade: one layout
+of both levels, signed off at 155 MHz (6.451 ns) and at 180 MHz
+(5.555 ns), with the same function, ports, memories and outline as release
+1.2. ``make signoff`` ran once on a clean clone of it (run signoff-8,
+204 minutes): both levels were rebuilt to GDS, all four sign-off runs
+(``sme_part``, ``sme_part_180``, ``sme_top``, ``sme_top_180``) ended in
+SIGNOFF PASS, and equivalence, the scan flush, the four-state reset check,
+flat timing at both clocks with both budget tables, both rebudget tables
+and the views of both grades all passed. The commit after it adds that
+run's records to ``runs/`` and its figures to the README and the documents,
+and changes no file that the build reads.
+
+Changes since 1.2:
+
+* The 180 MHz grade's sign-off configurations, with the locked limits of
+  the grade, and its functional constraints at both levels. The shift mode
+  and the top's port budgets are those of release 1.2 (specification,
+  "Speed grades").
+* Both levels are implemented at 5.555 ns. No RTL changed: implemented at
+  the grade, synthesis and the flow's repair closed the normalizers'
+  dividers and the partition's lanes and winner (``runs/grade_baseline.rst``,
+  ``runs/grade_trials.rst``).
+* The flow's wire values and final extraction are fitted to the sign-off's
+  (``runs/correlation.rst``): its final report came from up to 0.446 ns
+  optimistic to within 0.08 ns of the sign-off on the worst 100 paths.
+* The outline is fixed: the partition's core width and the spine's 140 rows
+  no longer follow the synthesized area, and the floorplan stops above
+  0.76 of the partition's core or 0.72 of the spine. The die stays
+  6.990 mm2.
+* The output unit's registers are held in the spine's south-east corner
+  beside the east pins, the row copy's second bus registers towards the
+  east partitions west of the right staging pair, and the west pair's first
+  result and credit registers beside their partition pins.
+* The memories' clock branch leaves the register tree instead of the clock
+  port, and the memory offsets aim at 1.15 ns at the top and 1.0 ns in the
+  partition (1.172 and 0.935 ns at the slow corner in the flow's final
+  report of signoff-8).
+* The partition's input port buffers are kept through the repairs.
+* The grade's partition budget table started from the 155 MHz table with
+  only ``scan_in``'s functional row moved, and was rebudgeted once, from
+  trial-g1, tightening 17 rows on the spine's side and loosening none. The
+  155 MHz table's budgets are unchanged: its file differs from release
+  1.2's in one comment (bbe972f), not in any command.
+* ``make signoff`` runs the four configurations, each level's two side by
+  side, then flat timing at each clock with both tables, both rebudget
+  tables and the views of both grades (``func``, ``func_180`` and
+  ``shift`` models). CI runs ``lock`` and ``design`` of the grade's
+  configurations and flat timing at both clocks, and the flow in CI is the
+  grade's.
+* The layout pictures show the memories and the cells by unit, with the
+  supply grid left out (``make pictures``).
+
+Sign-off of the release run:
+
+* ``sme_part``: SIGNOFF PASS, 29 checks passed (setup +0.144 ns, hold
+  +0.025 ns, static drop 0.15%, 60.3 mW).
+* ``sme_part_180``: SIGNOFF PASS, 29 checks passed (setup +0.262 ns, hold
+  +0.025 ns, static drop 0.18%, 70.0 mW).
+* ``sme_top``: SIGNOFF PASS, 30 checks passed (setup +0.996 ns, hold
+  +0.077 ns, static drop 0.20%, 6.990 mm2 at 1.377:1, 271.1 mW).
+* ``sme_top_180``: SIGNOFF PASS, 30 checks passed (setup +0.100 ns, hold
+  +0.077 ns, static drop 0.23%, 275.9 mW as recorded, 110.8 frames a
+  second against the goal of 108).
+* Own checks: equivalence 2 of 2, scan flush 10 of 10, four-state reset 11
+  of 11, flat timing 828 passed at each clock with the ``rst_n`` group held
+  in shift (setup +0.924 ns at 155 MHz and +0.028 ns at 180 MHz, hold
+  +0.028 ns, with all 794 port budget checks within at each clock), both
+  rebudget tables with no negative slack, views with every check passed.
+
+Release 1.2 stays buildable: ``make`` on a clean clone of 8012575 gave
+routed DEFs of both levels byte for byte those of signoff-6.
+
+What stays open:
+
+* The top's global route shows 24 gcell edges over the router's
+  reserve-adjusted capacity, at the right staging pair's east end, against
+  release 1.2's 8; three attempts gave 20, 377 and 632
+  (``runs/grade_trials.rst``). The partition's shows 2. The detailed routes
+  are clean.
+* The flow's own route check reads -0.070 ns of setup at the top at
+  5.555 ns on ``u_reset_sync.stage2`` to ``s_left_tready``, where the
+  sign-off gives +0.131 ns on that output path and flat timing +0.028 ns.
+* The design's description names the 155 MHz constraints as the flow's
+  SDC, which both 180 MHz sign-off runs note.
+* ``sme_top_180`` counts each partition with the power of the partition's
+  155 MHz run (60.26 mW, not 69.98 mW), so its recorded 275.9 mW is
+  38.9 mW low. The power, drop and levels checks run again on the release
+  layouts with the 180 MHz partition run give 314.8 mW and the same drop.
+  The configuration is corrected after the release.
+* The reset release in test mode is timed by no sign-off mode.
+* Eight surviving mutants are argued equivalent in the testbench notes, not
+  caught by a test.
+
 Release 1.2
 -----------
 

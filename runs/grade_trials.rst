@@ -43,6 +43,9 @@ signoff-7 ``make signoff`` on a clean clone of 1c038ab: trial-g6 with the
           grade's power workload at 5.555 ns.
 trial-g11 signoff-7's layout with the west pair's first result and credit
           registers held beside their partition pins (bf9823f).
+signoff-8 ``make signoff`` on a clean clone of a21466f, release 2.0: the layouts
+          of trial-g11, rebuilt (the routed DEFs of both levels are byte for
+          byte trial-g11's).
 ========= ============================================================================
 
 Figures
@@ -66,6 +69,7 @@ trial-g8  not run    not run    not run    not run    not run        not run    
 trial-g9  not run    not run    not run    not run    not run        0.985        97
 signoff-7 +0.262     +0.025     +0.195     +0.092     826 of 828     1.085        17
 trial-g11 +0.262     +0.025     +0.100     +0.077     828 of 828     1.172        24
+signoff-8 +0.262     +0.025     +0.100     +0.077     828 of 828     1.172        24
 ========= ========== ========== ========== ========== ============== ============ ========
 
 The release row is the release layout timed at the grade (run base-180). Its
@@ -132,5 +136,5 @@ What was not run
 ----------------
 
 The trials ran the sign-off's timing groups only, not DRC, LVS, the grid or
-the drop; signoff-7 is the only whole run. The flat checks of trial-g4 were
+the drop; signoff-7 and signoff-8 are the whole runs. The flat checks of trial-g4 were
 not run.

@@ -48,6 +48,11 @@ trial-g6    1503eaa  sme_part  routed     +0.280  n/a     +0.030   n/a       n/a
 trial-g6    1503eaa  sme_top   routed     +0.140  n/a     +0.090   88        n/a   6.990
 trial-g8    (work)   sme_top   routed     n/a     n/a     n/a      632       n/a   6.990
 trial-g9    (work)   sme_top   routed     n/a     n/a     n/a      97        0     6.990
+signoff-7   1c038ab  sme_part  sign-off   +0.262  0       +0.025   2         0     1.322
+signoff-7   1c038ab  sme_top   sign-off   +0.195  0       +0.092   17        0     6.990
+trial-g11   bf9823f  sme_top   sign-off   +0.100  0       +0.077   24        0     6.990
+signoff-8   a21466f  sme_part  sign-off   +0.262  0       +0.025   2         0     1.322
+signoff-8   a21466f  sme_top   sign-off   +0.100  0       +0.077   24        0     6.990
 =========== ======== ========= ========== ======= ======= ======== ========= ===== ==========
 
 \* Hold at the memory pins before the memory clock branch exists (slow corner).
@@ -64,10 +69,14 @@ constraints of release 1.2, and trial-d1 to trial-d4 its repair and
 placement trials (``setup_margin.rst``); trial-d1 and trial-d2 were not
 committed as built. Their figures are the flow's final report, which timed
 trial-d3 at +0.420 ns and trial-d4 at +0.500 ns where the sign-off gave
-+0.397 and +0.146 ns. trial-g1 to trial-g9 are the 180 MHz grade's trials
++0.397 and +0.146 ns. trial-g1 to trial-g11 are the 180 MHz grade's trials
 (``grade_trials.rst``), timed at 5.555 ns; their figures are the flow's
 final report with the fitted extraction from trial-g2 on, and the
-sign-off's figures are in that record. trial-g6 was built with the settings
+sign-off's figures are in that record, except trial-g11's, which are the
+sign-off's timing groups. signoff-7 and signoff-8 give the sign-off's
+figures of ``sme_part_180`` and ``sme_top_180`` at 5.555 ns (setup +0.144
+and +0.996 ns at 155 MHz in signoff-8); signoff-8 is the release run of
+release 2.0. trial-g6 was built with the settings
 of 1503eaa before they were committed. signoff-2a and signoff-2b are the sign-off
 command's whole runs of the partition in release runs of ``make signoff``;
 the top runs of both were not carried to the end (``burn_down.rst``).
@@ -81,9 +90,10 @@ Records
   and the first routed databases (route-1).
 * ``bench.rst``: throughput, random start states and the sign-off build of
   the testbench.
-* ``signoff.rst``: the whole sign-off runs of both levels of the release
-  run (signoff-6); signoff-1's, signoff-4's and signoff-5's are in the
-  history of that file.
+* ``signoff.rst``: the whole sign-off runs of all four configurations of
+  the release run (signoff-8), and signoff-7's summary; signoff-1's,
+  signoff-4's, signoff-5's and signoff-6's excerpts are in the history of
+  that file.
 * ``shift_budgets.rst``: the shift-mode budgets of ``scan_in``,
   ``scan_out`` and ``rst_n`` per instance before and after release 1.2,
   with the checks seen failing.
@@ -101,7 +111,8 @@ Records
 * ``flat_ports_before.rst``: every partition port's worst slack and outside
   delay over the four placements in the first flat run of that floorplan
   (trial-b3), from which the ports were rebudgeted.
-* ``rebudget.rst``: each port's slack before and after the rebudget.
+* ``rebudget.rst``: each port's slack before (trial-b3) and after (signoff-8)
+  the rebudget, written by ``make signoff``.
 * ``burn_down.rst``: the sign-off findings of the new floorplan by class,
   and their fixes.
 * ``ir_flow.rst``: the flow's own static-drop estimate, and why the design's
@@ -111,7 +122,12 @@ Records
 * ``correlation.rst``: the flow's wire values and final extraction fitted to
   the sign-off's, worst 100 paths of both levels before and after.
 * ``grade_trials.rst``: the 180 MHz grade's trials and the global route's
-  overflow (trial-g1 to trial-g9).
+  overflow (trial-g1 to trial-g11, signoff-7, signoff-8).
 * ``flat_ports_180_before.rst``: every partition port's worst slack and
   outside delay in the grade's first flat run (trial-g1), from which the
   grade's table was rebudgeted.
+* ``flat_ports.rst`` and ``flat_ports_180.rst``: every partition port's
+  worst slack and outside delay with its budget, at 155 and 180 MHz, in the
+  release run (signoff-8), written by ``make signoff``.
+* ``rebudget_180.rst``: each port's slack at 180 MHz before (trial-g1) and
+  after (signoff-8) the grade's rebudget, written by ``make signoff``.

@@ -2,32 +2,65 @@ name,figure,value
 sme_part,bench_cycles,92352
 sme_part,bench_cycles_per_pixel,8.2632
 sme_part,bench_pass_overhead_pct,3.29
-sme_part,cell_area_um2,425373
+sme_part,cell_area_um2,429158
 sme_part,core_area_um2,1.30841e+06
 sme_part,die_area_um2,1.32169e+06
 sme_part,excepted_endpoints,0
 sme_part,exceptions,4
-sme_part,hold_slack_ns,0.06659
+sme_part,hold_slack_ns,0.024622
 sme_part,period_ns,6.451
-sme_part,power_mw,60.1005
-sme_part,setup_slack_ns,0.485519
-sme_part,synth_cells,18315
+sme_part,power_mw,60.2633
+sme_part,setup_slack_ns,0.144378
+sme_part,synth_cells,18761
 sme_part,timed_endpoints,15392
-sme_part,wire_length_um,1.07763e+06
+sme_part,wire_length_um,1.07797e+06
+sme_part_180,bench_cycles,92352
+sme_part_180,bench_cycles_per_pixel,8.2632
+sme_part_180,bench_pass_overhead_pct,3.29
+sme_part_180,cell_area_um2,429158
+sme_part_180,core_area_um2,1.30841e+06
+sme_part_180,die_area_um2,1.32169e+06
+sme_part_180,excepted_endpoints,0
+sme_part_180,exceptions,4
+sme_part_180,hold_slack_ns,0.024622
+sme_part_180,period_ns,5.555
+sme_part_180,power_mw,69.9826
+sme_part_180,setup_slack_ns,0.261699
+sme_part_180,synth_cells,18761
+sme_part_180,timed_endpoints,15392
+sme_part_180,wire_length_um,1.07797e+06
 sme_top,bench_cycles,92352
 sme_top,bench_cycles_per_pixel,8.2632
 sme_top,bench_pass_overhead_pct,3.29
-sme_top,cell_area_um2,759807
+sme_top,cell_area_um2,766441
 sme_top,core_area_um2,6.96229e+06
 sme_top,die_area_um2,6.99006e+06
 sme_top,die_aspect_ratio,1.37722
 sme_top,excepted_endpoints,6
 sme_top,exceptions,7
-sme_top,hold_slack_ns,0.079032
+sme_top,hold_slack_ns,0.077041
 sme_top,max_delays_ns,6
 sme_top,period_ns,6.451
-sme_top,power_mw,270.759
-sme_top,setup_slack_ns,0.14616
-sme_top,synth_cells,32837
+sme_top,power_mw,271.057
+sme_top,setup_slack_ns,0.995859
+sme_top,synth_cells,32998
 sme_top,timed_endpoints,28268
-sme_top,wire_length_um,2.65737e+06
+sme_top,wire_length_um,2.78634e+06
+sme_top_180,bench_cycles,92352
+sme_top_180,bench_cycles_per_pixel,8.2632
+sme_top_180,bench_pass_overhead_pct,3.29
+sme_top_180,cell_area_um2,766441
+sme_top_180,core_area_um2,6.96229e+06
+sme_top_180,die_area_um2,6.99006e+06
+sme_top_180,die_aspect_ratio,1.37722
+sme_top_180,excepted_endpoints,6
+sme_top_180,exceptions,7
+sme_top_180,frames_per_second,110.807
+sme_top_180,hold_slack_ns,0.077041
+sme_top_180,max_delays_ns,6
+sme_top_180,period_ns,5.555
+sme_top_180,power_mw,275.895
+sme_top_180,setup_slack_ns,0.09986
+sme_top_180,synth_cells,32998
+sme_top_180,timed_endpoints,28268
+sme_top_180,wire_length_um,2.78634e+06
