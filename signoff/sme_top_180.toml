@@ -17,6 +17,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "sme_part"
+# the partition's run at this grade's clock, whose power the top counts
+report = "build/signoff/sme_part_180/report.json"
 lef = "build/sme_part/views/sme_part.lef"
 gds = "build/sme_part/results/ihp-sg13g2/sme_part/base/6_final.gds"
 lib = { slow = "build/sme_part/views/sme_part_slow.lib", typical = "build/sme_part/views/sme_part_typ.lib", fast = "build/sme_part/views/sme_part_fast.lib" }
