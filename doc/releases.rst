@@ -45,8 +45,9 @@ Changes since 1.2:
 * The grade's partition budget table started from the 155 MHz table with
   only ``scan_in``'s functional row moved, and was rebudgeted once, from
   trial-g1, tightening 17 rows on the spine's side and loosening none. The
-  155 MHz table's budgets are unchanged: its file differs from release
-  1.2's in one comment (bbe972f), not in any command.
+  155 MHz table's entries and constraints are byte for byte release 1.2's;
+  its two files (``signoff/sme_part.toml``, ``constraints/sme_part_func.sdc``)
+  differ from release 1.2's in one comment each, corrected in bbe972f.
 * ``make signoff`` runs the four configurations, each level's two side by
   side, then flat timing at each clock with both tables, both rebudget
   tables and the views of both grades (``func``, ``func_180`` and
