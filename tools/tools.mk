@@ -29,3 +29,7 @@ EQUIV_BUDGET_S ?= 600
 EQUIV_CMD = $(PYTHON) $(ROOT)/tools/equiv.py --gatesyn $(SYNTH_EXE) --eqcheck $(EQUIV_EXE) \
   --synth-script $(SYNTH_SCRIPT) --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET_S) \
   --clocks clk --constants "scan_en=0 test_mode=0" --removed-ports scan_out --box-pins scan_in
+
+# the layout tool's own netlist update, which the range gate ECO's stage
+# sources to take on its target netlist
+ECO_NETLIST_HOOK = $(ROOT)/tools/netlist_update.tcl
