@@ -33,3 +33,9 @@ EQUIV_CMD = $(PYTHON) $(ROOT)/tools/equiv.py --gatesyn $(SYNTH_EXE) --eqcheck $(
 # the layout tool's own netlist update, which the range gate ECO's stage
 # sources to take on its target netlist
 ECO_NETLIST_HOOK = $(ROOT)/tools/netlist_update.tcl
+# the layout tool's setting that has the ECO's timing repair close every
+# end within reach, not only the worst
+ECO_REPAIR_HOOK = $(ROOT)/tools/repair_reachable.tcl
+# the layout tool's repair of routed timing, which the ECO's stage after
+# detailed routing sources
+ECO_ROUTED_REPAIR_HOOK = $(ROOT)/tools/routed_repair.tcl
