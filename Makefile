@@ -287,3 +287,6 @@ clean:
 	rm -rf $(BUILD)/sme_part $(BUILD)/sme_top
 
 FORCE:
+
+# range gate ECO
+include $(ROOT)/eco.mk

@@ -77,7 +77,7 @@
  "flow": {
   "config": "flow/sme_top/config.mk",
   "sdc": [
-   "constraints/sme_top_func.sdc"
+   "constraints/sme_top_180_func.sdc"
   ]
  }
 }

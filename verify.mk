@@ -65,7 +65,8 @@ four-state-reset:
 # 180 MHz. FLAT_NOTE adds a sentence to the table.
 FLAT_GRADE ?= 155
 grade_suffix = $(if $(filter 180,$(1)),_180)
-FLAT_TOP_RUN ?= $(BUILD)/signoff/sme_top$(call grade_suffix,$(FLAT_GRADE))
+FLAT_TOP_NAME ?= sme_top
+FLAT_TOP_RUN ?= $(BUILD)/signoff/$(FLAT_TOP_NAME)$(call grade_suffix,$(FLAT_GRADE))
 FLAT_PART_RUN ?= $(BUILD)/signoff/sme_part$(call grade_suffix,$(FLAT_GRADE))
 FLAT_OUT ?= $(BUILD)/checks/flat_timing$(call grade_suffix,$(FLAT_GRADE))
 FLAT_TABLE ?= $(ROOT)/runs/flat_ports$(call grade_suffix,$(FLAT_GRADE))
@@ -82,8 +83,8 @@ flat-timing:
 # both grades, each at its own clock
 .PHONY: flat-timing-grades
 flat-timing-grades:
-	$(MAKE) --no-print-directory flat-timing FLAT_GRADE=155
-	$(MAKE) --no-print-directory flat-timing FLAT_GRADE=180
+	$(MAKE) --no-print-directory flat-timing FLAT_GRADE=155 FLAT_TOP_NAME=$(FLAT_TOP_NAME)
+	$(MAKE) --no-print-directory flat-timing FLAT_GRADE=180 FLAT_TOP_NAME=$(FLAT_TOP_NAME)
 
 # CI has no whole sign-off run, so it extracts both levels as the sign-off
 # does, times both grades on that extraction and keeps the tables under
@@ -119,18 +120,22 @@ equiv: finish
 	$(call equiv_level,sme_top,$(VIEWS)/sme_part_slow.lib,sme_part) || failed=$$((failed + 1)); \
 	echo "equiv: $$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Rebuild both levels to GDS, run the whole sign-off of the partition and then
-# of the top (whose levels check reads the partition's run), each level at
-# both grades side by side on SIGNOFF_THREADS cores each, recording the
-# figures in runs/signoff.csv. Then run the project's own checks at both
-# clocks, the partition's port slack against the first flat run of the
-# floorplan, and the hand-off views.
+# Rebuild release 2.0's levels to GDS and the range gate ECO on its top, and
+# record that the rebuilt start equals the release's. Then run the whole
+# sign-off of the partition and of the ECO'd top (whose levels check reads
+# the partition's run), each level at both grades side by side on
+# SIGNOFF_THREADS cores each, recording the figures in runs/signoff.csv.
+# Then run the project's own checks on the ECO'd top at both clocks, the
+# partition's port slack against the first flat run of the floorplan, and
+# the hand-off views.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
+SIGNOFF_PAIRS := "sme_part sme_part_180" "sme_top_eco sme_top_eco_180"
+SIGNOFF_CONFIGS := sme_part sme_part_180 sme_top_eco sme_top_eco_180
 .PHONY: signoff rebudget-table
-signoff: finish
+signoff: finish eco start-check
 	@mkdir -p $(SIGNOFF_LOGS)
-	@for pair in "sme_part sme_part_180" "sme_top sme_top_180"; do \
+	@for pair in $(SIGNOFF_PAIRS); do \
 	  pids=""; \
 	  for config in $$pair; do \
 	    echo "signoff: $$config on $(SIGNOFF_THREADS) cores, log $(SIGNOFF_LOGS)/$$config.log"; \
@@ -142,10 +147,11 @@ signoff: finish
 	  for config in $$pair; do grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' $(SIGNOFF_LOGS)/$$config.log; done; \
 	  [ $$failed -eq 0 ] || exit 1; \
 	done
-	@for config in sme_part sme_part_180 sme_top sme_top_180; do \
+	@for config in $(SIGNOFF_CONFIGS); do \
 	  grep -q "^$$config," runs/signoff.csv || { echo "signoff: no row of $$config in runs/signoff.csv"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory equiv scan-flush four-state-reset flat-timing-grades rebudget-table views
+	$(MAKE) --no-print-directory equiv eco-equiv eco-scan-flush eco-four-state-reset \
+	  flat-timing-grades FLAT_TOP_NAME=sme_top_eco rebudget-table eco-clock-range eco-views
 
 # Port slack before each grade's rebudget (the first flat run of the
 # turned-memory floorplan, runs/flat_ports_before.csv, and the grade's first

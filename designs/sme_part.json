@@ -77,7 +77,7 @@
  "flow": {
   "config": "flow/sme_part/config.mk",
   "sdc": [
-   "constraints/sme_part_func.sdc"
+   "constraints/sme_part_180_func.sdc"
   ]
  }
 }

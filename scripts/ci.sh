@@ -33,9 +33,13 @@ step bench make bench
 step four-state-reset make four-state-reset
 step lanes make lanes
 step signoff make signoff-ci
+step eco-model make eco-model
+step eco-signoff make eco-signoff-ci
 step flow make flow-ci
 step early make early
 step equiv make equiv
+step eco make eco
+step eco-equiv make eco-equiv
 step scan-flush make scan-flush
 step flat-timing make flat-timing-ci
 
