@@ -1,4 +1,4 @@
-# ECO repair helpers
+# ECO repair procedures
 
 # Open the stage's summary; record writes a figure to it and to the log.
 proc eco_summary {name} {
