@@ -329,3 +329,221 @@ faults in its budgets.
        in signoff-8 (partition at 75.5% utilization). The top's global
        route overflows 24 edges in signoff-8 against 8 in release 1.2, and
        stays open (runs/grade_trials.rst).
+
+Range gate ECO
+--------------
+
+Rows E1 to E5 come from the review of the plan for the range gate ECO after
+release 2.0, by one reader with the requirements and the plan only. Rows P1
+to P19 come from the review of the RTL and model patch, by one reader who
+had no part in the patch, with the requirements and the revised interface
+document. That reader saw the patch before the compare moved ahead of the
+word selection (P11), and did not read the ECO's layout stage, its bench or
+its configurations. Results name the trial or run that gave them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 22 20 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - Compared with "the oldest row's value", words of the next row that
+       enter the buffer while the last row's tail waits behind
+       ``m_depth_tready`` are judged by the wrong frame, and a compare
+       register without reset keeps the last frame's value for the first row
+       after a reset.
+     - high
+     - The compare register holds the value of the row whose words arrive,
+       loaded when the queue's read pointer moves or the slot under it is
+       written, and resets to 0 (specification, "Range gate").
+     - ECO bench run ``range``: ``m_depth_tready`` low for 4,000 cycles
+       across two frame boundaries whose frames differ in ``disp_min``, a
+       reset in mid-traffic and a frame without a configuration beat.
+     - ``range`` passes on the patched RTL in both simulators, with 2,368
+       words cleared in ``range_frames``; the release RTL fails it.
+   * - E2
+     - A new flip-flop on a leaf below a normalizer's clock gate misses a
+       ``disp_min`` written before the first frame, and one on the memories'
+       branch is clocked 0.866 ns early.
+     - high
+     - Each new flip-flop joins the ungated tree of its group: a leaf with
+       room, or a new leaf buffer on the parent of a group leaf, never below
+       a clock gate or on a branch that clocks a macro.
+     - ECO bench on the ECO's netlist (the sign-off's gate simulation):
+       ``disp_min`` set before the first frame after reset. The clock-range
+       check of every sink on a leaf that gained one, at every corner
+       (``make eco-clock-range``).
+     - In trial eco-7 the 91 new sinks lie within the other spine
+       registers' range at all three corners (2.799 to 2.840 ns against
+       2.705 to 2.994 ns at the slow corner).
+   * - E3
+     - With every start cell locked the filled start has no free site, and
+       removing fill removes start cells.
+     - high
+     - Filler is taken out before placement and inserted again after the
+       route, and left out of the ECO's counts.
+     - The frozen check of both ECO configurations; the ECO's cell counts.
+     - The frozen check passes with the new flip-flops, their 12 leaf
+       buffers and one dead gate excepted, and counts no filler.
+   * - E4
+     - The stage read sign-off parasitics of the start, which a clean
+       ``make signoff`` never writes.
+     - high
+     - The stage times on the flow's own fitted estimates and extraction,
+       and the ECO's configurations extract the result.
+     - Correlation of the touched paths in both extractions; CI's ECO stage
+       and its equivalence proof.
+     - The flow's extraction gave -0.26 ns on the row queue's write path
+       where the sign-off gave -0.259 ns (trial eco-5); the ECO's netlist is
+       proved equal to the patched RTL.
+   * - E5
+     - The compare register as a fallback after the first layout would
+       exceed a cell target set from synthesis before it.
+     - low
+     - The register is in the patch from the start, and the targets come
+       from the patched synthesis.
+     - The ECO's synthesis count against its targets (``runs/eco.rst``).
+     - 91 flip-flops and 395 cells more than release 2.0's synthesis.
+   * - P1
+     - Field: bits 22:16, reset 0, bits 63:23 ignored, in RTL and model.
+     - none
+     - 
+     - Model test of the field with bits 63:23 set; ``range_frames`` draws
+       random bits 63:23.
+     - Both pass.
+   * - P2
+     - Rule: integer part below ``disp_min`` clears bit 20 alone, and
+       all-zero words stay zero.
+     - none
+     - 
+     - Every bench word against the model; the reviewer's unit bench of the
+       output unit over 60 seeds, where ``<=`` in place of ``<`` fails.
+     - Pass.
+   * - P3
+     - Timing of a change through staging, dispatcher and row queue, also
+       for words that wait behind ``m_depth_tready``.
+     - none
+     - 
+     - Release 2.0's runs with the reviewer's cases; ``range``.
+     - Pass.
+   * - P4
+     - Reset: pending and active cleared, a value written before the first
+       frame start taken.
+     - none
+     - 
+     - ``range`` (``range_before``, ``range_after``, ``range_early``).
+     - Pass; an RTL copy without the pending value's reset fails it.
+   * - P5
+     - E1's orderings of push, last word, empty queue and reset.
+     - none
+     - 
+     - The reviewer's k-induction proof of the output unit: the register
+       equals the slot under the read pointer whenever the queue holds a
+       row. Run by hand, not part of ``make``.
+     - Proved; copies without the bypass, with the wrong slot or without
+       the empty-queue load fail it.
+   * - P6
+     - A push in the same cycle as the last word of the only queued row
+       needs the bypass, and no bench run reaches it.
+     - low
+     - Listed as a weakness of the bench (``tb/README.rst`` of the patched
+       copy): a copy of the RTL without the bypass passes all 12 runs.
+     - P5's proof covers the ordering.
+     - Open: no port-level test reaches it.
+   * - P7
+     - No cycle added on the row copy, the result and credit loop or the
+       output stage.
+     - none
+     - 
+     - Release 2.0's and the patched output unit side by side; the
+       workload's figures.
+     - 8.2632 cycles a pixel and the same cycle counts in every release
+       run.
+   * - P8
+     - About 91 flip-flops, load enables, no clock gate.
+     - none
+     - 
+     - The patched synthesis.
+     - 6,590 registers against 6,499 and two clock gates, as before.
+   * - P9
+     - The compare register loads an unwritten slot when the queue empties
+       and holds an unknown value in four-state simulation until the next
+       row arrives; no output becomes unknown.
+     - low
+     - 
+     - The four-state reset check of the patched RTL.
+     - 11 of 11 outputs known after reset.
+   * - P10
+     - Path timing of the output unit before layout.
+     - none
+     - 
+     - The reviewer's timing of both synthesized netlists at 5.555 ns.
+     - Worst output-unit slack 2.254 ns against 2.605 ns.
+   * - P11
+     - The specification said that each partition's word is compared before
+       the selection, while the RTL compared after it.
+     - low
+     - The RTL compares each partition's word before the selection, after
+       the first layout trial missed 1.9 ns on the compare in series with the
+       selection (``runs/eco.rst``).
+     - Equivalence of the ECO's netlist with the patched RTL; every bench
+       run.
+     - The patch and the specification agree.
+   * - P12
+     - The model test of ``disp_min`` 0 compared the patched model with
+       itself.
+     - medium
+     - It compares with the rule without the gate, word by word and over a
+       whole run with configuration beats.
+     - A model copy with ``>`` in place of ``>=`` for ``conf_min``.
+     - The copy fails the test.
+   * - P13
+     - No model test had a row start after a beat within the same frame.
+     - medium
+     - The timing test sends beats between the rows of a frame.
+     - A model copy that applies ``disp_min`` at the beat.
+     - The copy fails the test.
+   * - P14
+     - The zero-word test claimed that no word stays valid at 127, which the
+       rule does not say.
+     - low
+     - It checks a word at disparity 127 staying valid at 127.
+     - The model test.
+     - Passes.
+   * - P15
+     - Release 2.0's cases with bits 22:16 set change only in bit 20.
+     - none
+     - 
+     - The regenerated ``mixed`` and ``edges``.
+     - 1,505 and 1,713 words cleared.
+   * - P16
+     - The interface document's compatibility statement.
+     - none
+     - 
+     - Read.
+     - Correct.
+   * - P17
+     - The integration notes lacked the field and the new chain lengths, and
+       a source of release 2.0 traffic must write bits 22:16 as zero.
+     - medium
+     - The integration notes give the field, its compatibility and the
+       ECO'd top's views and chains.
+     - The release run's scan flush and views.
+     - See the integration notes, "Range gate".
+   * - P18
+     - The patch left out the case generator and the testbench.
+     - low
+     - ``eco/bench.patch`` holds them.
+     - ``make eco-src`` on a clean checkout.
+     - The copy builds and its cases match.
+   * - P19
+     - New lint warnings.
+     - none
+     - 
+     - Lint of both RTL copies.
+     - Three, of kinds that release 2.0 has.

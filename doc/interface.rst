@@ -97,13 +97,19 @@ pixel. Its ``tlast`` and ``tuser[0]`` are ignored. A configuration beat is
 accepted at any time, including in the middle of a row, and it is not counted
 as a pixel.
 
-================ ===== ============== ==========================================
-Field            Bits  Reset value    Use
-================ ===== ============== ==========================================
-``texture_min``  7:0   0              Left pixels with norm N at most 4 x texture_min are zero pixels
-``conf_min``     15:8  0              Depth words with confidence below conf_min are marked invalid
-reserved         63:16                Ignored
-================ ===== ============== ==========================================
+================ ===== ============== ============= ==========================================
+Field            Bits  Reset value    Since release Use
+================ ===== ============== ============= ==========================================
+``texture_min``  7:0   0              1.0           Left pixels with norm N at most 4 x texture_min are zero pixels
+``conf_min``     15:8  0              1.0           Depth words with confidence below conf_min are marked invalid
+``disp_min``     22:16 0              2.1           Depth words whose disparity's integer part (bits 11:5) is below disp_min are marked invalid
+reserved         63:23                              Ignored
+================ ===== ============== ============= ==========================================
+
+Release 2.1 gives bits 22:16 their use as ``disp_min``, the range gate. With
+``disp_min`` at 0 every depth word is the word of release 2.0. Before release
+2.1 these bits were reserved and ignored, so a source that wrote them as
+non-zero sees a different ``valid`` from release 2.1 on.
 
 A configuration beat updates the pending configuration. The pending
 configuration becomes active at the next left beat with ``tuser[0]``, and
@@ -135,8 +141,18 @@ reserved       31:21  Zero
 ``m_depth_tuser`` is set on the word of pixel 0 of a row that started a frame.
 
 A word is all zeros for pixel 0 of a row and for a left zero pixel. Otherwise
-``valid`` is set when the confidence is at least ``conf_min`` of the row's
-frame, and disparity and confidence are given either way.
+``valid`` is set when both thresholds of the row's frame are met:
+
+* the confidence (bits 19:12) is at least ``conf_min``, and
+* the disparity's integer part (bits 11:5) is at least ``disp_min``.
+
+Disparity and confidence are given either way, so a word that fails either
+threshold differs from a valid one only in bit 20. A word that is all zeros
+stays all zeros. A word whose disparity and confidence are both zero is all
+zeros once ``disp_min`` is 1 or more, as it is once ``conf_min`` is 1 or
+more. ``disp_min`` takes effect with the same timing as ``conf_min``: the
+active value of the row's left frame start applies to every word of the row,
+including words that wait behind ``m_depth_tready``.
 
 Reset
 -----

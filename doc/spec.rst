@@ -133,7 +133,7 @@ b_edge = pending:
 * disparity = 32 bd + frac, in 0 to 4048
 * C = A + B if neither edge, 2B if only a_edge, 2A if only b_edge, 0 if both
 * confidence = min(255, floor(C / 128))
-* valid = (confidence >= conf_min)
+* valid = (confidence >= conf_min) and (floor(disparity / 32) >= disp_min)
 
 The fraction follows from a parabola through S(bd - 1), S(bd) and S(bd + 1),
 whose peak lies (a - b) / (2 (a + b)) from bd.
@@ -234,12 +234,13 @@ divided as 0 / (2N + 1), so the dividers need no special case.
 
 The staging buffer of a view fills with one row and accepts no more until the
 dispatcher has read it. A row's frame-start flag and, for the left view, its
-``conf_min`` are kept with it.
+``conf_min`` and ``disp_min`` are kept with it.
 
 The dispatcher waits until both views hold a row. If exactly one of the two
 rows starts a frame, it drops the other and waits again. Otherwise it copies
 the pair into the next partition in order, sends the command one cycle after
-the last word, and records the row's frame-start flag for the output unit.
+the last word, and records the row's frame-start flag and ``disp_min`` for the
+output unit.
 Idle and scheduled copies use the same order. The status outputs of every
 partition pass two registers in the spine, and the scheduled copy loads the
 staging read address for pixel 0 twelve cycles after ``sts_last_pass`` rises,
@@ -255,6 +256,12 @@ that row's last word. Results and credits pass two registers for the west pair
 and one for the east pair. ``m_depth_tready`` drives the load enable of the
 output register and of one spare register behind it, so the output can send a
 word every cycle. Registering ``tready`` first would halve the output rate.
+
+The output unit keeps the frame-start flag and ``disp_min`` of up to eight
+rows in a queue, in dispatch order, and holds the ``disp_min`` of the row
+whose words are arriving in a register of its own. The range gate compares
+bits 11:5 of each partition's registered word with that register and clears
+bit 20 of the chosen word before it enters the result buffer or passes it.
 
 Throughput
 ~~~~~~~~~~
@@ -736,3 +743,80 @@ Floorplan), with no change of the RTL. The 180 MHz grade changed no RTL
 either: implemented at that grade's constraints, with the flow's wire values
 fitted to the sign-off's extraction, the paths that had failed on the
 release 1.2 layout at 5.555 ns closed in the layout alone.
+
+Range gate
+----------
+
+Release 2.1 adds ``disp_min``, a lower bound on the disparity below which a
+depth word is marked invalid, so that depth beyond the camera's working
+distance reaches the post-filter as invalid. The interface document gives
+the field and its rule. The value takes the path that ``conf_min`` and the
+row's frame-start flag already take, and no cycle is added on the row copy,
+the result and credit loop or the output stage, so throughput and latency
+are those of release 2.0.
+
+============================ ============================================= ==========
+Unit                         Registers                                     Flip-flops
+============================ ============================================= ==========
+Input unit (left)            Pending and active ``disp_min``, with reset   14
+Left staging buffer          The row's ``disp_min``, beside ``conf_min``   7
+Dispatcher                   The row's ``disp_min``, beside its frame flag 7
+Output unit, row queue       8 slots of 7 bits, beside ``row_frames``      56
+Output unit, compare         ``disp_min`` of the arriving row, with reset  7
+============================ ============================================= ==========
+
+Every new register has a load enable built from a multiplexer, and none
+needs a new clock gate. The dispatcher pushes the row's value into the row
+queue with the same ``row_push`` as its frame flag. The queue's read pointer
+moves on the last word of a row, and credits go only to the partition of
+that row, so every word that arrives belongs to the row under the pointer.
+The compare register is loaded when the pointer moves, from the slot that
+it moves to, and when the slot under the pointer is written, which happens
+only while the queue is empty. It resets to 0, so the first row after a
+reset can never be judged by a value of before it. Each of the four
+partitions' registered words is compared with the register, and the
+partition's result is chosen afterwards, so the compare runs beside the
+selection rather than after it.
+
+ECO on release 2.0's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The range gate is built as a functional ECO on release 2.0's routed top.
+The partition, its views and both budget tables are those of release 2.0,
+and ``make`` still builds release 2.0's databases. The change is a patch in
+``eco/`` (RTL, model, case generator and testbench) that make applies to a
+copy under ``build/eco/src``, and the ECO stage works on that copy's
+synthesis:
+
+#. The patched RTL of the spine is synthesized with release 2.0's settings,
+   the partition a black box. That netlist is the reference of equivalence.
+#. ``scripts/eco_target.py`` gives it the start layout's scan flip-flops,
+   chains and lockup latches, and puts each new flip-flop in a chain right
+   after a start register of its group (``eco/groups``), where the start
+   register's next element takes its data straight from it.
+#. ``flow/eco_stage.tcl`` takes the filler out of release 2.0's routed top,
+   holds every start cell, and takes on the target netlist. Cells and nets
+   that still serve stay, the new cells are placed by the cells that they
+   connect to, and the gates that the change leaves without a load go.
+   The clock pins of the start are checked and put back where the netlist
+   change moved them.
+#. Each new flip-flop joins the clock tree of its group, never below a
+   clock gate and never on a branch that clocks a macro. Every leaf of the
+   start near the new flip-flops already drives the constraints' limit of
+   8 sinks, so the flip-flops hang on 12 new leaf buffers, ``sg13g2_buf_8``,
+   each on the parent of one of its group's leaves and beside that leaf's
+   buffer. The parents stay within the limit, and the new sinks arrive
+   within the range of the spine's other registers at every corner.
+#. The changed nets are routed globally. Slew, load and timing are
+   repaired on the changed paths alone, with every start cell held, the
+   partitions timed by their real views, and the registers that the change
+   reaches given 0.45 ns more setup uncertainty while the repair runs, in
+   three rounds of repair, legalizing and routing.
+#. The flow's own detailed route follows. The changed paths, and the start
+   paths below 0.1 ns of setup slack after that route, are repaired again on
+   the flow's extraction of the routed wires, to 0.1 ns beyond 0, with the
+   start cells held. Fill and the flow's finish follow as for the start,
+   into the flow variant ``eco`` (``build/sme_top/results/.../eco``).
+
+The stage keeps the ports, pins, outline, placement and clock tree of the
+start, which the sign-off's frozen check compares.

@@ -1,0 +1,127 @@
+Range gate ECO
+==============
+
+The range gate (``disp_min``) is built as an ECO on release 2.0's routed top
+(specification, "Range gate"). This record gives the ECO's synthesis count
+and targets, the trials of its layout stage with the paths and figures that
+decided each next step, the global route's overflow, and the correlation of
+the touched paths. Every trial ran on the start layout that ``make`` rebuilds
+from release 2.0, whose routed DEFs and netlists equal signoff-8's
+(``eco/start.sha256``). Trials eco-1 to eco-12 were built with uncommitted
+changes on commit de908fc and the commits after it; the stage as committed
+is that of eco-12.
+
+Synthesis and targets
+---------------------
+
+The patched spine synthesized with release 2.0's settings, the partition a
+black box (``build/eco/synth``):
+
+=================== ============== ============== ==========
+Figure              Release 2.0    Range gate     Change
+=================== ============== ============== ==========
+Cells               33,006         33,401         +395
+Registers           6,499          6,590          +91
+Clock gates         2              2              0
+=================== ============== ============== ==========
+
+The first synthesis, with the compare after the word selection, had 33,345
+cells. The count above is that of the patch as it stands, with the compare
+ahead of the selection (eco-3), and the ECO's targets in both
+configurations come from it: at most 990 cells added (2.5 times the
+synthesis's 395, for the tie cell that the flow gives each flip-flop without
+reset, the leaf buffers of the new sinks and the repair's buffers on the long
+nets into the output corner), at most 10 removed, none moved, none resized,
+at most 2,500 nets routed again, filler left out of every count. Trials
+eco-1 and eco-2 came before the targets were written.
+
+Trials
+------
+
+Slack is the sign-off's setup slack at 5.555 ns at the slow corner where a
+quick sign-off run (``--only frozen,parasitics,slack,electrical,clocks``)
+was made, else the flow's estimate after the ECO's global route.
+
+======== ============================================== ============================================= ===========
+Trial    Change                                         Result                                        Slack (ns)
+======== ============================================== ============================================= ===========
+eco-1    Target netlist without scan                    The netlist update turned every scan flop     n/a
+                                                        back into a plain one (8,053 cells out,
+                                                        6,939 in)
+eco-1a   Target with the start's scan; compare after    440 cells in, 6 out; four clock buffers       -2.96 (flow)
+         the selection                                  below the clock gates moved onto the
+                                                        ungated tree; the row queue's write path
+                                                        from ``cmd_next`` unrepaired
+eco-2    Clock pins put back; repair on the changed     Repair taken back for the hold misses of      -1.92 (flow)
+         nets with the budget models                    the budget models at the partitions'
+                                                        outputs; the compare in series with the
+                                                        selection misses by 1.9 ns
+eco-3    Compare ahead of the selection (RTL); the      The changed paths repaired; the worst end     -0.09 (flow)
+         partitions timed by their real views           is the start's ``s_left_tready`` path
+eco-4    First detailed route and finish                Router clean in 13 s; 35 clock leaves over    -0.009
+                                                        the fanout limit of 8 (up to 11), slew
+                                                        156.75 ps at the typical corner
+eco-5    12 new leaf buffers (``sg13g2_buf_4``) at      Clocks and electrical pass; the launch of     +0.012
+         their flops' centre, each on a group leaf's    ``u_reset_sync.stage2`` 0.09 ns later
+         parent with room
+eco-6    Leaf buffers beside their sibling leaf         Leaf nets up to 488 um; slew 152.75 ps;       -0.039
+                                                        the row queue's write path misses
+eco-7    Repair margin 0.45 ns on the changed ends,     The flow estimates +0.11 ns, but the route    -0.259
+         three rounds of repair and global route        leads a 171 fF net round the congestion
+eco-8    Repair after detailed routing on the flow's    -0.26 ns to +0.21 ns on that path in the      +0.007
+         extraction; new leaves ``sg13g2_buf_8``        flow's extraction; all five groups pass;
+                                                        new sinks within the spine's range
+eco-9    Start paths below 0.1 ns after the route       ``m_depth_tready`` to ``spare[29]`` loses     -0.010
+         repaired too, ECO ends at 0.45 ns              its slack to buffers on the shared enable
+eco-11   The same 0.1 ns on every repaired end          All five groups pass                          +0.007
+eco-12   The same stage, committed                      See below
+======== ============================================== ============================================= ===========
+
+The path that decided eco-7 in the sign-off's timing, ``cmd_next`` to
+``u_output.row_disps[5][3]``: the last inverter of the slot's write
+multiplexer drives a flip-flop that the legalizer had to place 300 um away,
+since the output corner has no free site, over a route that the congestion
+leads round::
+
+     1   24.5895    0.3903    0.4796    5.4132 v _53353_/Y (sg13g2_nand3_1)
+     6  174.8751    0.2437    0.4024    5.8156 v fanout22535/X (sg13g2_buf_4)
+     3   73.3962    0.4735    0.5315    6.3471 ^ _53354_/Y (sg13g2_inv_1)
+     6   71.6524    0.2375    0.4516    6.7987 ^ rebuffer23302/X (sg13g2_buf_2)
+     1    5.1103    0.1478    0.1799    6.9786 v _53759_/Y (sg13g2_a22oi_1)
+     1  170.9958    1.0768    0.8288    7.8073 ^ eco22296/Y (sg13g2_inv_1)
+                                        7.9009   data arrival time
+                                       -0.2594   slack (VIOLATED)
+
+The flow's estimate after the global route had given this path +0.11 ns,
+and its extraction of the routed wires gave -0.26 ns, so the stage repairs
+again after the detailed route, on that extraction.
+
+Global route
+------------
+
+The flow's incremental route of an ECO counts only the edges that the
+rerouted nets cross, against a capacity that the start's detailed wires
+already use. To compare with the start on equal terms,
+``flow/eco_congestion.tcl`` takes every detailed wire out of a copy and
+routes the whole layout again globally with the flow's layers and reserves.
+
+======================== ========================== =========================================
+Layout                   Edges over capacity        Where
+======================== ========================== =========================================
+Start (release 2.0)      17                         The right staging pair's east end
+eco-5, as committed      166 (160 vertical)         The band from 2400 to 2880 um by 950 to
+                                                    1050 um beside the output corner
+eco, new cells kept out  448                        The same band and around it
+of that band
+eco, two free sites      370                        The same
+beside each new cell
+======================== ========================== =========================================
+
+The new cells go where the legalizer finds free sites nearest to the logic
+they join, and the output corner has none: the band beside it is where they
+land, up to 275 um from their connections. Keeping them out of the band
+(eco with ``ECO_KEEP_OUT="2420 955 2800 1045"``) moved 306 cells over 12
+rows and up to 315 um, and spreading them (``ECO_PADDING=2``) moved 261;
+both raised the overflow. The ECO therefore raises the top's global-route
+overflow, which stays open (``signoff/pending``). The detailed route is
+clean in every trial.
