@@ -76,6 +76,11 @@ ECO_REPAIR_ROUNDS := 3
 # Start paths below this setup slack after the change's detailed route are
 # repaired to it as well, on their nets alone (ns).
 ECO_GUARD := 0.1
+# With 1 the target carries the start's clock tree by name and the stage
+# holds the start's clock nets and their wires through the route (trial
+# eco-13); with 0 the target's clocks are ideal and the stage puts back the
+# clock pins that the netlist change moves (eco-12).
+ECO_CLOCK_TREE ?= 0
 # Boxes that the new cells keep out of (x1 y1 x2 y2 in um), none by default
 ECO_KEEP_OUT ?=
 # sites kept free on either side of each new cell, none by default
@@ -92,14 +97,15 @@ eco: eco-finish
 
 $(ECO_TARGET)/stamp.sig: FORCE $(ECO_BUILD)/synth/stamp.done $(BUILD)/sme_top/stamps/finish.done
 	@mkdir -p $(dir $@)
-	@sha256sum $(ECO_BUILD)/synth/sme_top.v $(ECO_START)/6_final.v $(ROOT)/eco/groups $(ROOT)/scripts/eco_target.py | sha256sum > $@.new
+	@{ echo "clock tree $(ECO_CLOCK_TREE)"; sha256sum $(ECO_BUILD)/synth/sme_top.v $(ECO_START)/6_final.v $(ROOT)/eco/groups \
+	  $(ROOT)/scripts/eco_target.py; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 
 $(ECO_TARGET)/stamp.done: $(ECO_TARGET)/stamp.sig
 	@echo "== eco: target netlist"
 	$(PYTHON) $(ROOT)/scripts/eco_target.py --start $(ECO_START)/6_final.v --synth $(ECO_BUILD)/synth/sme_top.v \
 	  --groups $(ROOT)/eco/groups --out $(ECO_TARGET)/sme_top.v --record $(ECO_TARGET)/flops.json \
-	  --flops $(ECO_TARGET)/flops.tsv
+	  --flops $(ECO_TARGET)/flops.tsv $(if $(filter 1,$(ECO_CLOCK_TREE)),--clock-tree)
 	@touch $@
 
 # Take the target on the start's routed database, place the new cells
@@ -108,7 +114,7 @@ $(ECO_TARGET)/stamp.done: $(ECO_TARGET)/stamp.sig
 # finish did: the budget models' hold checks at the partitions' outputs miss
 # by a few picoseconds on start paths that the change can't touch, and a
 # repair that meets such a miss takes itself back.
-ECO_SETTINGS = fanout $(ECO_LEAF_FANOUT) reach $(ECO_LEAF_REACH) $(ECO_LEAF_CELL) margin $(ECO_SETUP_MARGIN) $(ECO_BASE_UNCERTAINTY) rounds $(ECO_REPAIR_ROUNDS) keep-out $(ECO_KEEP_OUT) padding $(ECO_PADDING)
+ECO_SETTINGS = fanout $(ECO_LEAF_FANOUT) reach $(ECO_LEAF_REACH) $(ECO_LEAF_CELL) margin $(ECO_SETUP_MARGIN) $(ECO_BASE_UNCERTAINTY) rounds $(ECO_REPAIR_ROUNDS) keep-out $(ECO_KEEP_OUT) padding $(ECO_PADDING) clock tree $(ECO_CLOCK_TREE)
 $(ECO_BUILD)/stamps/place.sig: FORCE $(ECO_TARGET)/stamp.done
 	@mkdir -p $(dir $@)
 	@{ echo "$(TOOL_VERSIONS) $(ECO_SETTINGS)"; $(call STAGE_SECTION,Routing,$(ROOT)/flow/sme_top/config.mk); \
@@ -123,7 +129,7 @@ $(ECO_BUILD)/stamps/place.done: $(ECO_BUILD)/stamps/place.sig
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/5_0_start.sdc
 	$(ECO_FLOW) PARTITION_MODEL=views ECO_TARGET=$(ECO_TARGET)/sme_top.v ECO_RECORD=$(ECO_TARGET)/flops.tsv \
 	  ECO_GROUPS=$(ROOT)/eco/groups ECO_LEAF_FANOUT=$(ECO_LEAF_FANOUT) ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_LEAF_CELL=$(ECO_LEAF_CELL) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_BASE_UNCERTAINTY=$(ECO_BASE_UNCERTAINTY) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ECO_KEEP_OUT="$(ECO_KEEP_OUT)" ECO_PADDING=$(ECO_PADDING) ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_BASE_UNCERTAINTY=$(ECO_BASE_UNCERTAINTY) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ECO_KEEP_OUT="$(ECO_KEEP_OUT)" ECO_PADDING=$(ECO_PADDING) ECO_HOLD_CLOCKS=$(ECO_CLOCK_TREE) ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
 	  RUN_SCRIPT=$(ROOT)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_0_eco run
 	@cat $(ECO_REPORTS)/5_0_eco_summary.txt
 	@touch $@

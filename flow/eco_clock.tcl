@@ -208,6 +208,8 @@ proc eco_join_clocks {flops_file groups_file max_fanout reach} {
       $buffer setPlacementStatus PLACED
       set net [odb::dbNet_create $block "eco_clknet_$buffers"]
       $net setSigType CLOCK
+      $parent setDoNotTouch 0
+      lappend ::eco_clock_changed [$parent getName]
       foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm connect $parent
@@ -239,6 +241,8 @@ proc eco_by_position {block a b} {
 # Join one flop's clock to a leaf net and its scan enable to that of a
 # start flop of its group.
 proc eco_join_leaf {flop net neighbour} {
+  $net setDoNotTouch 0
+  lappend ::eco_clock_changed [$net getName]
   set clock_pin [$flop findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect $net
@@ -284,4 +288,41 @@ proc eco_restore_clock_pins {} {
     incr restored
   }
   record clock_pins_restored $restored
+}
+
+set ::eco_clock_changed {}
+
+# Hold every clock net of the start, so that neither the netlist change nor
+# the routes of the changed nets move its pins or wires: the start's tree
+# then keeps its arrivals. Nets that gain a sink are freed again when they
+# gain it, and those that the netlist change took the wires of stay free;
+# all these are routed anew.
+proc eco_hold_clock_nets {} {
+  set held 0
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getName] in $::eco_clock_changed} continue
+    if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+      if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+        lappend ::eco_clock_changed [$net getName]
+        continue
+      }
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+  record clock_nets_held $held
+  record clock_nets_without_wires [llength $unrouted]
+  foreach name $unrouted {
+    puts "ECO: clock net $name has no wires and is routed anew"
+  }
+}
+
+proc eco_release_clock_nets {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
 }

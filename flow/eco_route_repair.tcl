@@ -50,5 +50,7 @@ read_corner_extractions $spef
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -to $ends \
   > $::env(REPORTS_DIR)/5_2_eco_setup.rpt
 record cells_after [llength [eco_new_cells]]
+source $::env(FLOW_DIR)/eco_clock.tcl
+eco_release_clock_nets
 close $::summary
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

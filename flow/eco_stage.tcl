@@ -42,6 +42,9 @@ global_route -start_incremental
 source $::env(ECO_NETLIST_HOOK)
 record nets_with_other_pins $::eco_changed_nets
 eco_restore_clock_pins
+if {$::env(ECO_HOLD_CLOCKS)} {
+  eco_hold_clock_nets
+}
 
 # Join the new cells to the supplies
 global_connect
@@ -131,6 +134,9 @@ file delete $repair_report
 global_route -end_incremental -congestion_report_file $repair_report -allow_congestion
 record overflow_edges_after_repair [overflow_edges $repair_report]
 eco_release $held
+if {$::env(ECO_HOLD_CLOCKS)} {
+  eco_hold_clock_nets
+}
 set added 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "FIRM"} {

@@ -111,6 +111,8 @@ def main():
     parser.add_argument("--out", required=True, help="target netlist")
     parser.add_argument("--record", required=True, help="JSON record of new flops, references and chain places")
     parser.add_argument("--flops", required=True, help="table of each new flop and its reference, for the layout")
+    parser.add_argument("--clock-tree", action="store_true",
+                        help="carry the start's clock tree by name, every start register on its own leaf")
     args = parser.parse_args()
 
     print("eco_target: reading", args.start)
@@ -254,6 +256,51 @@ def main():
         else:
             port_data[item] = target_net(src)
 
+    # With --clock-tree the target carries the start's clock tree: every
+    # buffer and inverter from clk through the clock gates to the registers
+    # and macros, by name, so that the netlist update sees the tree of the
+    # start and keeps it, and every start register, gate, latch and macro
+    # keeps its leaf. Without it the target's clocks are ideal.
+    clock_nets = {"clk"}
+    clock_cells = []
+    synth_clocks = set()
+    if args.clock_tree:
+        frontier = ["clk"]
+        while frontier:
+            net = frontier.pop()
+            for cell, pin in start.loads.get(net, []):
+                master, pins = start.cells[cell]
+                if (PASS_CELLS.match(master) or master.startswith("sg13g2_inv_")) and pin == "A":
+                    output = norm(pins.get("X", pins.get("Y")))
+                    clock_cells.append(cell)
+                elif master == "sg13g2_slgcp_1" and pin == "CLK":
+                    output = norm(pins["GCLK"])
+                else:
+                    continue
+                if output not in clock_nets:
+                    clock_nets.add(output)
+                    frontier.append(output)
+        synth_clocks = {"clk"} | {norm(pins["GCLK"]) for m, pins in synth.cells.values() if m == "sg13g2_slgcp_1"}
+        print("eco_target: the start's clock tree has %d cells on %d nets" % (len(clock_cells), len(clock_nets)))
+
+    def start_cell(name):
+        if name in start.cells:
+            return name
+        register = stripped(name)
+        return start_flops.get(register)
+
+    def start_clock(name, pin, net):
+        # the start's net at a clock pin of the synthesis, or the synthesis's net
+        if norm(net) not in synth_clocks:
+            return net
+        cell = start_cell(name)
+        if cell is None:
+            return net
+        found = start.cells[cell][1].get(pin)
+        if found is None or norm(found) not in clock_nets:
+            raise SystemExit("eco_target: %s/%s is clocked in the synthesis but not in the start" % (name, pin))
+        return clean(found)
+
     # Write the target
     lines = [synth.header]
     wires = set()
@@ -265,6 +312,7 @@ def main():
             wires.add(clean(pins["RESET_B"]))
     for cell, bits in part_out.items():
         wires.update(clean(n) for n in bits)
+    wires.update(clean(n) for n in clock_nets if n != "clk")
     declared = {norm(p.split(None, 1)[1]) for p in synth.declarations if p.startswith("wire")}
     for wire in sorted(wires):
         if norm(wire) not in declared:
@@ -274,9 +322,13 @@ def main():
         body = ",\n".join("    .%s(%s)" % (pin, net) for pin, net in pins.items())
         return "  %s %s (\n%s\n  );" % (master, name.strip() + (" " if name.startswith("\\") else ""), body)
 
+    for name in clock_cells:
+        master, pins = start.cells[name]
+        lines.append(instance(master, name, {pin: clean(net) for pin, net in pins.items()}))
     for name in synth.order:
         master, pins = synth.cells[name]
-        pins = dict(pins)
+        pins = {pin: (start_clock(name, pin, net) if not net.strip().startswith("{") else net)
+                for pin, net in pins.items()}
         if master in FLOPS:
             register = stripped(name)
             if register in start_flops:
@@ -292,7 +344,8 @@ def main():
         lines.append(instance(master, name, pins))
     for name, (master, pins) in start.cells.items():
         if master == "sg13g2_dllrq_1":
-            lines.append(instance(master, name, {"D": latch_data[name], "GATE_N": "clk",
+            gate = clean(pins["GATE_N"]) if args.clock_tree else "clk"
+            lines.append(instance(master, name, {"D": latch_data[name], "GATE_N": gate,
                                                  "RESET_B": clean(pins["RESET_B"]), "Q": clean(pins["Q"])}))
             tie = start.drivers[norm(pins["RESET_B"])][0]
             lines.append(instance("sg13g2_tiehi", tie, {"L_HI": clean(pins["RESET_B"])}))

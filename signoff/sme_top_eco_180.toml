@@ -10,7 +10,7 @@ gds = "build/sme_top/results/ihp-sg13g2/sme_top/eco/6_final.gds"
 
 # the workload's activity at this grade's clock
 [power]
-workload = "test=workload +period_ns=5.555"
+workload = "test=workload,cases=cases +period_ns=5.555"
 
 # The range gate ECO starts from release 2.0's routed top, whose netlist,
 # placement and clock tree it keeps but for its own cells. Its filler is
