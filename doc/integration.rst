@@ -218,6 +218,29 @@ A partition's registers after the spine's registers 0.135 to      0.024 to
                                                     0.215         0.078
 =================================================== ============= =============
 
+Range gate (release 2.1)
+------------------------
+
+Release 2.1 adds ``disp_min`` to the configuration beat, bits 22:16, reset
+value 0 (interface document, "Configuration beats"). A depth word whose
+disparity's integer part is below ``disp_min`` of its row's frame reaches
+you with ``valid`` cleared and its other bits unchanged. With ``disp_min``
+at 0 every word is release 2.0's. Before release 2.1 these bits were
+reserved and ignored, so a source that wrote them as anything but zero sees
+a different ``valid`` from release 2.1 on: if your DMA drives release 2.0's
+traffic, have it write bits 22:16 as zero.
+
+The range gate is an ECO on release 2.0's layout. The outline, pins, pin
+order, partitions, memories and every start cell stay where they are, and
+the top's ports do not change. Release 2.1 is not released yet: its views,
+clock figures and scan chain lengths will come from its release run, and
+until then the figures in this guide are release 2.0's (signoff-8). The ECO
+adds 91 scan flip-flops to the spine's chains (trial eco-12: chain 3 grows
+to 2615 flip-flops and chain 5 to 2649, the others keep their lengths), and
+its new leaf
+buffers move the spine's mean clock arrival by 0.012 ns at the slow corner
+(``runs/eco.rst``).
+
 Reset
 -----
 

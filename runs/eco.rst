@@ -7,9 +7,9 @@ and targets, the trials of its layout stage with the paths and figures that
 decided each next step, the global route's overflow, and the correlation of
 the touched paths. Every trial ran on the start layout that ``make`` rebuilds
 from release 2.0, whose routed DEFs and netlists equal signoff-8's
-(``eco/start.sha256``). Trials eco-1 to eco-12 were built with uncommitted
-changes on commit de908fc and the commits after it; the stage as committed
-is that of eco-12.
+(``eco/start.sha256``). Trials eco-1 to eco-11 were built with uncommitted
+changes on commit de908fc and the commits after it, eco-12 is the stage of
+bf2f081 and eco-13 that of the commit after this record.
 
 Synthesis and targets
 ---------------------
@@ -74,8 +74,27 @@ eco-8    Repair after detailed routing on the flow's    -0.26 ns to +0.21 ns on 
 eco-9    Start paths below 0.1 ns after the route       ``m_depth_tready`` to ``spare[29]`` loses     -0.010
          repaired too, ECO ends at 0.45 ns              its slack to buffers on the shared enable
 eco-11   The same 0.1 ns on every repaired end          All five groups pass                          +0.007
-eco-12   The same stage, committed                      See below
+eco-12   The same stage, committed (bf2f081)            All five groups pass at 5.555 ns, hold        +0.007
+                                                        +0.077 ns; flat timing 827 of 828, -0.124 ns
+                                                        on ``stage2`` to ``s_left_tready``
+eco-13   The target carries the start's clock tree by   No clock pin of the start moves; 232 gates    -0.108
+         name, and the start's clock nets are held      in, 1 out; the output unit's
+         through the route                              ``row_read[0]`` to ``disp_min[5]`` misses,
+                                                        and flat timing's ``s_left_tready`` path
+                                                        gives -0.102 ns
 ======== ============================================== ============================================= ===========
+
+In eco-12 the spine's mean clock arrival at the slow corner is 2.803 ns
+against 2.790 ns in signoff-8, and 459 of the 828 leaves arrive over 5 ps
+later. Along the path to the right normalizer's clock gate every trunk net
+from level 11 down carries 1 to 2 fF more in the sign-off's extraction,
+although eco-13 held every clock net's wires, so the extra load is the
+coupling of the change's new wires beside the trunk; the gate's leaf
+arrives 0.017 ns later and every register below the gate about 0.024 ns
+later. The constraints count the top's ports from the register nearest to
+the mean, which is now one below a normalizer's clock gate, and the output
+path from the reset synchronizer to ``s_left_tready`` shares less of its
+clock path with it: flat timing gives it -0.124 ns at 5.555 ns.
 
 The path that decided eco-7 in the sign-off's timing, ``cmd_next`` to
 ``u_output.row_disps[5][3]``: the last inverter of the slot's write
@@ -125,3 +144,33 @@ rows and up to 315 um, and spreading them (``ECO_PADDING=2``) moved 261;
 both raised the overflow. The ECO therefore raises the top's global-route
 overflow, which stays open (``signoff/pending``). The detailed route is
 clean in every trial.
+
+Own checks on eco-12
+--------------------
+
+Run by hand on the layout of eco-12 and its quick sign-off run at 5.555 ns,
+with the partition's runs of signoff-8 (the partition is release 2.0's):
+
+* Scan flush of the ECO'd top (``make eco-scan-flush``): 10 of 10 chains
+  pass at their new lengths. Chain 3 grows from 2587 to 2615 flip-flops and
+  chain 5 from 2586 to 2649, the other six keep release 2.0's lengths::
+
+     PASS sme_top chain 3: length expected 2615, seen 2615
+     PASS sme_top chain 5: length expected 2649, seen 2649
+
+* Clock range of the new sinks (``make eco-clock-range``): 3 of 3 corners
+  pass, the 91 registers on the 12 new leaves lie from 2.799 to 2.840 ns
+  against 2.705 to 2.994 ns for the spine's other registers at the slow
+  corner. With the range narrowed by 0.1 ns (``ECO_RANGE_WIDEN=-0.1``) the
+  check fails at every corner.
+* ``scripts/eco_target.py`` stops on a synthesis netlist from which one
+  start register was deleted::
+
+     eco_target: 1 start registers missing from the new netlist, first \u_output.row_frames[3]
+
+* Equivalence of the ECO's final netlist with the patched RTL
+  (``make eco-equiv``): equivalent, proof in 181 s, on eco-4's layout and in
+  CI on the committed stage.
+* Flat timing at 5.555 ns: 827 of 828 checks pass; the output path from
+  ``u_reset_sync.stage2`` to ``s_left_tready`` misses by 0.124 ns (see
+  eco-12 above).
