@@ -219,3 +219,16 @@ eco-views:
 	$(MAKE) --no-print-directory views SIGNOFF_RUN_TOP=$(BUILD)/signoff/sme_top_eco \
 	  SIGNOFF_RUN_TOP_180=$(BUILD)/signoff/sme_top_eco_180 TOP_RESULTS=$(ECO_RESULTS) \
 	  TOP_RESULTS_KEY=build/sme_top/results/ihp-sg13g2/sme_top/eco
+
+# Setup slack at every end that the ECO's new cells reach, in the flow's
+# final extraction and in the sign-off's, at the slow corner and 5.555 ns.
+.PHONY: eco-paths
+eco_paths_run = ECO_PATHS_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB) $(VIEWS)/sme_part_slow.lib" \
+  ECO_PATHS_NETLIST=$(1) ECO_PATHS_SPEF=$(2) ECO_PATHS_SDC=$(ROOT)/constraints/sme_top_180_func.sdc \
+  ECO_PATHS_OUT=$(3) FLOW_SCAN_FREE=0 $(TIMER_CMD) $(ROOT)/scripts/eco_paths.tcl
+ECO_SIGNOFF_RUN_180 ?= $(BUILD)/signoff/sme_top_eco_180
+eco-paths:
+	@mkdir -p $(BUILD)/checks/eco_paths
+	$(call eco_paths_run,$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final_slow.spef,$(BUILD)/checks/eco_paths/flow.tsv)
+	$(call eco_paths_run,$(ECO_SIGNOFF_RUN_180)/layout/final.v,$(ECO_SIGNOFF_RUN_180)/parasitics/slow_1p08V_125C.spef,$(BUILD)/checks/eco_paths/signoff.tsv)
+	$(PYTHON) $(ROOT)/scripts/eco_paths.py --flow $(BUILD)/checks/eco_paths/flow.tsv --signoff $(BUILD)/checks/eco_paths/signoff.tsv

@@ -151,7 +151,7 @@ signoff: finish eco start-check
 	  grep -q "^$$config," runs/signoff.csv || { echo "signoff: no row of $$config in runs/signoff.csv"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory equiv eco-equiv eco-scan-flush eco-four-state-reset \
-	  flat-timing-grades FLAT_TOP_NAME=sme_top_eco rebudget-table eco-clock-range eco-views
+	  flat-timing-grades FLAT_TOP_NAME=sme_top_eco rebudget-table eco-clock-range eco-paths eco-views
 
 # Port slack before each grade's rebudget (the first flat run of the
 # turned-memory floorplan, runs/flat_ports_before.csv, and the grade's first
