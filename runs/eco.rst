@@ -8,8 +8,10 @@ decided each next step, the global route's overflow, and the correlation of
 the touched paths. Every trial ran on the start layout that ``make`` rebuilds
 from release 2.0, whose routed DEFs and netlists equal signoff-8's
 (``eco/start.sha256``). Trials eco-1 to eco-11 were built with uncommitted
-changes on commit de908fc and the commits after it, eco-12 is the stage of
-bf2f081 and eco-13 that of the commit after this record.
+changes on commit de908fc and the commits after it. Eco-12 is the stage of
+bf2f081, which 1bdf67a rebuilds byte for byte by default; eco-13 is
+1bdf67a's stage with ``ECO_CLOCK_TREE=1``, and eco-14 is eco-13 with
+``ECO_LEAF_CELL=sg13g2_buf_4``.
 
 Synthesis and targets
 ---------------------
@@ -82,6 +84,11 @@ eco-13   The target carries the start's clock tree by   No clock pin of the star
          through the route                              ``row_read[0]`` to ``disp_min[5]`` misses,
                                                         and flat timing's ``s_left_tready`` path
                                                         gives -0.102 ns
+eco-14   As eco-13, with ``sg13g2_buf_4`` leaf buffers   The spine's mean arrival still 0.012 ns       -0.077
+         (half the input load on the parents)           later; flat timing's ``s_left_tready``
+                                                        path -0.002 ns; ``row_read[0]`` to
+                                                        ``disp_min[5]`` misses by 0.077 ns; slew
+                                                        151.64 ps on the dispatcher's new leaf
 ======== ============================================== ============================================= ===========
 
 In eco-12 the spine's mean clock arrival at the slow corner is 2.803 ns
@@ -94,7 +101,12 @@ arrives 0.017 ns later and every register below the gate about 0.024 ns
 later. The constraints count the top's ports from the register nearest to
 the mean, which is now one below a normalizer's clock gate, and the output
 path from the reset synchronizer to ``s_left_tready`` shares less of its
-clock path with it: flat timing gives it -0.124 ns at 5.555 ns.
+clock path with it: flat timing gives it -0.124 ns at 5.555 ns. The three
+attempts on that path, eco-12, eco-13 and eco-14, gave -0.124, -0.102 and
+-0.002 ns. Between eco-12 and eco-13/14 the output unit's path from the
+row queue's read pointer through the slot multiplexer into the compare
+register went from +0.15 ns in the flow's extraction to a miss, since the
+multiplexer's cells land up to 300 um apart in the full output corner.
 
 The path that decided eco-7 in the sign-off's timing, ``cmd_next`` to
 ``u_output.row_disps[5][3]``: the last inverter of the slot's write
@@ -174,3 +186,33 @@ with the partition's runs of signoff-8 (the partition is release 2.0's):
 * Flat timing at 5.555 ns: 827 of 828 checks pass; the output path from
   ``u_reset_sync.stage2`` to ``s_left_tready`` misses by 0.124 ns (see
   eco-12 above).
+
+Correlation of the touched paths
+--------------------------------
+
+``make eco-paths`` times every end that the ECO's new cells reach (244 on
+eco-12) at the slow corner and 5.555 ns, the partitions as their slow
+timing view, once on the flow's final netlist and extraction and once on the
+sign-off's (eco-12's quick run at 5.555 ns). The flow is 0.014 ns
+pessimistic on the mean and 0.071 ns at the worst, and both put every
+touched end at +0.153 ns or more:
+
+====================================== ======== ======== ========
+End                                    Flow     Sign-off Diff.
+====================================== ======== ======== ========
+u_output.disp_min[5]$_DFFE_PP0P_/D     +0.165   +0.170   -0.006
+u_output.spare[7]$_DFFE_PP_/D          +0.153   +0.172   -0.019
+u_output.spare[20]$_DFFE_PP_/D         +0.161   +0.172   -0.012
+u_output.spare[8]$_DFFE_PP_/D          +0.158   +0.173   -0.015
+u_dispatch.row_disp_min[5]$_DFFE_PP_/D +0.236   +0.218   +0.018
+u_output.row_disps[1][6]$_DFFE_PP_/D   +0.233   +0.229   +0.004
+u_output.spare[6]$_DFFE_PP_/D          +0.258   +0.271   -0.013
+u_output.m_tdata[7]$_DFFE_PP0P_/D      +0.267   +0.286   -0.019
+u_output.m_tdata[8]$_DFFE_PP0P_/D      +0.279   +0.297   -0.018
+u_output.m_tdata[6]$_DFFE_PP0P_/D      +0.302   +0.317   -0.015
+====================================== ======== ======== ========
+
+Before the repair after detailed routing (eco-7), the flow's estimate
+after the global route had been 0.37 ns optimistic on the row queue's write
+path; on the routed wires the flow's extraction and the sign-off's agreed
+to 0.001 ns there (-0.260 against -0.259 ns).
