@@ -64,8 +64,11 @@ ECO_TARGET := $(ECO_BUILD)/target
 ECO_LEAF_FANOUT := 8
 ECO_LEAF_REACH := 60
 # New leaf buffers are twice the start's leaf cell (sg13g2_buf_4), since
-# their flops can lie over 100 um from the parent's other leaves.
+# their flops can lie over 100 um from the parent's other leaves. Given two
+# cells, the first serves runs of flops within ECO_LEAF_FAR um of the
+# sibling leaf and the second the farther ones.
 ECO_LEAF_CELL := sg13g2_buf_8
+ECO_LEAF_FAR := 150
 # Setup slack that the repair of the changed paths aims for beyond 0, for
 # the sign-off's extraction, which gave up to 0.17 ns less than the flow's
 # estimate on the row queue's write path in the trials, and the
@@ -114,7 +117,7 @@ $(ECO_TARGET)/stamp.done: $(ECO_TARGET)/stamp.sig
 # finish did: the budget models' hold checks at the partitions' outputs miss
 # by a few picoseconds on start paths that the change can't touch, and a
 # repair that meets such a miss takes itself back.
-ECO_SETTINGS = fanout $(ECO_LEAF_FANOUT) reach $(ECO_LEAF_REACH) $(ECO_LEAF_CELL) margin $(ECO_SETUP_MARGIN) $(ECO_BASE_UNCERTAINTY) rounds $(ECO_REPAIR_ROUNDS) keep-out $(ECO_KEEP_OUT) padding $(ECO_PADDING) clock tree $(ECO_CLOCK_TREE)
+ECO_SETTINGS = fanout $(ECO_LEAF_FANOUT) reach $(ECO_LEAF_REACH) $(ECO_LEAF_CELL) $(ECO_LEAF_FAR) margin $(ECO_SETUP_MARGIN) $(ECO_BASE_UNCERTAINTY) rounds $(ECO_REPAIR_ROUNDS) keep-out $(ECO_KEEP_OUT) padding $(ECO_PADDING) clock tree $(ECO_CLOCK_TREE)
 $(ECO_BUILD)/stamps/place.sig: FORCE $(ECO_TARGET)/stamp.done
 	@mkdir -p $(dir $@)
 	@{ echo "$(TOOL_VERSIONS) $(ECO_SETTINGS)"; $(call STAGE_SECTION,Routing,$(ROOT)/flow/sme_top/config.mk); \
@@ -128,7 +131,7 @@ $(ECO_BUILD)/stamps/place.done: $(ECO_BUILD)/stamps/place.sig
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/5_0_start.sdc
 	$(ECO_FLOW) PARTITION_MODEL=views ECO_TARGET=$(ECO_TARGET)/sme_top.v ECO_RECORD=$(ECO_TARGET)/flops.tsv \
-	  ECO_GROUPS=$(ROOT)/eco/groups ECO_LEAF_FANOUT=$(ECO_LEAF_FANOUT) ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_LEAF_CELL=$(ECO_LEAF_CELL) \
+	  ECO_GROUPS=$(ROOT)/eco/groups ECO_LEAF_FANOUT=$(ECO_LEAF_FANOUT) ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_LEAF_CELL="$(ECO_LEAF_CELL)" ECO_LEAF_FAR=$(ECO_LEAF_FAR) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_BASE_UNCERTAINTY=$(ECO_BASE_UNCERTAINTY) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) ECO_KEEP_OUT="$(ECO_KEEP_OUT)" ECO_PADDING=$(ECO_PADDING) ECO_HOLD_CLOCKS=$(ECO_CLOCK_TREE) ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
 	  RUN_SCRIPT=$(ROOT)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_0_eco run
 	@cat $(ECO_REPORTS)/5_0_eco_summary.txt

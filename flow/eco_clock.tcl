@@ -203,7 +203,11 @@ proc eco_join_clocks {flops_file groups_file max_fanout reach} {
       }
       lassign $best leaf parent sibling
       set name "eco_clkbuf_$buffers"
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_LEAF_CELL)] $name]
+      # the smaller cell beside a near run, the larger one for a far run
+      lassign $::env(ECO_LEAF_CELL) near_cell far_cell
+      set cell [expr {$far_cell ne "" && [eco_distance $at [eco_center $sibling]] > $::env(ECO_LEAF_FAR) * $units \
+        ? $far_cell : $near_cell}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
       $buffer setLocation {*}[$sibling getLocation]
       $buffer setPlacementStatus PLACED
       set net [odb::dbNet_create $block "eco_clknet_$buffers"]
@@ -219,7 +223,8 @@ proc eco_join_clocks {flops_file groups_file max_fanout reach} {
       }
       lappend ::eco_touched_cells $name
       set reach_um [expr {[eco_distance $at [eco_center $sibling]] / double($units)}]
-      puts [format "ECO: %s on %s beside %s for %d flops %.0f um away" $name [$parent getName] [$sibling getName] [llength $run] $reach_um]
+      puts [format "ECO: %s (%s) on %s beside %s for %d flops %.0f um away" $name $cell [$parent getName] \
+        [$sibling getName] [llength $run] $reach_um]
       foreach name $run {
         eco_join_leaf [$block findInst $name] $net [dict get $group_leaves $leaf_glob $leaf]
       }
