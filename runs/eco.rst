@@ -89,6 +89,10 @@ eco-14   As eco-13, with ``sg13g2_buf_4`` leaf buffers   The spine's mean arriva
                                                         path -0.002 ns; ``row_read[0]`` to
                                                         ``disp_min[5]`` misses by 0.077 ns; slew
                                                         151.64 ps on the dispatcher's new leaf
+eco-15   As eco-12, with ``sg13g2_buf_4`` for the two     ``row_write[0]`` to ``row_disps[4][5]``       -0.156
+         runs of flops within 150 um of their sibling   misses: the repair after the route did not
+         leaf (``ECO_LEAF_CELL="sg13g2_buf_4             close it; flat timing's ``s_left_tready``
+         sg13g2_buf_8"``)                               path -0.096 ns
 ======== ============================================== ============================================= ===========
 
 In eco-12 the spine's mean clock arrival at the slow corner is 2.803 ns
@@ -107,6 +111,10 @@ attempts on that path, eco-12, eco-13 and eco-14, gave -0.124, -0.102 and
 row queue's read pointer through the slot multiplexer into the compare
 register went from +0.15 ns in the flow's extraction to a miss, since the
 multiplexer's cells land up to 300 um apart in the full output corner.
+Trials that change only the clock leaves (eco-13 to eco-15) move the
+changed paths' slack by up to 0.2 ns, because the route through the
+congested band changes with them, and the repair after the route closed
+them in eco-12 alone. The stage's default is eco-12's.
 
 The path that decided eco-7 in the sign-off's timing, ``cmd_next`` to
 ``u_output.row_disps[5][3]``: the last inverter of the slot's write
