@@ -37,6 +37,19 @@ nets into the output corner), at most 10 removed, none moved, none resized,
 at most 2,500 nets routed again, filler left out of every count. Trials
 eco-1 and eco-2 came before the targets were written.
 
+The ECO's figures in eco-12, from the frozen check of its quick sign-off
+run, against these targets:
+
+===================== ============== ======
+Figure                Target         eco-12
+===================== ============== ======
+Cells added           at most 990    772
+Cells removed         at most 10     1
+Cells moved           0              0
+Cells resized         0              0
+Nets routed again     at most 2,500  1,699
+===================== ============== ======
+
 Trials
 ------
 
@@ -191,9 +204,13 @@ with the partition's runs of signoff-8 (the partition is release 2.0's):
 * Equivalence of the ECO's final netlist with the patched RTL
   (``make eco-equiv``): equivalent, proof in 181 s, on eco-4's layout and in
   CI on the committed stage.
-* Flat timing at 5.555 ns: 827 of 828 checks pass; the output path from
+* Flat timing on the extractions of the whole sign-off runs of eco-12
+  (``trial-sme_top_eco`` and ``trial-sme_top_eco_180``, below): at
+  6.451 ns 828 of 828 checks pass; at 5.555 ns the output path from
   ``u_reset_sync.stage2`` to ``s_left_tready`` misses by 0.124 ns (see
-  eco-12 above).
+  eco-12 above) and stands as known on the pending list, the other 827
+  pass. Every partition port holds its budget in all four instances at both
+  clocks (794 of 794).
 
 Correlation of the touched paths
 --------------------------------
