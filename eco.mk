@@ -219,8 +219,8 @@ eco-four-state-reset: eco-src
 
 # hand-off views of the ECO'd top from its sign-off runs and the flow variant
 eco-views:
-	$(MAKE) --no-print-directory views SIGNOFF_RUN_TOP=$(BUILD)/signoff/sme_top_eco \
-	  SIGNOFF_RUN_TOP_180=$(BUILD)/signoff/sme_top_eco_180 TOP_RESULTS=$(ECO_RESULTS) \
+	$(MAKE) --no-print-directory views SIGNOFF_RUN_TOP=$(ECO_SIGNOFF_RUN) \
+	  SIGNOFF_RUN_TOP_180=$(ECO_SIGNOFF_RUN_180) TOP_RESULTS=$(ECO_RESULTS) \
 	  TOP_RESULTS_KEY=build/sme_top/results/ihp-sg13g2/sme_top/eco
 
 # Setup slack at every end that the ECO's new cells reach, in the flow's
