@@ -235,3 +235,18 @@ eco-paths:
 	$(call eco_paths_run,$(ECO_RESULTS)/6_final.v,$(ECO_RESULTS)/6_final_slow.spef,$(BUILD)/checks/eco_paths/flow.tsv)
 	$(call eco_paths_run,$(ECO_SIGNOFF_RUN_180)/layout/final.v,$(ECO_SIGNOFF_RUN_180)/parasitics/slow_1p08V_125C.spef,$(BUILD)/checks/eco_paths/signoff.tsv)
 	$(PYTHON) $(ROOT)/scripts/eco_paths.py --flow $(BUILD)/checks/eco_paths/flow.tsv --signoff $(BUILD)/checks/eco_paths/signoff.tsv
+
+# Prove by k-induction that the output unit's compare register holds the
+# value of the row whose words arrive, in every order of pushes, last words
+# and resets (eco/formal), on the patched RTL. The formal front end reads no
+# concurrent assertion, so a copy leaves them out. ECO_FORMAL_RTL names
+# another copy of the output unit, which shows the proof failing.
+ECO_FORMAL_RTL ?= $(ECO_SRC)/rtl/sme_output.sv
+.PHONY: eco-formal
+eco-formal: eco-src
+	rm -rf $(ECO_BUILD)/formal && mkdir -p $(ECO_BUILD)/formal
+	cp $(ROOT)/rtl/sme_pkg.sv $(ROOT)/eco/formal/sme_output_rules.sv $(ROOT)/eco/formal/rules.sby $(ECO_BUILD)/formal/
+	$(PYTHON) $(ROOT)/scripts/strip_concurrent_assertions.py $(ECO_FORMAL_RTL) $(ECO_BUILD)/formal/sme_output.sv
+	cd $(ECO_BUILD)/formal && sby -f rules.sby > sby.log 2>&1; status=$$?; \
+	  grep -E 'summary: (engine|successful)|DONE' sby.log; \
+	  [ $$status -eq 0 ] && grep -q 'DONE (PASS' sby.log

@@ -150,7 +150,7 @@ signoff: finish eco start-check
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  grep -q "^$$config," runs/signoff.csv || { echo "signoff: no row of $$config in runs/signoff.csv"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory equiv eco-equiv eco-scan-flush eco-four-state-reset \
+	$(MAKE) --no-print-directory equiv eco-equiv eco-formal eco-scan-flush eco-four-state-reset \
 	  flat-timing-grades FLAT_TOP_NAME=sme_top_eco rebudget-table eco-clock-range eco-paths eco-views
 
 # Port slack before each grade's rebudget (the first flat run of the

@@ -448,19 +448,21 @@ its configurations. Results name the trial or run that gave them.
      - E1's orderings of push, last word, empty queue and reset.
      - none
      - 
-     - The reviewer's k-induction proof of the output unit: the register
-       equals the slot under the read pointer whenever the queue holds a
-       row. Run by hand, not part of ``make``.
-     - Proved; copies without the bypass, with the wrong slot or without
-       the empty-queue load fail it.
+     - A k-induction proof of the output unit (``make eco-formal``, in CI
+       and ``make signoff``): the register equals the slot under the read
+       pointer whenever the queue holds a row, and bit 20 of an arriving
+       word follows it.
+     - Proved in 2 s; a copy without the bypass fails its base case. The
+       reviewer's own copies without the empty-queue load or with the wrong
+       slot failed it too.
    * - P6
      - A push in the same cycle as the last word of the only queued row
        needs the bypass, and no bench run reaches it.
      - low
-     - Listed as a weakness of the bench (``tb/README.rst`` of the patched
-       copy): a copy of the RTL without the bypass passes all 12 runs.
-     - P5's proof covers the ordering.
-     - Open: no port-level test reaches it.
+     - Listed as a weakness of the bench: a copy of the RTL without the
+       bypass passes all 12 runs. The ordering is proved instead (P5).
+     - ``make eco-formal``.
+     - Proved; no port-level test reaches the ordering.
    * - P7
      - No cycle added on the row copy, the result and credit loop or the
        output stage.

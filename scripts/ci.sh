@@ -34,6 +34,7 @@ step four-state-reset make four-state-reset
 step lanes make lanes
 step signoff make signoff-ci
 step eco-model make eco-model
+step eco-formal make eco-formal
 step eco-signoff make eco-signoff-ci
 step flow make flow-ci
 step early make early
