@@ -241,3 +241,35 @@ Before the repair after detailed routing (eco-7), the flow's estimate
 after the global route had been 0.37 ns optimistic on the row queue's write
 path; on the routed wires the flow's extraction and the sign-off's agreed
 to 0.001 ns there (-0.260 against -0.259 ns).
+
+Whole sign-off of eco-12
+------------------------
+
+Both ECO configurations were run whole on eco-12's layout
+(``trial-sme_top_eco`` and ``trial-sme_top_eco_180``, four cores each, by
+hand and without ``--record``), with the partition's runs of signoff-8
+copied in, since the partition is release 2.0's, while CI and the trials
+above ran beside them. Of 34 checks each:
+
+* Passed at both grades: lock, design, bench (15 of 15), coverage,
+  mutants, gatesim (24 of 24, the ``range`` run on the synthesized and the
+  final netlist), size, equiv, rtl, structure, crossings, frozen,
+  placement, macros, grid, routing, antenna, corners, parasitics, slack,
+  clocks, electrical, sdc, constrained, exceptions and goals (the ECO's
+  targets among them). Power and drop passed at 155 MHz.
+* Failed for the way the trial was run, which ``make signoff`` does not
+  share: ``levels`` and the partition's part of ``lvs``, because the copied
+  partition runs judged the partition's GDS under another path
+  (``no run of its own has judged this GDS``); ``record``, because the
+  ECO's configurations have no row in ``runs/signoff.csv`` until a run with
+  ``--record``; power and drop at 180 MHz, on a workload name that the
+  patched bench's runs no longer matched (since corrected). The power
+  counts no partition power in either trial, for the same copied runs.
+* At 180 MHz the kit's extra DRC rules did not run: KLayout was ended with
+  signal 9 (``drc/extra4.log`` empty) while both sign-off runs, a CI run
+  and two ECO trials shared the machine's 48 GB; the deck's other items
+  passed.
+
+The sign-off's figures of the 180 MHz run: setup +0.007 ns and hold
++0.077 ns at 5.555 ns, 8.2632 cycles a pixel, 33,393 synthesized cells,
+6.990 mm2.
