@@ -427,7 +427,7 @@ its configurations. Results name the trial or run that gave them.
        all-zero words stay zero.
      - none
      - 
-     - Every bench word against the model; the reviewer's unit bench of the
+     - Every bench word against the model; the review's unit bench of the
        output unit over 60 seeds, where ``<=`` in place of ``<`` fails.
      - Pass.
    * - P3
@@ -435,7 +435,7 @@ its configurations. Results name the trial or run that gave them.
        for words that wait behind ``m_depth_tready``.
      - none
      - 
-     - Release 2.0's runs with the reviewer's cases; ``range``.
+     - Release 2.0's runs with the review's own cases; ``range``.
      - Pass.
    * - P4
      - Reset: pending and active cleared, a value written before the first
@@ -452,8 +452,8 @@ its configurations. Results name the trial or run that gave them.
        and ``make signoff``): the register equals the slot under the read
        pointer whenever the queue holds a row, and bit 20 of an arriving
        word follows it.
-     - Proved in 2 s; a copy without the bypass fails its base case. The
-       reviewer's own copies without the empty-queue load or with the wrong
+     - Proved in 2 s; a copy without the bypass fails its base case. In the
+       review, copies without the empty-queue load or with the wrong
        slot failed it too.
    * - P6
      - A push in the same cycle as the last word of the only queued row
@@ -490,7 +490,7 @@ its configurations. Results name the trial or run that gave them.
      - Path timing of the output unit before layout.
      - none
      - 
-     - The reviewer's timing of both synthesized netlists at 5.555 ns.
+     - The review's timing of both synthesized netlists at 5.555 ns.
      - Worst output-unit slack 2.254 ns against 2.605 ns.
    * - P11
      - The specification said that each partition's word is compared before
