@@ -265,11 +265,14 @@ above ran beside them. Of 34 checks each:
   ``--record``; power and drop at 180 MHz, on a workload name that the
   patched bench's runs no longer matched (since corrected). The power
   counts no partition power in either trial, for the same copied runs.
-* At 180 MHz the kit's extra DRC rules did not run: KLayout was ended with
-  signal 9 (``drc/extra4.log`` empty) while both sign-off runs, a CI run
-  and two ECO trials shared the machine's 48 GB; the deck's other items
-  passed.
+* DRC was not judged at either grade: KLayout's fourth run of the kit's
+  extra rules was ended with signal 9 (``drc/extra4.log`` empty) in both,
+  while both sign-off runs, a CI run and the ECO trials shared the
+  machine's 48 GB. The GDS matched the database (no shape missing, no cell
+  differing). Of the main deck's markers that were written, all 24,576
+  (``metal1_pin_Offgrid``) lie inside the 28 memories, which the sign-off
+  takes as black boxes, and none outside them.
 
-The sign-off's figures of the 180 MHz run: setup +0.007 ns and hold
-+0.077 ns at 5.555 ns, 8.2632 cycles a pixel, 33,393 synthesized cells,
-6.990 mm2.
+The sign-off's figures: setup +0.903 ns at 6.451 ns and +0.007 ns at
+5.555 ns, hold +0.077 ns at both, 8.2632 cycles a pixel, 33,393 synthesized
+cells, 6.990 mm2; 28 of 34 checks passed at 155 MHz and 26 at 180 MHz.
