@@ -97,15 +97,15 @@ eco-13   The target carries the start's clock tree by   No clock pin of the star
          through the route                              ``row_read[0]`` to ``disp_min[5]`` misses,
                                                         and flat timing's ``s_left_tready`` path
                                                         gives -0.102 ns
-eco-14   As eco-13, with ``sg13g2_buf_4`` leaf buffers   The spine's mean arrival still 0.012 ns       -0.077
-         (half the input load on the parents)           later; flat timing's ``s_left_tready``
-                                                        path -0.002 ns; ``row_read[0]`` to
+eco-14   As eco-13, with ``sg13g2_buf_4`` leaf          The spine's mean arrival still 0.012 ns       -0.077
+         buffers (half the input load on the            later; flat timing's ``s_left_tready``
+         parents)                                       path -0.002 ns; ``row_read[0]`` to
                                                         ``disp_min[5]`` misses by 0.077 ns; slew
                                                         151.64 ps on the dispatcher's new leaf
-eco-15   As eco-12, with ``sg13g2_buf_4`` for the two     ``row_write[0]`` to ``row_disps[4][5]``       -0.156
-         runs of flops within 150 um of their sibling   misses: the repair after the route did not
-         leaf (``ECO_LEAF_CELL="sg13g2_buf_4             close it; flat timing's ``s_left_tready``
-         sg13g2_buf_8"``)                               path -0.096 ns
+eco-15   As eco-12, with ``sg13g2_buf_4`` for the       ``row_write[0]`` to ``row_disps[4][5]``       -0.156
+         two runs of flops within 150 um of their       misses: the repair after the route did
+         sibling leaf (``ECO_LEAF_CELL`` with two       not close it; flat timing's
+         cells)                                         ``s_left_tready`` path -0.096 ns
 ======== ============================================== ============================================= ===========
 
 In eco-12 the spine's mean clock arrival at the slow corner is 2.803 ns
