@@ -239,7 +239,9 @@ adds 91 scan flip-flops to the spine's chains (trial eco-12: chain 3 grows
 to 2615 flip-flops and chain 5 to 2649, the others keep their lengths), and
 its new leaf
 buffers move the spine's mean clock arrival by 0.012 ns at the slow corner
-(``runs/eco.rst``).
+(``runs/eco.rst``). In views built from eco-12's trial runs the timing
+models' insertion delay is 2.727, 1.763 and 1.236 ns at the slow, typical
+and fast corners, 0.013, 0.007 and 0.004 ns more than release 2.0's.
 
 Reset
 -----

@@ -276,3 +276,16 @@ above ran beside them. Of 34 checks each:
 The sign-off's figures: setup +0.903 ns at 6.451 ns and +0.007 ns at
 5.555 ns, hold +0.077 ns at both, 8.2632 cycles a pixel, 33,393 synthesized
 cells, 6.990 mm2; 28 of 34 checks passed at 155 MHz and 26 at 180 MHz.
+
+Views of eco-12
+---------------
+
+``make eco-views`` built the ECO'd top's hand-off views from the two whole
+sign-off runs of eco-12 and the partition's runs of signoff-8, marked
+unsigned (``TOP_VIEWS_UNSIGNED=1``), since those runs did not end in
+SIGNOFF PASS. All 11 checks of the views passed: the GDS and abstract
+against the netlists, the pins, and each of the nine timing models (func,
+func_180 and shift at three corners) against flat timing within 0.020 ns.
+The models' insertion delay, without the clock port's driver, is 2.727,
+1.763 and 1.236 ns at the slow, typical and fast corners, against 2.714,
+1.756 and 1.232 ns in release 2.0.
