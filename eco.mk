@@ -250,3 +250,11 @@ eco-formal: eco-src
 	cd $(ECO_BUILD)/formal && sby -f rules.sby > sby.log 2>&1; status=$$?; \
 	  grep -E 'summary: (engine|successful)|DONE' sby.log; \
 	  [ $$status -eq 0 ] && grep -q 'DONE (PASS' sby.log
+
+# Draw the ECO'd top small, as runs/sme_top_eco.png, with the cells that
+# the start lacks in black.
+.PHONY: eco-picture
+eco-picture: eco
+	$(PYTHON) $(ROOT)/scripts/layout_picture.py --top-def $(ECO_RESULTS)/6_final.def \
+	  --start-def $(ECO_START)/6_final.def --part-def $(call results,sme_part)/6_final.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --width 800 --out $(ROOT)/runs/sme_top_eco.png

@@ -22,6 +22,8 @@ OTHER = (150, 150, 150)
 MEMORY = (70, 70, 70)
 PARTITION = (235, 235, 235)
 BACKGROUND = (255, 255, 255)
+ADDED = (0, 0, 0)
+MARK = 3
 SKIPPED = re.compile(r"fill|antenna|tap|decap")
 
 
@@ -91,6 +93,8 @@ def main():
     parser.add_argument("--partition", default="sme_part")
     parser.add_argument("--memory", default="RM_IHPSG13_1P_256x64_c2_bm_bist")
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
+    parser.add_argument("--start-def", type=Path,
+                        help="the top's DEF before an ECO: cells that it lacks are drawn in black, enlarged")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -131,12 +135,27 @@ def main():
             fill(flip(inner, outer, orient, part_size), colour(inner_name, inner_master, {args.memory}))
             drawn += 1
 
-    # then the spine
+    # then the spine, and last the cells that the start lacks, each at least
+    # MARK pixels wide so that a single gate shows
+    start = {name for name, *_ in def_components(args.start_def)[1]} if args.start_def else None
+    added = []
     for name, master, x, y, orient in top:
         if master == args.partition or SKIPPED.search(master) or master not in sizes:
             continue
+        if start is not None and name not in start:
+            added.append(box(x, y, *sizes[master], orient))
+            continue
         fill(box(x, y, *sizes[master], orient), colour(name, master, {args.memory}))
         drawn += 1
+    if start is not None:
+        if not added:
+            say("FAIL the DEF has no cell that the start lacks")
+            return 1
+        reach = MARK / scale / 2
+        for x0, y0, x1, y1 in added:
+            cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+            fill((min(x0, cx - reach), min(y0, cy - reach), max(x1, cx + reach), max(y1, cy + reach)), ADDED)
+        say(f"{len(added)} cells that the start lacks drawn in black")
 
     raw = b"".join(b"\x00" + bytes(value for pixel in line for value in pixel) for line in pixels)
 
