@@ -258,3 +258,15 @@ eco-picture: eco
 	$(PYTHON) $(ROOT)/scripts/layout_picture.py --top-def $(ECO_RESULTS)/6_final.def \
 	  --start-def $(ECO_START)/6_final.def --part-def $(call results,sme_part)/6_final.def \
 	  $(addprefix --lef ,$(PICTURE_LEFS)) --width 800 --out $(ROOT)/runs/sme_top_eco.png
+
+# Global-route overflow of the start and of the ECO'd top on equal terms:
+# each routed layout routed again globally from its placement alone, with
+# the flow's layers and reserves (runs/eco.rst, "Global route").
+.PHONY: eco-congestion
+eco-congestion: eco
+	@for variant in base eco; do \
+	  $(call FLOW,sme_top) FLOW_VARIANT=$$variant CONGESTION_DB=6_final.odb CONGESTION_SDC=6_final.sdc \
+	    CONGESTION_NAME=congestion RUN_SCRIPT=$(ROOT)/flow/eco_congestion.tcl RUN_LOG_NAME_STEM=congestion run \
+	    > /dev/null || exit 1; \
+	  echo "eco-congestion $$variant: $$(cat $(BUILD)/sme_top/reports/ihp-sg13g2/sme_top/$$variant/congestion.txt)"; \
+	done
