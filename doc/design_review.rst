@@ -378,11 +378,12 @@ its configurations. Results name the trial or run that gave them.
        ``disp_min`` set before the first frame after reset. The clock-range
        check of every sink on a leaf that gained one, at every corner
        (``make eco-clock-range``).
-     - In trial eco-12 the 91 new sinks lie within the other spine
-       registers' range at all three corners (2.799 to 2.840 ns against
-       2.705 to 2.994 ns at the slow corner), and the sign-off's gate
-       simulation of eco-12 passes all 12 runs, ``range`` included, on the
-       synthesized and the final netlist.
+     - In signoff-9, the release run of release 2.1 (layout equal to trial
+       eco-12), the 91 new sinks lie within the other spine registers' range
+       at all three corners (2.799 to 2.840 ns against 2.705 to 2.994 ns at
+       the slow corner), and the sign-off's gate simulation passes all 12
+       runs, ``range`` included, on the synthesized and the final netlist
+       (24 of 24 items) at both grades.
    * - E3
      - With every start cell locked the filled start has no free site, and
        removing fill removes start cells.
@@ -390,10 +391,11 @@ its configurations. Results name the trial or run that gave them.
      - Filler is taken out before placement and inserted again after the
        route, and left out of the ECO's counts.
      - The frozen check of both ECO configurations; the ECO's cell counts.
-     - The frozen check of eco-12 passes at both grades with the new
+     - The frozen check of signoff-9 passes at both grades with the new
        flip-flops, their 12 leaf buffers and one dead gate excepted, and
        counts no filler: 772 cells added, 1 removed, none moved or resized,
-       1,699 nets routed again.
+       1,699 nets routed again, within the ECO's targets (goals check). DRC
+       and LVS pass at both grades.
    * - E4
      - The stage read sign-off parasitics of the start, which a clean
        ``make signoff`` never writes.
@@ -403,10 +405,10 @@ its configurations. Results name the trial or run that gave them.
      - Correlation of the touched paths in both extractions; CI's ECO stage
        and its equivalence proof.
      - The flow's extraction gave -0.26 ns on the row queue's write path
-       where the sign-off gave -0.259 ns (trial eco-7); on eco-12's 244
-       touched ends the flow is 0.014 ns pessimistic on the mean
-       (``runs/eco.rst``). The ECO's netlist is proved equal to the patched
-       RTL, in CI as well.
+       where the sign-off gave -0.259 ns (trial eco-7); on the 244 touched
+       ends of signoff-9 (and eco-12) the flow is 0.014 ns pessimistic on
+       the mean and 0.071 ns at the worst (``runs/eco.rst``). The ECO's
+       netlist is proved equal to the patched RTL in signoff-9 and in CI.
    * - E5
      - The compare register as a fallback after the first layout would
        exceed a cell target set from synthesis before it.

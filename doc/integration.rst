@@ -16,6 +16,14 @@ Each figure in this guide names the run it comes from:
 =========== ========= ============================================================
 Run         Commit    Content
 =========== ========= ============================================================
+signoff-9   57b9d4d   ``make signoff`` on a clean clone (release 2.1): release
+                      2.0's levels rebuilt byte for byte, the range gate ECO on
+                      its top, and the sign-off of ``sme_part``,
+                      ``sme_part_180``, ``sme_top_eco`` and ``sme_top_eco_180``,
+                      which all ended in SIGNOFF PASS (29, 29, 31 and 31
+                      checks passed), with every own check on the ECO'd top at both clocks;
+                      flat timing at 180 MHz has one known miss (see Flat
+                      timing).
 trial-g1    76b3eea   The first layout implemented at the 180 MHz grade. Its
                       flat run is the one from which the grade's partition
                       budgets were derived.
@@ -63,7 +71,7 @@ Outline and pins
 ----------------
 
 =============================== ==============================================
-Item (signoff-8)                Value
+Item (signoff-9)                Value
 =============================== ==============================================
 Outline                         3102.72 x 2252.88 um, 6.990 mm2
 Aspect ratio                    1.377:1, width to height
@@ -126,30 +134,27 @@ partition's own, so the sum bounds the block's drop.
 =========== ======= ================= ================= ===================
 Level       Limit   ``VDD``           ``VSS``           Run
 =========== ======= ================= ================= ===================
-Partition   2.0%    0.151% (1.81 mV)  0.118% (1.42 mV)  signoff-8, 155 MHz
-Top         1.0%    0.197% (2.36 mV)  0.152% (1.82 mV)  signoff-8, 155 MHz
-Sum         3.0%    0.35%             0.27%
-Partition   2.0%    0.175% (2.10 mV)  0.137% (1.65 mV)  signoff-8, 180 MHz
-Top         1.0%    0.229% (2.74 mV)  0.176% (2.12 mV)  signoff-8, 180 MHz
-Sum         3.0%    0.40%             0.31%
+Partition   2.0%    0.151% (1.81 mV)  0.118% (1.42 mV)  signoff-9, 155 MHz
+Top         1.0%    0.199% (2.38 mV)  0.166% (1.99 mV)  signoff-9, 155 MHz
+Sum         3.0%    0.35%             0.28%
+Partition   2.0%    0.175% (2.10 mV)  0.137% (1.65 mV)  signoff-9, 180 MHz
+Top         1.0%    0.231% (2.77 mV)  0.193% (2.31 mV)  signoff-9, 180 MHz
+Sum         3.0%    0.41%             0.33%
 =========== ======= ================= ================= ===================
+
+The partition's figures equal signoff-8's, on the same layout. The ECO'd
+top's worst drop lies in the output corner (``u_output.buffer[3][0]`` at
+180 MHz); its drops are up to 0.002% (``VDD``) and 0.017% (``VSS``)
+above release 2.0's top.
 
 By the limits nothing of the 3% remains for the chip, and your grid would
 have to hold the straps at the nominal voltage. By the measured drops the
-block uses at most 0.40% of each rail, at 180 MHz, which leaves about 2.6%
+block uses at most 0.41% of each rail, at 180 MHz, which leaves about 2.6%
 for your grid up to the TopMetal2 straps. If you take that share, check
-your grid with the block's current: about 226 mA at 155 MHz, from the
-271.1 mW that the top's ``power`` check of signoff-8 solved for, and about
-262 mA at 180 MHz, from 314.8 mW.
-
-The 180 MHz top configuration of release 2.0 counts each partition with
-the power of the partition's 155 MHz run (60.26 mW), not of its 180 MHz run
-(69.98 mW), so its recorded power of 275.9 mW is 38.9 mW low. The figure of
-314.8 mW comes from the sign-off's ``power``, ``ir`` and ``levels`` checks
-run again on signoff-8's layouts with the configuration pointed at the
-180 MHz partition run (``signoff run signoff/sme_top_180.toml --only
-power,ir,levels``); the top's drop did not change. The configuration is
-corrected after the release.
+your grid with the block's current: about 227 mA at 155 MHz, from the
+272.1 mW that the top's ``power`` check of signoff-9 solved for, and about
+263 mA at 180 MHz, from 316.0 mW. Each top run counts each partition with
+the power of the partition run of its own grade (60.26 and 69.98 mW).
 
 Clock
 -----
@@ -174,27 +179,30 @@ Corner   Insertion  Spine           Spine port Partition  Partition
                                     skew (ns)  (ns)       register
                                                           skew (ns)
 ======== ========== =============== ========== ========== ==========
-slow     2.790      2.705 to 2.994  0.106      1.524      0.065
-typ      1.799      1.734 to 1.912  0.044      0.947      0.056
-fast     1.257      1.208 to 1.323  0.033      0.624      0.055
+slow     2.803      2.705 to 2.994  0.110      1.524      0.065
+typ      1.806      1.733 to 1.911  0.047      0.947      0.056
+fast     1.260      1.207 to 1.322  0.029      0.624      0.055
 ======== ========== =============== ========== ========== ==========
 
-All figures come from the functional mode in signoff-8 and are the same at
-both clocks: both grades' sign-off runs read one layout and gave the same
-arrivals. The top's come from its sign-off, which times the partitions as
-their timing views. The range of the spine's registers, each register
-taken midway between its early and late arrival, comes from
-``scripts/spine_clock_range.tcl`` on the flat top of the same runs with the
-functional constraints as the sign-off reads them; its mean equals the
-sign-off's insertion delay at every corner. The partition's come from its
-own sign-off, as the mean arrival at its registers from its ``clk`` pin.
-The skews are those of each level's ``clocks`` check.
+All figures come from the functional mode in signoff-9, release 2.1, and
+are the same at both clocks: both grades' sign-off runs read one layout and
+gave the same arrivals. Release 2.0's top (signoff-8) had 2.790, 1.799 and
+1.257 ns of insertion delay and 0.106, 0.044 and 0.033 ns of port skew. The
+top's come from its sign-off, which times the partitions as their timing
+views. The range of the spine's registers, each register taken midway
+between its early and late arrival, comes from ``make eco-clock-range`` on
+the flat top of the same runs with the functional constraints as the
+sign-off reads them: the range of release 2.0's registers, within which the
+91 new ones lie (2.799 to 2.840 ns at the slow corner). The partition's come
+from its own sign-off, as the mean arrival at its registers from its
+``clk`` pin. The skews are those of each level's ``clocks`` check.
 
 The constraints drive ``clk`` with an ``sg13g2_buf_4`` like every input,
 and the slew of that driver counts into these insertion delays. The timing
-models are written without the driver (see Views) and give 2.714, 1.756 and
-1.232 ns at the slow, typical and fast corners in signoff-8; with your own
-driver on ``clk``, take the model's figure and your timer's slew.
+models are written without the driver (see Views) and give 2.727, 1.763 and
+1.236 ns at the slow, typical and fast corners in signoff-9 (2.714, 1.756
+and 1.232 ns in signoff-8); with your own driver on ``clk``, take the
+model's figure and your timer's slew.
 
 Balance the block in your tree by the insertion delay, so that the spine's
 registers line up with yours. The top's port budgets count from this mean
@@ -206,8 +214,11 @@ clock skew to that register, to reach the pin.
 The memories are clocked from their own branch, which runs about 1.2 ns
 ahead of the registers' mean at the slow corner so that their inputs meet
 hold (specification, "Clock offset of the memories"). Do not balance the
-block by the memories' clock pins. The flow's final report of signoff-8 gives
-these offsets between mean arrivals, each midway between early and late:
+block by the memories' clock pins. The flow's final report of signoff-8
+(release 2.0's layout) gives these offsets between mean arrivals, each
+midway between early and late. The ECO kept the memories' branch (the
+frozen check of signoff-9); these offsets were not measured on the ECO'd
+top.
 
 =================================================== ============= =============
 Figure (signoff-8, flow's final report)             Slow (ns)     Fast (ns)
@@ -232,16 +243,18 @@ traffic, have it write bits 22:16 as zero.
 
 The range gate is an ECO on release 2.0's layout. The outline, pins, pin
 order, partitions, memories and every start cell stay where they are, and
-the top's ports do not change. Release 2.1 is not released yet: its views,
-clock figures and scan chain lengths will come from its release run, and
-until then the figures in this guide are release 2.0's (signoff-8). The ECO
-adds 91 scan flip-flops to the spine's chains (trial eco-12: chain 3 grows
-to 2615 flip-flops and chain 5 to 2649, the others keep their lengths), and
-its new leaf
-buffers move the spine's mean clock arrival by 0.012 ns at the slow corner
-(``runs/eco.rst``). In views built from eco-12's trial runs the timing
-models' insertion delay is 2.727, 1.763 and 1.236 ns at the slow, typical
-and fast corners, 0.013, 0.007 and 0.004 ns more than release 2.0's.
+the top's ports do not change. Release 2.1's views (``make views`` reads the
+ECO's sign-off runs, see Views) replace release 2.0's. For your chip:
+
+* The ECO adds 91 scan flip-flops to the spine's chains 3 and 5 (see Test
+  mode and scan), so the tester's patterns for release 2.0 do not fit.
+* The ECO's 12 new clock leaf buffers and its new wires beside the clock
+  trunks move the spine's mean clock arrival, the insertion delay, by
+  0.012, 0.007 and 0.004 ns at the slow, typical and fast corners (see
+  Clock).
+* Take release 2.1's timing models, whose insertion delay includes that
+  move. The port budgets, the constraints and the partition are release
+  2.0's.
 
 Reset
 -----
@@ -301,8 +314,10 @@ through a tail of 4 spine flip-flops to ``scan_out[k]``. The tail is taken
 from the spine flip-flops nearest the partition's ``scan_out`` pin, so that
 pin drives a flip-flop beside it and not the port across the die. Each
 partition chain holds 1774 flip-flops. The lengths come from the scan flush's
-trace of the release run (signoff-8), and ``make scan-flush`` shifted every
-chain of both levels of that run at these lengths.
+trace of the release run of release 2.1 (signoff-9), and ``make
+eco-scan-flush`` shifted every chain of the ECO'd top at these lengths. The
+range gate's 91 flip-flops lie in the heads of chains 3 and 5 (28 and 63);
+release 2.0's lengths were 2587 and 2586 there.
 
 ======= ====== ==================== ====== ====================
 Chain   Head   Partition chain      Tail   Length (flip-flops)
@@ -310,14 +325,14 @@ Chain   Head   Partition chain      Tail   Length (flip-flops)
 0       808    ``u_part_sw`` 0      4      2586
 1       808    ``u_part_sw`` 1      4      2586
 2       808    ``u_part_nw`` 0      4      2586
-3       809    ``u_part_nw`` 1      4      2587
+3       837    ``u_part_nw`` 1      4      2615
 4       808    ``u_part_se`` 0      4      2586
-5       808    ``u_part_se`` 1      4      2586
+5       871    ``u_part_se`` 1      4      2649
 6       808    ``u_part_ne`` 0      4      2586
 7       810    ``u_part_ne`` 1      4      2588
 ======= ====== ==================== ====== ====================
 
-A load of the longest chain takes 2588 shift cycles, 129.4 us at 20 MHz. The
+A load of the longest chain takes 2649 shift cycles, 132.5 us at 20 MHz. The
 shift clock is high from 0 to 15 ns of each 50 ns period, so the lockup
 latches open 15 ns after the rising edge. Your tester must drive ``clk`` with
 this waveform, because a 50% duty cycle opens the latches at 25 ns and the
@@ -344,7 +359,7 @@ keeps these rules (specification, "Test port timing"):
 
 With the 50 ns shift clock a change must therefore fall between the
 insertion delay and 4.84 ns after a rising edge at the ``clk`` pin (from
-2.79 to 4.84 ns at the slow corner, signoff-8), or the clock must be held until
+2.80 to 4.84 ns at the slow corner, signoff-9), or the clock must be held until
 45.157 ns have passed. The testbench module ``sme_port_rules``
 (``tb/sme_port_rules.sv``) checks the first, second and fourth rules in
 simulation, in every scan flush. Your tester program must keep all four
@@ -365,10 +380,12 @@ Views
 
 You take ``sme_top`` as a hardened block. ``make views`` builds its hand-off
 views from the routed top that the sign-off passed, into
-``build/sme_top/views``, and ``make signoff`` runs it at its end. It reads
-the four sign-off runs of ``make signoff`` (``build/signoff/NAME`` for
-``sme_top``, ``sme_part``, ``sme_top_180`` and ``sme_part_180``) and the top's
-flow results. It stops unless every run ended in SIGNOFF PASS, the flow's GDS
+``build/sme_top/views``. It reads four sign-off runs (``build/signoff/NAME``
+for ``sme_top``, ``sme_part``, ``sme_top_180`` and ``sme_part_180``) and the
+top's flow results. For release 2.1, ``make signoff`` ends with ``make
+eco-views``, the same target on the ECO'd top: it reads the runs of
+``sme_top_eco`` and ``sme_top_eco_180`` in place of the top's two and the
+flow variant ``eco``, and the views below are built that way. It stops unless every run ended in SIGNOFF PASS, the flow's GDS
 and DEF are the files that both top runs read, and the runs of both grades
 exported the same netlists. The views are built beside the folder and
 replace it only once every check below has passed. On the layouts of
@@ -409,10 +426,12 @@ sign-off runs of its grade:
 ============ ============ ============================ ========================== ============================
 Mode         ``clk``      Constraints                  Sign-off runs              Models
 ============ ============ ============================ ========================== ============================
-``func``     6.451 ns     ``sme_top_func.sdc``         ``sme_top``, ``sme_part``  ``sme_top_CORNER.lib``
-``func_180`` 5.555 ns     ``sme_top_180_func.sdc``     ``sme_top_180``,           ``sme_top_180_CORNER.lib``
+``func``     6.451 ns     ``sme_top_func.sdc``         ``sme_top_eco``,           ``sme_top_CORNER.lib``
+                                                       ``sme_part``
+``func_180`` 5.555 ns     ``sme_top_180_func.sdc``     ``sme_top_eco_180``,       ``sme_top_180_CORNER.lib``
                                                        ``sme_part_180``
-``shift``    50 ns        ``sme_top_shift.sdc``        ``sme_top``, ``sme_part``  ``sme_top_shift_CORNER.lib``
+``shift``    50 ns        ``sme_top_shift.sdc``        ``sme_top_eco``,           ``sme_top_shift_CORNER.lib``
+                                                       ``sme_part``
 ============ ============ ============================ ========================== ============================
 
 There is one model for each mode at each corner:
@@ -453,8 +472,8 @@ timer's own early and late cell derates of 5% give the figures of flat
 timing. No table holds clock uncertainty.
 
 The writer's arcs count from the clock edge and not from the period, so the
-models of ``func`` and ``func_180`` hold the same tables. In signoff-6 and
-signoff-8 they differed only in their names and comments. Take the model of your grade all
+models of ``func`` and ``func_180`` hold the same tables. In signoff-6,
+signoff-8 and signoff-9 they differed only in their names and comments. Take the model of your grade all
 the same, because its library comment names the mode, the corner and the
 period that it was checked at (``func_180 at slow, clk period 5.555 ns``).
 
@@ -527,28 +546,31 @@ left up to 7.7 ps in signoff-1, and 0.02 ns is more than twice that. In
 signoff-1 a model of the fast corner was off from slow flat timing by up to
 3.1 ns, so a model of the wrong corner fails.
 
-The views of signoff-8, the release run of release 2.0, were built from
+The views of signoff-9, the release run of release 2.1, were built from
 its four sign-off runs, which all ended in SIGNOFF PASS, and passed every
-check within the tolerance. The worst differences below, model less flat,
-were measured on its layouts:
+check within the tolerance (11 of 11). The worst differences below, model
+less flat, were measured on its layouts; signoff-8's differed from these by
+at most 0.1 ps:
 
 ============ ========= ============ ============ ================ ================
 Mode         Corner    Setup (ps)   Hold (ps)    Clock to output, Clock to output,
                                                  late (ps)        early (ps)
 ============ ========= ============ ============ ================ ================
 func         slow      0.0          0.0          +9.4             -3.3
-func         typ       0.0          0.0          +5.1             -1.9
+func         typ       0.0          0.0          +5.0             -1.9
 func         fast      0.0          0.0          +3.2             -1.4
 func_180     slow      0.0          0.0          +9.4             -3.3
-func_180     typ       0.0          0.0          +5.1             -1.9
+func_180     typ       0.0          0.0          +5.0             -1.9
 func_180     fast      0.0          0.0          +3.2             -1.4
 shift        slow      0.0          0.0          +6.6             -2.3
-shift        typ       0.0          0.0          +3.0             -1.1
+shift        typ       0.0          0.0          +2.9             -1.1
 shift        fast      0.0          0.0          +1.2             -1.2
 ============ ========= ============ ============ ================ ================
 
 The insertion delays equalled the spine's mean arrival, and the sign-off's
-reference register arrived within 0.3 ps of it at every corner.
+reference register arrived within 0.1 ps of it at every corner. At the slow
+corner that register is now ``u_norm_right.pixel_1[54]``, below the right
+normalizer's clock gate (see Flat timing).
 
 The checks were also seen to fail on wrong inputs, in runs on signoff-1
 that have not been repeated since. The fast models of signoff-1, compared
@@ -692,34 +714,36 @@ through the top's own ``scan_out`` ports, so both have large budgets. Since
 release 1.2 a tail of spine flip-flops beside the pin takes ``scan_out``.
 ``scan_en`` and ``test_mode`` keep 0 to 2.6 ns, because the functional mode
 holds them. In the shift mode every port has 0 to 40% of the period. The
-partition's sign-off of signoff-8 passes against these budgets with
-+0.144 ns of setup (functional mode, slow corner, at ``dsp_left_data[27]``)
+partition's sign-off of signoff-8 and of signoff-9 passes against these
+budgets with +0.144 ns of setup (functional mode, slow corner, at ``dsp_left_data[27]``)
 and +0.025 ns of hold (both modes, fast corner).
 
 ``make signoff`` writes ``runs/rebudget.rst`` and ``runs/rebudget.csv``
 (``make rebudget-table``). They give the worst slack of every port over the
 four instances before the rebudget (trial-b3) and in the flat run of the
-release run (signoff-8), setup at the slow corner and hold at the
-fast one, and the .csv also holds the shift mode and the outside delays. No
-port has a negative slack after the rebudget. The worst slack of each port
-group in the functional mode:
+release run (signoff-9, on the ECO'd top), setup at the slow corner and hold
+at the fast one, and the .csv also holds the shift mode and the outside
+delays. No port has a negative slack after the rebudget. The worst slack of
+each port group in the functional mode (signoff-6 of release 1.2 is in this
+file's history):
 
 =============== ============ ============ ============ ============ ============ ============
 Group           Setup (ns),  Setup (ns),  Setup (ns),  Hold (ns),   Hold (ns),   Hold (ns),
-                trial-b3     signoff-6    signoff-8    trial-b3     signoff-6    signoff-8
+                trial-b3     signoff-8    signoff-9    trial-b3     signoff-8    signoff-9
 =============== ============ ============ ============ ============ ============ ============
-``dsp_left``    0.774        0.874        2.922        0.301        0.277        0.383
-``dsp_right``   1.147        1.322        2.369        0.360        0.425        0.414
-``cmd``         2.924        2.571        2.919        0.310        0.494        0.427
-``sts``         3.054        2.531        2.834        0.320        0.466        0.436
-``res``         3.987        4.305        3.969        0.223        0.324        0.320
-``res_credit``  2.427        2.564        2.172        0.393        0.514        0.587
-``rst_n``       2.043        2.235        2.697        0.602        0.993        0.947
-``scan``        0.871        1.040        1.169        0.388        0.518        0.607
+``dsp_left``    0.774        2.922        2.903        0.301        0.383        0.383
+``dsp_right``   1.147        2.369        2.363        0.360        0.414        0.415
+``cmd``         2.924        2.919        2.745        0.310        0.427        0.427
+``sts``         3.054        2.834        2.844        0.320        0.436        0.441
+``res``         3.987        3.969        3.970        0.223        0.320        0.319
+``res_credit``  2.427        2.172        2.097        0.393        0.587        0.599
+``rst_n``       2.043        2.697        2.646        0.602        0.947        0.962
+``scan``        0.871        1.169        1.168        0.388        0.607        0.603
 =============== ============ ============ ============ ============ ============ ============
 
 Signoff-8's layout is implemented at 5.555 ns, so at 6.451 ns its spine
-keeps far more setup slack on the row copy than release 1.2's.
+keeps far more setup slack on the row copy than release 1.2's. The ECO
+moved no group by more than 0.174 ns (``cmd`` setup).
 
 The 180 MHz grade's budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -770,22 +794,23 @@ and ``.csv`` with each port's worst slack before (trial-g1) and after, at
 5.555 ns. No port has a negative slack after the rebudget. The worst slack
 of each port group in the functional mode:
 
-=============== ============ ============ ============ ============
-Group           Setup (ns),  Setup (ns),  Hold (ns),   Hold (ns),
-                trial-g1     signoff-8    trial-g1     signoff-8
-=============== ============ ============ ============ ============
-``dsp_left``    1.485        2.026        0.258        0.383
-``dsp_right``   0.650        1.473        0.337        0.414
-``cmd``         1.681        2.023        0.470        0.427
-``sts``         2.285        1.938        0.479        0.436
-``res``         2.796        3.073        0.352        0.320
-``res_credit``  1.226        1.276        0.573        0.587
-``rst_n``       1.059        1.801        0.746        0.947
-``scan``        0.598        0.721        0.524        0.607
-=============== ============ ============ ============ ============
+=============== ============ ============ ============ ============ ============ ============
+Group           Setup (ns),  Setup (ns),  Setup (ns),  Hold (ns),   Hold (ns),   Hold (ns),
+                trial-g1     signoff-8    signoff-9    trial-g1     signoff-8    signoff-9
+=============== ============ ============ ============ ============ ============ ============
+``dsp_left``    1.485        2.026        2.007        0.258        0.383        0.383
+``dsp_right``   0.650        1.473        1.467        0.337        0.414        0.415
+``cmd``         1.681        2.023        1.849        0.470        0.427        0.427
+``sts``         2.285        1.938        1.948        0.479        0.436        0.441
+``res``         2.796        3.073        3.074        0.352        0.320        0.319
+``res_credit``  1.226        1.276        1.201        0.573        0.587        0.599
+``rst_n``       1.059        1.801        1.750        0.746        0.947        0.962
+``scan``        0.598        0.721        0.720        0.524        0.607        0.603
+=============== ============ ============ ============ ============ ============ ============
 
-The partition's sign-off of signoff-8 at the grade (``sme_part_180``)
-passes against this table with +0.262 ns of setup and +0.025 ns of hold.
+The partition's sign-off at the grade (``sme_part_180``) passes against
+this table with +0.262 ns of setup and +0.025 ns of hold, in signoff-8 and
+signoff-9 alike.
 
 How the spine is held to the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -846,16 +871,16 @@ slow corner, and hold against the minimum at the fast corner. A port
 outside its budget fails ``make flat-timing`` unless ``signoff/pending``
 lists it with its figure (keys ``flat-budget-MODE-CHECK-PORT``), and
 ``FLAT_TIGHTEN="PORT=NS"`` makes a budget tighter for one run to show the
-check failing. In signoff-8 every functional budget of both tables holds in
-all four instances, at each table's clock. The closest are ``res_data[11]``
-of ``u_part_sw``, 0.103 ns inside its setup budget of 1.0 ns in both
-tables, ``dsp_left_addr[2]`` of ``u_part_nw``, 0.069 ns above its hold
-budget of 0.1 ns in the 155 MHz table, and ``cmd_conf_min[1]`` of
-``u_part_sw``, 0.044 ns above its hold budget of 0.35 ns in the 180 MHz
-table (``runs/budget_closure.rst`` gives the seven groups that signoff-4
+check failing. In signoff-9, on the ECO'd top, every functional budget of
+both tables holds in all four instances, at each table's clock, as in
+signoff-8. The closest are ``res_data[11]`` of ``u_part_sw``, 0.103 ns
+inside its setup budget of 1.0 ns in both tables, ``dsp_left_addr[2]`` of
+``u_part_nw``, 0.069 ns above its hold budget of 0.1 ns in the 155 MHz
+table, and ``cmd_conf_min[1]`` of ``u_part_sw``, 0.053 ns above its hold
+budget of 0.35 ns in the 180 MHz table (0.044 ns in signoff-8; ``runs/budget_closure.rst`` gives the seven groups that signoff-4
 missed, before and after). The three shift-mode ports that signoff-5 missed
 meet their budgets or are held since release 1.2 (``runs/shift_budgets.rst``;
-signoff-8: ``scan_in`` 15.9 ns, ``scan_out`` 1.6 ns, ``rst_n`` held at 1):
+signoff-9: ``scan_in`` 15.9 ns, ``scan_out`` 1.6 ns, ``rst_n`` held at 1):
 
 ============ ============ =============== =============== =========================================
 Port         Budget (ns)  signoff-5 (ns)  signoff-6 (ns)  Change
@@ -909,27 +934,27 @@ File                                          Content
                                               delay over the four instances, with its budget
 ============================================= ===============================================
 
-These lines come from the flat timing of signoff-8 at 180 MHz, one block
-for each mode and corner. At 155 MHz the functional setup is +0.924 ns on
-the same path and the rest equals these lines:
+These lines come from the flat timing of signoff-9 at 180 MHz, on the
+ECO'd top, one block for each mode and corner. At 155 MHz the functional
+setup is +0.772 ns on the same path and the rest equals these lines:
 
 .. code-block:: text
 
-   func slow setup: worst slack 0.028 ns, TNS 0.000 ns, 0 failing endpoints
-   func slow setup:      0.028  u_reset_sync.stage2$_DFF_PN0_/Q -> s_left_tready (inside top)
-   func slow setup:   scan          0.721  u_part_nw: scan_lockup_3/Q -> u_part_nw/u_drain.div_edge[5]$_DFF_P_/SCD
+   func slow setup: worst slack -0.124 ns, TNS -0.124 ns, 1 failing endpoints
+   func slow setup:     -0.124  u_reset_sync.stage2$_DFF_PN0_/Q -> s_left_tready (inside top)
+   func slow setup:      0.007  u_norm_right.g_divider[4].u_divider.low_a[4]$_DFF_P_/Q -> u_norm_right.g_divider[4].u_divider.rem_b[6]$_DFF_P_/D (inside top)
+   func slow setup:   scan          0.720  u_part_nw: scan_lockup_3/Q -> u_part_nw/u_drain.div_edge[5]$_DFF_P_/SCD
 
 .. code-block:: text
 
    func fast hold: worst slack 0.028 ns, TNS 0.000 ns, 0 failing endpoints
    func fast hold:      0.028  u_part_sw/u_rowbuf.right_write_data[17]$_DFF_P_/Q -> u_part_sw/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[17] (inside u_part_sw)
-   func fast hold:   res           0.320  u_part_ne: u_part_ne/u_drain.res_data[11]$_DFF_P_/Q -> u_output.near_data[107]$_DFF_P_/D
+   func fast hold:   res           0.319  u_part_ne: u_part_ne/u_drain.res_data[11]$_DFF_P_/Q -> u_output.near_data[107]$_DFF_P_/D
 
 .. code-block:: text
 
-   shift slow setup: worst slack 13.387 ns, TNS 0.000 ns, 0 failing endpoints
-   shift slow setup:     13.387  u_dispatch.west_right_addr[1]$_DFFE_PP_/Q -> scan_lockup_0/D (inside top)
-   shift slow setup:   scan         32.943  u_part_nw: scan_lockup_3/Q -> u_part_nw/u_drain.div_edge[5]$_DFF_P_/SCD
+   shift slow setup: worst slack 13.388 ns, TNS 0.000 ns, 0 failing endpoints
+   shift slow setup:     13.388  u_dispatch.west_right_addr[1]$_DFFE_PP_/Q -> scan_lockup_0/D (inside top)
 
 .. code-block:: text
 
@@ -938,18 +963,31 @@ the same path and the rest equals these lines:
    shift fast hold:   dsp_left      0.383  u_part_nw: u_dispatch.west_left_addr[2]$_DFFE_PP_/Q -> u_part_nw/u_rowbuf.left_write_addr[2]$_DFF_P_/D
 
 The functional setup path is the reset synchronizer's output to
-``s_left_tready`` against that port's 2.6 ns output budget: flat timing
-gives it +0.028 ns at 5.555 ns, the sign-off with the partitions as views
-+0.131 ns. The worst hold is inside each partition, at the row buffer's
-write data into its memory, which the partition's own sign-off gives
-+0.025 ns.
+``s_left_tready`` against that port's 2.6 ns output budget. Flat timing
+gives it -0.124 ns at 5.555 ns on the ECO'd top (+0.028 ns on release
+2.0's), the sign-off with the partitions as views +0.093 ns. The ECO's new
+wires load the clock trunks beside the output corner, the spine's mean
+arrival moves 0.012 ns, and the register nearest that mean, from which the
+constraints count the ports, is now below the right normalizer's clock
+gate, so the output path shares less of its clock path with it. The miss
+stands in ``signoff/pending`` (``flat-timing-setup-func``), so the run
+reports it as known and does not fail. For your chip it means that at
+180 MHz and the slow corner ``s_left_tready`` leaves your logic 2.476 ns
+from the pin to its capturing register, 0.124 ns less than the port's
+output budget of 2.6 ns; at 155 MHz it keeps the whole budget. The
+timing model's clock to output of ``s_left_tready`` equals flat timing's
+within 0.02 ns (see Views), so a chip timed with the model sees the late
+arrival. The worst hold is inside each partition, at the
+row buffer's write data into its memory, which the partition's own sign-off
+gives +0.025 ns.
 
-The whole block meets setup and hold in both modes, and every partition
-port has a path with positive slack, except ``rst_n`` in the shift mode,
-which case analysis holds at 1 in all four instances:
+Apart from that path the whole block meets setup and hold in both modes,
+and every partition port has a path with positive slack, except ``rst_n``
+in the shift mode, which case analysis holds at 1 in all four instances:
 
 .. code-block:: text
 
+   KNOWN flat-timing-setup-func: -0.124 (pending: -0.124 ns at 5.555 ns on u_reset_sync.stage2 to s_left_tready ...)
    held by case analysis in shift setup, in all four instances: rst_n 1, scan_en 1, test_mode 1
    HELD flat-timing-setup-shift-rst_n: every port of the group held by case analysis in all four instances
    828 passed, 0 failed, 2 held
@@ -962,8 +1000,8 @@ pin's slack from the worst path through it since commit 2eb924c.
 Not run or not checked
 ----------------------
 
-* The views of signoff-8 were built from its four sign-off runs and passed
-  every check (``make views``: signed 10, GDS 8, pins 15 and the timing
+* The views of signoff-9 were built from its four sign-off runs and passed
+  every check (``make eco-views``: signed 10, GDS 8, pins 15 and the timing
   comparison of ``func``, ``func_180`` and ``shift`` at three corners,
   within 0.02 ns). The wrong-corner and bad-abstract failing cases quoted
   in Views were run on signoff-1 and not repeated; the wrong-grade case on
@@ -983,7 +1021,9 @@ Not run or not checked
 * The DRC deck's density rules were not run, and DRC and LVS treat the
   memories as black boxes.
 * The routed netlists are proven equal to the RTL with ``scan_en`` and
-  ``test_mode`` at 0 only, by ``make equiv`` in signoff-8. The sign-off's
+  ``test_mode`` at 0 only, by ``make equiv`` and, for the ECO'd top against
+  the patched RTL, ``make eco-equiv`` in signoff-9. The figures that
+  follow are signoff-8's. The sign-off's
   own comparison with the RTL leaves 67 of the top's 21318 and 265 of the
   partition's 12372 compare points to 64 random runs of 20000 cycles in
   signoff-8. The scan chains
@@ -997,9 +1037,15 @@ Not run or not checked
 * The top's global route of signoff-8 has 24 gcell edges over the
   router's reserve-adjusted capacity (31 tracks), at the east end of the
   right staging pair, none short of tracks in the router's last pass (8 in
-  signoff-6), and the partition's has 2. Both stay on ``signoff/pending``;
-  the detailed routes have no marker.
+  signoff-6), and the partition's has 2. Both stay on ``signoff/pending``.
+  Routed again globally from the placement alone, release 2.0's top has 15
+  such edges and the ECO'd top 170, in the band beside the output corner
+  (``make eco-congestion`` on signoff-9's layouts). The detailed routes
+  have no marker.
 * The sign-off's antenna check and the kit's deck can miss antennas on nets
   across a partition's edge. A stricter copy of the kit's antenna deck,
-  with the diode exemption taken out, was run by hand on signoff-8's top
-  GDS and found none; it is not part of ``make signoff``.
+  with the diode exemption taken out, was run by hand on signoff-8's and on
+  signoff-9's top GDS and found none; it is not part of ``make signoff``.
+* Flat timing at 180 MHz misses on ``s_left_tready`` by 0.124 ns (see Flat
+  timing), and the ECO'd top's worst register path at 180 MHz keeps
+  +0.007 ns.

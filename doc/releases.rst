@@ -1,6 +1,107 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is commit 57b9d4d. It adds the range gate, ``disp_min``
+(interface document, "Configuration beats"), as a functional ECO on release
+2.0's routed top. Release 2.0's RTL, synthesis, floorplan, flow, constraints,
+budget tables, partition and its four instances stay as they are, and
+``make`` still builds release 2.0's routed databases. ``make signoff`` ran
+once on a clean clone of it (run signoff-9, 185 minutes): it rebuilt
+release 2.0's levels to GDS and found their routed DEFs and netlists byte for
+byte signoff-8's, ran the ECO stage, ran the whole sign-off command on
+``sme_part``, ``sme_part_180``, ``sme_top_eco`` and ``sme_top_eco_180``,
+which all ended in SIGNOFF PASS, and then every own check on the ECO'd top
+at both clocks. The commits after it add two record targets that no other
+target depends on, ``make eco-picture`` (the ECO'd top drawn with its new
+cells) and ``make eco-congestion`` (the global-route overflow of the start
+and of the ECO'd top), and the run's records in ``runs/``, the README and
+the documents; they change no step of ``make`` or ``make signoff``.
+
+Changes since 2.0:
+
+* ``disp_min``, bits 22:16 of the configuration beat, reset value 0: a
+  depth word whose integer disparity is below it reaches the post-filter
+  with ``valid`` cleared. With ``disp_min`` at 0 every word is release
+  2.0's. Bits 22:16 were reserved and ignored before (integration notes,
+  "Range gate (release 2.1)").
+* The patch in ``eco/`` (RTL, model and its tests, case generator and the
+  ECO's bench with the run ``range``), which ``make eco-src`` applies to a
+  copy: 91 flip-flops with multiplexer load enables in the input unit, the
+  left staging buffer, the dispatcher and the output unit, no new clock gate,
+  and no cycle added (specification, "Range gate"). ``make eco-formal``
+  proves that the compare register follows the row whose words arrive.
+* The ECO stage (``make eco``) on release 2.0's routed top, into the flow
+  variant ``eco``: the target netlist keeps the start's scan and puts each
+  new flip-flop in a spine chain, every start cell is held, the new
+  flip-flops hang on 12 new leaf buffers of their groups' ungated trees, and
+  the changed paths are repaired before and after detailed routing on the
+  flow's extraction (``runs/eco.rst``). It adds 772 cells, removes
+  one dead gate, moves and resizes none and routes 1,699 nets again.
+* Two sign-off configurations, ``sme_top_eco`` and ``sme_top_eco_180``,
+  with the locked limits of ``sme_top`` and ``sme_top_180``, a frozen table
+  that starts from release 2.0's routed top and lists every exception, and
+  the ECO's own targets.
+* ``make signoff`` signs off the partition and the ECO'd top at both
+  grades, checks that the rebuilt start equals signoff-8's layouts, and runs
+  every own check on the ECO'd top: equivalence of both levels and of the
+  ECO, the proof, scan flush at the new chain lengths (chain 3: 2615, chain
+  5: 2649), the four-state reset check of the patched RTL, flat timing at
+  both clocks with both budget tables, the clock range of the new sinks, the
+  touched paths in both extractions and the views. CI adds the ECO's model
+  tests, its proof, ``lock``, ``design`` and ``bench`` of the ECO's
+  configurations, the ECO stage and its equivalence.
+* Settled from release 2.0: the 180 MHz top configuration counts each
+  partition with its 180 MHz power (69.98 mW), and both design descriptions
+  name the 180 MHz constraints that the flow implements.
+
+Sign-off of the release run:
+
+* ``sme_part``: SIGNOFF PASS, 29 checks passed (setup +0.144 ns, hold
+  +0.025 ns, static drop 0.15%, 60.3 mW), as in release 2.0.
+* ``sme_part_180``: SIGNOFF PASS, 29 checks passed (setup +0.262 ns, hold
+  +0.025 ns, static drop 0.18%, 70.0 mW), as in release 2.0.
+* ``sme_top_eco``: SIGNOFF PASS, 31 checks passed, the frozen check and the
+  ECO's targets included (setup +0.903 ns, hold +0.077 ns, static drop
+  0.20%, 6.990 mm2 at 1.377:1, 272.1 mW).
+* ``sme_top_eco_180``: SIGNOFF PASS, 31 checks passed (setup +0.007 ns,
+  hold +0.077 ns, static drop 0.23%, 316.0 mW with the partitions at their
+  180 MHz power, 110.8 frames a second against the goal of 108).
+* Own checks: the start equal to signoff-8's, equivalence 2 of 2 and the
+  ECO's, the compare register's proof, scan flush 10 of 10, four-state
+  reset 11 of 11, flat timing 828 of 828 at 155 MHz (setup +0.772 ns) and
+  at 180 MHz with one known miss (setup -0.124 ns on ``u_reset_sync.stage2``
+  to ``s_left_tready``, listed in ``signoff/pending``), all 794 port budget
+  checks within at each clock, both rebudget tables with no negative slack,
+  the new sinks' clock range at 3 of 3 corners, the 244 touched ends within
+  0.071 ns between both extractions, and the views with all 11 checks
+  passed.
+
+Release 2.0 stays buildable: the release run rebuilt its routed DEFs and
+netlists of both levels byte for byte those of signoff-8 (``make
+start-check``), and ``make finish`` on a clean clone of a21466f gave the
+same four files (``runs/signoff.rst``).
+
+What stays open:
+
+* Flat timing at 180 MHz misses by 0.124 ns on ``u_reset_sync.stage2`` to
+  ``s_left_tready`` (+0.028 ns in release 2.0): the ECO's new wires load
+  the clock trunks, and the constraints' port reference register moved
+  below a normalizer's clock gate. Three attempts did not close it without
+  breaking the ECO's own paths (``runs/eco.rst``).
+* Setup at 180 MHz is +0.007 ns, on a normalizer path that the ECO routed
+  again, less than the +0.028 ns that release 2.0's review asked touched
+  paths to keep.
+* The ECO raises the top's global-route overflow, counted on equal terms,
+  from 15 to 170 edges (``make eco-congestion``); the partition's is 2. The
+  detailed routes are clean.
+* Carried from release 2.0: the flow's own route check of the start reads
+  -0.070 ns on the ``s_left_tready`` path, the reset release in test mode is
+  timed by no sign-off mode, and eight surviving mutants are argued
+  equivalent, not caught.
+
 Release 2.0
 -----------
 

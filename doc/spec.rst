@@ -820,3 +820,12 @@ synthesis:
 
 The stage keeps the ports, pins, outline, placement and clock tree of the
 start, which the sign-off's frozen check compares.
+
+The patched spine synthesizes to 33,401 cells with 6,590 registers, 395
+cells and 91 registers more than release 2.0's. In the layout the ECO adds
+772 cells (the new logic, a tie cell for each new flip-flop without reset,
+the 12 leaf buffers and the repair's buffers), removes one gate that the
+change left without a load, and moves or resizes no start cell; 1,699 nets
+are routed again. These are the figures of the release run signoff-9,
+within the ECO's own targets of at most 990 cells added, 10 removed and
+2,500 nets routed again (``runs/eco.rst``).

@@ -9,7 +9,8 @@ the touched paths. Every trial ran on the start layout that ``make`` rebuilds
 from release 2.0, whose routed DEFs and netlists equal signoff-8's
 (``eco/start.sha256``). Trials eco-1 to eco-11 were built with uncommitted
 changes on commit de908fc and the commits after it. Eco-12 is the stage of
-bf2f081, which 1bdf67a rebuilds byte for byte by default; eco-13 is
+bf2f081, which 1bdf67a and the release commit 57b9d4d rebuild byte for
+byte by default (signoff-9's routed DEF and netlist equal eco-12's); eco-13 is
 1bdf67a's stage with ``ECO_CLOCK_TREE=1``, and eco-14 is eco-13 with
 ``ECO_LEAF_CELL=sg13g2_buf_4``.
 
@@ -38,17 +39,18 @@ at most 2,500 nets routed again, filler left out of every count. Trials
 eco-1 and eco-2 came before the targets were written.
 
 The ECO's figures in eco-12, from the frozen check of its quick sign-off
-run, against these targets:
+run, and in the release run signoff-9 (``runs/signoff.rst``), whose goals
+check holds them to these targets at both grades:
 
-===================== ============== ======
-Figure                Target         eco-12
-===================== ============== ======
-Cells added           at most 990    772
-Cells removed         at most 10     1
-Cells moved           0              0
-Cells resized         0              0
-Nets routed again     at most 2,500  1,699
-===================== ============== ======
+===================== ============== ====== =========
+Figure                Target         eco-12 signoff-9
+===================== ============== ====== =========
+Cells added           at most 990    772    772
+Cells removed         at most 10     1      1
+Cells moved           0              0      0
+Cells resized         0              0      0
+Nets routed again     at most 2,500  1,699  1,699
+===================== ============== ====== =========
 
 Trials
 ------
@@ -167,7 +169,15 @@ eco, new cells kept out  448                        The same band and around it
 of that band
 eco, two free sites      370                        The same
 beside each new cell
+Start, signoff-9         15                         936 to 1274 um high, up to 2534 um east
+ECO'd top, signoff-9     170                        2369 to 2858 um by 958 to 1274 um, the
+                                                    band beside the output corner
 ======================== ========================== =========================================
+
+The last two rows are ``make eco-congestion`` on the release run's routed
+layouts (the start rebuilt from release 2.0 and the ECO's, equal to
+eco-12's), at 4 and at 8 threads alike; the rows above were measured during
+the trials on the layouts that they name.
 
 The new cells go where the legalizer finds free sites nearest to the logic
 they join, and the output corner has none: the band beside it is where they
@@ -175,8 +185,8 @@ land, up to 275 um from their connections. Keeping them out of the band
 (eco with ``ECO_KEEP_OUT="2420 955 2800 1045"``) moved 306 cells over 12
 rows and up to 315 um, and spreading them (``ECO_PADDING=2``) moved 261;
 both raised the overflow. The ECO therefore raises the top's global-route
-overflow, which stays open (``signoff/pending``). The detailed route is
-clean in every trial.
+overflow, which stays open (README, "Open"); no sign-off check judges it.
+The detailed route is clean in every trial and in signoff-9.
 
 Own checks on eco-12
 --------------------
@@ -289,3 +299,22 @@ func_180 and shift at three corners) against flat timing within 0.020 ns.
 The models' insertion delay, without the clock port's driver, is 2.727,
 1.763 and 1.236 ns at the slow, typical and fast corners, against 2.714,
 1.756 and 1.232 ns in release 2.0.
+
+Release run
+-----------
+
+Signoff-9, ``make signoff`` on a clean clone of 57b9d4d (release 2.1),
+rebuilt the start, whose routed DEFs and netlists matched
+``eco/start.sha256``, ran the stage to a layout byte for byte eco-12's, and
+signed off both ECO configurations whole with ``--record``, side by side:
+``sme_top_eco`` and ``sme_top_eco_180`` ended in
+SIGNOFF PASS with 31 checks passed each, the frozen check, DRC (7,775 and
+7,682 s), LVS, levels and the ECO's targets among them (``record`` not
+applicable: the figures were written, not compared). Setup is
++0.903 ns at 6.451 ns and +0.007 ns at 5.555 ns, hold +0.077 ns, power
+272.1 and 316.0 mW. The own checks on the ECO'd top gave the figures of
+eco-12 above: scan flush 10 of 10 at the new lengths, clock range at 3 of 3
+corners, the 244 touched ends, equivalence with the patched RTL, flat
+timing 828 of 828 at 6.451 ns and the one known miss at 5.555 ns, and the
+views with 11 of 11 checks passed. ``runs/signoff.rst`` holds the
+excerpts.

@@ -53,9 +53,23 @@ signoff-7   1c038ab  sme_top   sign-off   +0.195  0       +0.092   17        0  
 trial-g11   bf9823f  sme_top   sign-off   +0.100  0       +0.077   24        0     6.990
 signoff-8   a21466f  sme_part  sign-off   +0.262  0       +0.025   2         0     1.322
 signoff-8   a21466f  sme_top   sign-off   +0.100  0       +0.077   24        0     6.990
+eco-12      bf2f081  sme_top   sign-off   +0.007  0       +0.077   n/a       n/a   6.990
+signoff-9   57b9d4d  sme_part  sign-off   +0.262  0       +0.025   2         0     1.322
+signoff-9   57b9d4d  sme_top   sign-off   +0.007  0       +0.077   170 **    0     6.990
 =========== ======== ========= ========== ======= ======= ======== ========= ===== ==========
 
 \* Hold at the memory pins before the memory clock branch exists (slow corner).
+
+\** The ECO'd top routed again globally from its placement alone (``make
+eco-congestion``), where release 2.0's top gives 15; the ECO's own
+incremental route counts only the nets it reroutes.
+
+eco-12 and signoff-9's top are the range gate ECO on signoff-8's top
+(``eco.rst``), with the sign-off's figures of ``sme_top_eco_180`` at
+5.555 ns (+0.903 ns of setup at 155 MHz); eco-12's come from its quick
+sign-off run, and its DRC was not judged. signoff-9 is the release run of
+release 2.1, and its layouts equal eco-12's and, for the partition,
+signoff-8's.
 
 The trial runs of the turned-memory floorplan (trial-b1 to trial-b4) give the
 flow's figures at the stage named; "global" is the global route, and

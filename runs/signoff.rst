@@ -1,32 +1,37 @@
 Sign-off runs
 =============
 
-Run signoff-8 is ``make signoff`` on a clean clone of commit a21466f,
-release 2.0 (RTL as frozen at a306bbf). It rebuilt both levels to GDS, ran
-the whole sign-off command on all four configurations, each level's two
-side by side on seven cores each and each with ``--record`` (figures in
-``runs/signoff.csv``), and then the project's own checks at both clocks. It
-ran 204 minutes, from 07:37 to 11:01, and ended with every step passed.
-The layouts are those of trial-g11: the top's and the partition's routed
-DEFs are byte for byte those of trial-g11, and the partition's those of
-signoff-7.
+Run signoff-9 is ``make signoff`` on a clean clone of commit 57b9d4d,
+release 2.1: the range gate ECO on release 2.0's layout. It rebuilt release
+2.0's levels to GDS, whose routed DEFs and netlists ``make start-check``
+found byte for byte signoff-8's, ran the ECO stage (``make eco``) on that
+top, ran the whole sign-off command on the partition's two configurations
+side by side and then on the ECO'd top's two, on seven cores each and each
+with ``--record`` (figures in ``runs/signoff.csv``), and then the project's
+own checks on the ECO'd top at both clocks. The run took 185 minutes, from
+18:13 to 21:18, and ended with every step passed; flat timing at 5.555 ns
+passed with one miss that ``signoff/pending`` lists (below). Beside the
+top's pair ran, by hand, the antenna probe (one thread, 24 minutes) and the
+rebuild of release 2.0 from its own commit (eight threads, 4 minutes), both
+below. The ECO's layout is that of trial eco-12: its routed DEF and netlist
+are byte for byte eco-12's (``runs/eco.rst``).
 
-============= =============================== ================= ========= ======
-Configuration Verdict                         Setup / hold (ns) Power     Drop
-============= =============================== ================= ========= ======
-sme_part      SIGNOFF PASS, 29 checks passed  +0.144 / +0.025   60.3 mW   0.15%
-sme_part_180  SIGNOFF PASS, 29 checks passed  +0.262 / +0.025   70.0 mW   0.18%
-sme_top       SIGNOFF PASS, 30 checks passed  +0.996 / +0.077   271.1 mW  0.20%
-sme_top_180   SIGNOFF PASS, 30 checks passed  +0.100 / +0.077   275.9 mW  0.23%
-============= =============================== ================= ========= ======
+=============== =============================== ================= ========= ======
+Configuration   Verdict                         Setup / hold (ns) Power     Drop
+=============== =============================== ================= ========= ======
+sme_part        SIGNOFF PASS, 29 checks passed  +0.144 / +0.025   60.3 mW   0.15%
+sme_part_180    SIGNOFF PASS, 29 checks passed  +0.262 / +0.025   70.0 mW   0.18%
+sme_top_eco     SIGNOFF PASS, 31 checks passed  +0.903 / +0.077   272.1 mW  0.20%
+sme_top_eco_180 SIGNOFF PASS, 31 checks passed  +0.007 / +0.077   316.0 mW  0.23%
+=============== =============================== ================= ========= ======
 
 Setup is the functional mode's at the slow corner and hold the worst of
 both modes at the fast corner; the drop is the larger of ``VDD`` and
-``VSS``. The power of ``sme_top_180`` counts the partitions at their
-155 MHz power, and is 314.8 mW with their 180 MHz power (see below). ``sme_top_180`` gives 110.8 frames a second against its goal of
-at least 108, at 8.263 cycles a pixel. Its closest output path is
-``u_reset_sync.stage2`` to ``s_left_tready``, +0.131 ns at the slow corner
-against the 2.6 ns budget of the port.
+``VSS``. The partition's figures equal signoff-8's, on the same layout. Each
+top run counts each partition with the power of the partition run of its
+own grade (``note: each sme_part counts with the 69.98 mW of its own run``
+at 180 MHz). ``sme_top_eco_180`` gives 110.8 frames a second against its
+goal of at least 108, at 8.2632 cycles a pixel.
 
 Partition, 155 MHz
 ------------------
@@ -38,33 +43,33 @@ Partition, 155 MHz
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 1 s
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 9 s
-   PASS  structure    6 of 6 items passed, 19 s
-   PASS  crossings    3 of 3 items passed, 84 s
-   PASS  grid         7 of 7 items passed, 95 s
-   PASS  antenna      1 of 1 items passed, 97 s
-   PASS  equiv        6 of 6 items passed, 112 s
-   PASS  coverage     3 of 3 items passed, 127 s
-   PASS  macros       7 of 7 items passed, 217 s
-   PASS  placement    3 of 3 items passed, 218 s
-   PASS  parasitics   3 of 3 items passed, 225 s
-   PASS  electrical   19 of 19 items passed, 226 s
-   PASS  slack        42 of 42 items passed, 227 s
-   PASS  corners      12 of 12 items passed, 227 s
-   PASS  bench        14 of 14 items passed, 240 s
-   PASS  exceptions   3 of 3 items passed, 399 s
-   PASS  constrained  19 of 19 items passed, 400 s
-   PASS  clocks       10 of 10 items passed, 400 s
-   PASS  sdc          20 of 20 items passed, 400 s
-   PASS  routing      6 of 6 items passed, 602 s
-   PASS  power        3 of 3 items passed, 654 s
-   PASS  lvs          10 of 10 items passed, 665 s
-   PASS  rtl          7 of 7 items passed, 703 s
-   PASS  gatesim      22 of 22 items passed, 710 s
-   PASS  ir           2 of 2 items passed, 791 s
-   PASS  mutants      2 of 2 items passed, 941 s
-   PASS  drc          3 of 3 items passed, 1912 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    6 of 6 items passed, 23 s
+   PASS  antenna      1 of 1 items passed, 60 s
+   PASS  placement    3 of 3 items passed, 63 s
+   PASS  crossings    3 of 3 items passed, 74 s
+   PASS  bench        14 of 14 items passed, 116 s
+   PASS  coverage     3 of 3 items passed, 118 s
+   PASS  grid         7 of 7 items passed, 124 s
+   PASS  equiv        6 of 6 items passed, 132 s
+   PASS  parasitics   3 of 3 items passed, 144 s
+   PASS  electrical   19 of 19 items passed, 145 s
+   PASS  slack        42 of 42 items passed, 146 s
+   PASS  corners      12 of 12 items passed, 146 s
+   PASS  exceptions   3 of 3 items passed, 313 s
+   PASS  constrained  19 of 19 items passed, 313 s
+   PASS  clocks       10 of 10 items passed, 314 s
+   PASS  sdc          20 of 20 items passed, 320 s
+   PASS  routing      6 of 6 items passed, 334 s
+   PASS  macros       7 of 7 items passed, 340 s
+   PASS  power        3 of 3 items passed, 382 s
+   PASS  ir           2 of 2 items passed, 499 s
+   PASS  gatesim      22 of 22 items passed, 502 s
+   PASS  rtl          7 of 7 items passed, 610 s
+   PASS  lvs          10 of 10 items passed, 666 s
+   PASS  mutants      2 of 2 items passed, 756 s
+   PASS  drc          3 of 3 items passed, 1597 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -78,193 +83,281 @@ Partition, 180 MHz
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 1 s
    PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 7 s
-   PASS  structure    6 of 6 items passed, 24 s
-   PASS  crossings    3 of 3 items passed, 71 s
-   PASS  equiv        6 of 6 items passed, 92 s
-   PASS  coverage     3 of 3 items passed, 138 s
-   PASS  parasitics   3 of 3 items passed, 188 s
-   PASS  bench        14 of 14 items passed, 190 s
-   PASS  electrical   19 of 19 items passed, 190 s
-   PASS  corners      12 of 12 items passed, 191 s
-   PASS  slack        42 of 42 items passed, 192 s
-   PASS  placement    3 of 3 items passed, 217 s
-   PASS  exceptions   3 of 3 items passed, 345 s
-   PASS  clocks       10 of 10 items passed, 346 s
-   PASS  constrained  19 of 19 items passed, 346 s
-   PASS  sdc          20 of 20 items passed, 350 s
-   PASS  grid         7 of 7 items passed, 374 s
-   PASS  antenna      1 of 1 items passed, 381 s
-   PASS  routing      6 of 6 items passed, 385 s
-   PASS  macros       7 of 7 items passed, 394 s
-   PASS  power        3 of 3 items passed, 533 s
-   PASS  lvs          10 of 10 items passed, 659 s
-   PASS  ir           2 of 2 items passed, 685 s
-   PASS  gatesim      22 of 22 items passed, 704 s
-   PASS  rtl          7 of 7 items passed, 735 s
-   PASS  mutants      2 of 2 items passed, 887 s
-   PASS  drc          3 of 3 items passed, 1879 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    6 of 6 items passed, 20 s
+   PASS  crossings    3 of 3 items passed, 76 s
+   PASS  equiv        6 of 6 items passed, 90 s
+   PASS  coverage     3 of 3 items passed, 100 s
+   PASS  antenna      1 of 1 items passed, 115 s
+   PASS  placement    3 of 3 items passed, 136 s
+   PASS  bench        14 of 14 items passed, 170 s
+   PASS  parasitics   3 of 3 items passed, 171 s
+   PASS  electrical   19 of 19 items passed, 172 s
+   PASS  slack        42 of 42 items passed, 172 s
+   PASS  corners      12 of 12 items passed, 172 s
+   PASS  grid         7 of 7 items passed, 189 s
+   PASS  macros       7 of 7 items passed, 288 s
+   PASS  exceptions   3 of 3 items passed, 312 s
+   PASS  clocks       10 of 10 items passed, 312 s
+   PASS  constrained  19 of 19 items passed, 312 s
+   PASS  sdc          20 of 20 items passed, 314 s
+   PASS  routing      6 of 6 items passed, 378 s
+   PASS  power        3 of 3 items passed, 419 s
+   PASS  ir           2 of 2 items passed, 468 s
+   PASS  lvs          10 of 10 items passed, 513 s
+   PASS  gatesim      22 of 22 items passed, 524 s
+   PASS  rtl          7 of 7 items passed, 533 s
+   PASS  mutants      2 of 2 items passed, 674 s
+   PASS  drc          3 of 3 items passed, 1632 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sme_part_180: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Both grades read one partition layout. The 180 MHz run's worst setup path
-lies in a lane (``u_pass.lane_first`` to ``g_lane[1].u_lane.partial[18]``);
-at 155 MHz the worst is the ``dsp_left_data`` input against its budget of
-4.8 ns. The worst hold, +0.025 ns at the fast corner, is a row buffer's
-write data into its memory.
+Both grades read release 2.0's partition layout and give signoff-8's
+figures. The 180 MHz run's worst setup path lies in a lane
+(``u_pass.lane_first`` to ``g_lane[1].u_lane.partial[18]``); at 155 MHz the
+worst is the ``dsp_left_data`` input against its budget of 4.8 ns. The
+worst hold, +0.025 ns at the fast corner, is a row buffer's write data into
+its memory.
 
-Top, 155 MHz
-------------
+ECO'd top, 155 MHz
+------------------
 
-``signoff run signoff/sme_top.toml --record``:
+``signoff run signoff/sme_top_eco.toml --record``:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 1 s
    PASS  design       14 of 14 items passed, 2 s
-   PASS  size         2 of 2 items passed, 14 s
-   PASS  structure    7 of 7 items passed, 47 s
-   PASS  placement    3 of 3 items passed, 59 s
-   PASS  bench        14 of 14 items passed, 60 s
-   PASS  antenna      1 of 1 items passed, 165 s
-   PASS  grid         7 of 7 items passed, 200 s
-   PASS  crossings    3 of 3 items passed, 234 s
-   PASS  coverage     3 of 3 items passed, 240 s
-   PASS  equiv        6 of 6 items passed, 247 s
-   PASS  electrical   19 of 19 items passed, 283 s
-   PASS  parasitics   3 of 3 items passed, 284 s
-   PASS  slack        42 of 42 items passed, 304 s
-   PASS  corners      12 of 12 items passed, 306 s
-   PASS  macros       11 of 11 items passed, 480 s
-   PASS  exceptions   3 of 3 items passed, 578 s
-   PASS  constrained  19 of 19 items passed, 578 s
-   PASS  clocks       10 of 10 items passed, 578 s
-   PASS  sdc          20 of 20 items passed, 579 s
-   PASS  routing      6 of 6 items passed, 774 s
-   PASS  gatesim      22 of 22 items passed, 820 s
-   PASS  power        3 of 3 items passed, 824 s
-   PASS  rtl          7 of 7 items passed, 987 s
-   PASS  ir           2 of 2 items passed, 1070 s
-   PASS  mutants      2 of 2 items passed, 1232 s
-   PASS  lvs          11 of 11 items passed, 1321 s
-   PASS  drc          3 of 3 items passed, 8663 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  bench        15 of 15 items passed, 81 s
+   PASS  placement    3 of 3 items passed, 193 s
+   PASS  antenna      1 of 1 items passed, 193 s
+   PASS  crossings    3 of 3 items passed, 206 s
+   PASS  grid         7 of 7 items passed, 222 s
+   PASS  coverage     3 of 3 items passed, 238 s
+   PASS  equiv        6 of 6 items passed, 244 s
+   PASS  parasitics   3 of 3 items passed, 261 s
+   PASS  electrical   19 of 19 items passed, 263 s
+   PASS  slack        42 of 42 items passed, 267 s
+   PASS  corners      12 of 12 items passed, 270 s
+   PASS  constrained  19 of 19 items passed, 410 s
+   PASS  exceptions   3 of 3 items passed, 410 s
+   PASS  frozen       7 of 7 items passed, 412 s
+   PASS  clocks       10 of 10 items passed, 412 s
+   PASS  sdc          20 of 20 items passed, 413 s
+   PASS  macros       11 of 11 items passed, 486 s
+   PASS  routing      6 of 6 items passed, 756 s
+   PASS  power        3 of 3 items passed, 763 s
+   PASS  gatesim      24 of 24 items passed, 766 s
+   PASS  ir           2 of 2 items passed, 920 s
+   PASS  rtl          7 of 7 items passed, 933 s
+   PASS  mutants      2 of 2 items passed, 1179 s
+   PASS  lvs          11 of 11 items passed, 1265 s
+   PASS  drc          3 of 3 items passed, 7775 s
    PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        5 of 5 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS sme_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS sme_top_eco: 31 passed; not applicable: rebuilt, faults, record
 
-Top, 180 MHz
-------------
+ECO'd top, 180 MHz
+------------------
 
-``signoff run signoff/sme_top_180.toml --record``:
+``signoff run signoff/sme_top_eco_180.toml --record``:
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         3 of 3 items passed, 1 s
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 16 s
-   PASS  bench        14 of 14 items passed, 37 s
-   PASS  structure    7 of 7 items passed, 45 s
-   PASS  placement    3 of 3 items passed, 88 s
-   PASS  coverage     3 of 3 items passed, 90 s
-   PASS  crossings    3 of 3 items passed, 101 s
-   PASS  antenna      1 of 1 items passed, 151 s
-   PASS  grid         7 of 7 items passed, 154 s
-   PASS  parasitics   3 of 3 items passed, 226 s
-   PASS  electrical   19 of 19 items passed, 228 s
-   PASS  slack        42 of 42 items passed, 231 s
-   PASS  corners      12 of 12 items passed, 235 s
-   PASS  equiv        6 of 6 items passed, 237 s
-   PASS  macros       11 of 11 items passed, 254 s
-   PASS  constrained  19 of 19 items passed, 380 s
-   PASS  exceptions   3 of 3 items passed, 380 s
-   PASS  clocks       10 of 10 items passed, 380 s
-   PASS  sdc          20 of 20 items passed, 438 s
-   PASS  power        3 of 3 items passed, 567 s
-   PASS  gatesim      22 of 22 items passed, 703 s
-   PASS  routing      6 of 6 items passed, 777 s
-   PASS  ir           2 of 2 items passed, 919 s
-   PASS  rtl          7 of 7 items passed, 958 s
-   PASS  mutants      2 of 2 items passed, 1135 s
-   PASS  lvs          11 of 11 items passed, 1342 s
-   PASS  drc          3 of 3 items passed, 8946 s
+   PASS  structure    7 of 7 items passed, 52 s
+   PASS  bench        15 of 15 items passed, 55 s
+   PASS  placement    3 of 3 items passed, 171 s
+   PASS  parasitics   3 of 3 items passed, 203 s
+   PASS  electrical   19 of 19 items passed, 206 s
+   PASS  grid         7 of 7 items passed, 210 s
+   PASS  crossings    3 of 3 items passed, 211 s
+   PASS  slack        42 of 42 items passed, 211 s
+   PASS  corners      12 of 12 items passed, 215 s
+   PASS  antenna      1 of 1 items passed, 230 s
+   PASS  coverage     3 of 3 items passed, 251 s
+   PASS  macros       11 of 11 items passed, 275 s
+   PASS  equiv        6 of 6 items passed, 278 s
+   PASS  exceptions   3 of 3 items passed, 344 s
+   PASS  constrained  19 of 19 items passed, 348 s
+   PASS  clocks       10 of 10 items passed, 348 s
+   PASS  sdc          20 of 20 items passed, 358 s
+   PASS  frozen       7 of 7 items passed, 418 s
+   PASS  routing      6 of 6 items passed, 697 s
+   PASS  gatesim      24 of 24 items passed, 712 s
+   PASS  power        3 of 3 items passed, 779 s
+   PASS  rtl          7 of 7 items passed, 929 s
+   PASS  ir           2 of 2 items passed, 974 s
+   PASS  mutants      2 of 2 items passed, 1133 s
+   PASS  lvs          11 of 11 items passed, 1259 s
+   PASS  drc          3 of 3 items passed, 7682 s
    PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        6 of 6 items passed, 0 s
+   PASS  goals        11 of 11 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       18 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS sme_top_180: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS sme_top_eco_180: 31 passed; not applicable: rebuilt, faults, record
 
-At 180 MHz the worst register path is in the left normalizer's divider
-(``u_norm_left.divisor[28]`` to ``g_divider[1].u_divider.rem_c[11]``,
-+0.100 ns), and the worst hold is a scan data input of the dispatcher
-(+0.077 ns, fast corner). Both 180 MHz runs note that the design's
-description (``design.json`` and the partition's) names the 155 MHz
-constraints as the flow's SDC, while the flow implements the 180 MHz
-grade's. It is a note, not a failed item; the description was not changed
-for this release.
-
-Both top runs counted each partition with the 60.26 mW of the 155 MHz
-partition run (``note: each sme_part counts with the 60.26 mW of its own
-run``), because the configuration of ``sme_top_180`` names no partition
-run, and the sign-off then takes ``build/signoff/sme_part``. The recorded
-275.9 mW of ``sme_top_180`` is therefore 38.9 mW low. The ``power``,
-``ir`` and ``levels`` checks, run again on this run's layouts with the
-configuration naming ``build/signoff/sme_part_180/report.json``
-(``--only power,ir,levels``, not a sign-off):
+The frozen check compares the ECO'd top with release 2.0's routed top
+(``[frozen]`` of both configurations): ports, pins, pin order, outline,
+clock tree and placement show no change outside the listed exceptions
+(``note: clock_tree: frozen.except allows 103 changes``, the 91 new
+flip-flops and their 12 leaf buffers; ``placement: frozen.except allows 1
+changes``), and the goals check holds the ECO's own targets:
 
 .. code-block:: text
 
-   PASS  power        3 of 3 items passed, 160 s
-           note: each sme_part counts with the 69.98 mW of its own run
-   PASS  ir           2 of 2 items passed, 284 s
-   PASS  levels       1 of 1 items passed, 0 s
-   figures: power_mw=314.77
+   goals cells_added      772 (at most 990)
+   goals cells_removed    1 (at most 10)
+   goals cells_moved      0 (at most 0)
+   goals cells_resized    0 (at most 0)
+   goals nets_rerouted    1699 (at most 2500)
 
-The drop stayed 0.229% and 0.176%.
+The worst register path at both grades is in the right normalizer's
+divider (``u_norm_right.g_divider[4].u_divider.low_a[4]`` to
+``rem_b[6]``: +0.903 ns at 6.451 ns and +0.007 ns at 5.555 ns), which the
+ECO did not change but whose wires it routed again; release 2.0's worst at
+5.555 ns was +0.100 ns, in the left normalizer's divider. The closest
+output is ``u_reset_sync.stage2`` to ``s_left_tready``, +0.093 ns at
+5.555 ns against the port's 2.6 ns budget (+0.131 ns in signoff-8). The
+worst hold is unchanged, a scan data input of the dispatcher (+0.077 ns,
+fast corner). The worst drop is in the output corner
+(``u_output.buffer[3][0]``, 2.77 mV on ``VDD`` at 180 MHz).
+
+The 155 MHz run notes that the design's description names the 180 MHz
+constraints as the flow's SDC (``note: the design's flow.sdc names
+constraints/sme_top_180_func.sdc, which the main [[mode]] does not list``),
+which is the grade that the flow implements. Both top runs' mutants checks
+leave the five survivors that release 2.0's top left, each argued in
+``tb/README.rst`` ("Mutants"; the dispatcher's ``idle_start`` mutant there
+is number 108, here 109):
+
+.. code-block:: text
+
+   note: survivor 14 (all): rtl/sme_part_rowbuf.sv:30: u_part_sw.u_rowbuf.right_write is never reset
+   note: survivor 17 (all): rtl/sme_part.sv:83: u_part_ne.u_reset_sync.test_mode inverted in 'scan_en | test_mode', ...
+   note: survivor 18 (all): rtl/sme_clock_gate.sv:10: u_part_sw.g_lane_gate[0].u_gate.test_enable stuck at 1 at pin SCE ...
+   note: survivor 92 (control): rtl/sme_part.sv:87: '~rst_sync_n' stuck at 1 in 'part_enable | ~rst_sync_n', ...
+   note: survivor 109 (control): .../eco/src/rtl/sme_dispatch.sv:143: 'pending[target]' stuck at 0 in '!pending[target]', ...
 
 Own checks
 ----------
 
 .. code-block:: text
 
+   start-check: the rebuilt start equals release 2.0's layouts (signoff-8)
+   equiv sme_part: EQUIVALENT, proof 21 s, 26 s in all
+   equiv sme_top: EQUIVALENT, proof 207 s, 217 s in all
    equiv: 2 passed, 0 failed
+   equiv sme_top (the ECO's 6_final.v against the patched RTL): EQUIVALENT, proof 166 s, 177 s in all
+   SBY 21:05:01 [rules] summary: successful proof by k-induction.
+   SBY 21:05:01 [rules] DONE (PASS, rc=0)
+   PASS sme_top chain 3: length expected 2615, seen 2615
+   PASS sme_top chain 5: length expected 2649, seen 2649
    scan flush: 10 passed, 0 failed
    four-state reset: 11 passed, 0 failed
-   flat timing, 155 MHz: 828 passed, 0 failed, 2 held (func setup +0.924, hold +0.028; shift setup +13.387, hold +0.028 ns)
-   flat timing, 180 MHz: 828 passed, 0 failed, 2 held (func setup +0.028, hold +0.028; shift setup +13.387, hold +0.028 ns)
+   flat timing, 155 MHz: 828 passed, 0 failed, 2 held (func setup +0.772, hold +0.028; shift setup +13.388, hold +0.028 ns)
+   flat timing, 180 MHz: 828 passed, 0 failed, 2 held (func setup -0.124 KNOWN, hold +0.028; shift setup +13.388, hold +0.028 ns)
+   KNOWN flat-timing-setup-func: -0.124 (pending: -0.124 ns at 5.555 ns on u_reset_sync.stage2 to s_left_tready in trial eco-12 ...)
    partition ports against their budgets: 794 of 794 port checks within at each clock, worst instance
    rebudget table: 804 rows written to runs/rebudget.csv and .rst, 0 negative after
    rebudget table, 180 MHz: 808 rows written to runs/rebudget_180.csv and .rst, 0 negative after
-   views: signed 10, gds 8, pins 15, timing 9 sessions, top-views-check 11 passed, 0 failed
+   PASS eco_clock/slow: 91 registers from 2.799 to 2.840 ns, within 2.705 to 2.994 ns
+   PASS eco_clock/typ: 91 registers from 1.795 to 1.829 ns, within 1.733 to 1.911 ns
+   PASS eco_clock/fast: 91 registers from 1.245 to 1.283 ns, within 1.207 to 1.322 ns
+   eco-clock-range: 3 passed, 0 failed
+   244 ends; flow less sign-off: mean -0.014 ns, worst -0.071 ns; worst slack flow +0.153 ns, sign-off +0.170 ns
+   views signed: 10 passed, 0 failed
+   views gds: 8 passed, 0 failed
+   views pins: 15 passed, 0 failed
+   top-views-check: 11 passed, 0 failed
 
-The flat timing's worst setup path at 180 MHz is the same output path,
-``u_reset_sync.stage2`` to ``s_left_tready``, at +0.028 ns. The closest
-partition budgets are ``res_data[11]`` of ``u_part_sw``, 0.103 ns inside
-its 1.0 ns output budget at both clocks, and in hold ``dsp_left_addr[2]``
-of ``u_part_nw`` (0.069 ns above 0.10 ns, 155 MHz table) and
-``cmd_conf_min[1]`` of ``u_part_sw`` (0.044 ns above 0.35 ns, 180 MHz
-table). The flat worst hold, +0.028 ns, is the partition's row buffer path
-above in all four instances.
+The flat timing lines are the summary of each clock's run, condensed as in
+signoff-8's record; the equivalence line of the ECO is labelled here, the
+run prints it as ``equiv sme_top``. The ECO's touched ends (``make
+eco-paths``) equal eco-12's, as does the layout.
+
+The flat timing's one miss at 5.555 ns is the output path from
+``u_reset_sync.stage2`` to ``s_left_tready``, -0.124 ns against +0.028 ns
+in signoff-8, which ``signoff/pending`` lists with its cause
+(``flat-timing-setup-func``, ``runs/eco.rst``); the sign-off's own check of
+that path, with the partitions as their views, gives +0.093 ns. At
+6.451 ns the same path is the worst, +0.772 ns (+0.924 ns in signoff-8).
+The partition budgets' closest are ``res_data[11]`` of ``u_part_sw``,
+0.103 ns inside its 1.0 ns output budget at both clocks, and in hold
+``dsp_left_addr[2]`` of ``u_part_nw`` (0.069 ns above 0.10 ns, 155 MHz
+table) and ``cmd_conf_min[1]`` of ``u_part_sw`` (0.053 ns above 0.35 ns,
+180 MHz table; 0.044 ns in signoff-8). The flat worst hold, +0.028 ns, is
+the partition's row buffer path in all four instances, as in signoff-8.
 
 The project's own antenna probe, the kit's antenna deck with its diode
 exemption taken out as the sign-off command's notes describe, run by hand
-on the top's merged GDS of this run (``drc/checked.gds`` of
-``sme_top_180``, 26 minutes on one thread), gave no marker. The same deck
-on a copy of that GDS with the drawing of ``sg13g2_antennanp`` removed gave
-1,210 markers on Metal3 to TopMetal2, so the probe sees a missing diode. It
-is not part of ``make signoff``.
+on the ECO'd top's merged GDS of this run (``drc/checked.gds`` of
+``sme_top_eco_180``, 24 minutes on one thread), gave no marker. It was seen
+to fail on signoff-8's GDS with the drawing of ``sg13g2_antennanp`` removed
+(1,210 markers, below). It is not part of ``make signoff``.
+
+Release 2.0 from its own commit
+-------------------------------
+
+``make finish`` on a clean clone of a21466f, release 2.0, with the same
+thread count, gave routed DEFs and netlists of both levels that match
+``eco/start.sha256``, signoff-8's hashes:
+
+.. code-block:: text
+
+   build/sme_part/results/ihp-sg13g2/sme_part/base/6_final.def: OK
+   build/sme_part/results/ihp-sg13g2/sme_part/base/6_final.v: OK
+   build/sme_top/results/ihp-sg13g2/sme_top/base/6_final.def: OK
+   build/sme_top/results/ihp-sg13g2/sme_top/base/6_final.v: OK
+
+Signoff-8
+---------
+
+Run signoff-8 was ``make signoff`` on a clean clone of commit a21466f,
+release 2.0 (RTL as frozen at a306bbf): both levels rebuilt to GDS, the
+whole sign-off command on all four configurations, each level's two side
+by side, and the project's own checks at both clocks, in 204 minutes, every
+step passed.
+
+============= =============================== ================= ========= ======
+Configuration Verdict                         Setup / hold (ns) Power     Drop
+============= =============================== ================= ========= ======
+sme_part      SIGNOFF PASS, 29 checks passed  +0.144 / +0.025   60.3 mW   0.15%
+sme_part_180  SIGNOFF PASS, 29 checks passed  +0.262 / +0.025   70.0 mW   0.18%
+sme_top       SIGNOFF PASS, 30 checks passed  +0.996 / +0.077   271.1 mW  0.20%
+sme_top_180   SIGNOFF PASS, 30 checks passed  +0.100 / +0.077   275.9 mW  0.23%
+============= =============================== ================= ========= ======
+
+The power of ``sme_top_180`` counted the partitions at their 155 MHz power;
+the ``power``, ``ir`` and ``levels`` checks run again on its layouts with
+the partition's 180 MHz run (``--only power,ir,levels``, not a sign-off)
+gave 314.77 mW and the same drop. Its own checks: equivalence 2 of 2, scan
+flush 10 of 10, four-state reset 11 of 11, flat timing 828 of 828 at each
+clock (180 MHz: setup +0.028 ns on ``u_reset_sync.stage2`` to
+``s_left_tready``, hold +0.028 ns), 794 of 794 partition budget checks
+within at each clock, both rebudget tables with no negative slack, and the
+views with every check passed. Its excerpts are in the history of this
+file.
+
+The project's antenna probe on signoff-8's top GDS (``drc/checked.gds`` of
+``sme_top_180``, 26 minutes on one thread) gave no marker, and on a copy of
+that GDS with the drawing of ``sg13g2_antennanp`` removed gave 1,210
+markers on Metal3 to TopMetal2, so the probe sees a missing diode.
 
 Signoff-7
 ---------
