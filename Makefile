@@ -290,3 +290,4 @@ FORCE:
 
 # range gate ECO
 include $(ROOT)/eco.mk
+include $(ROOT)/eco2.mk

@@ -120,20 +120,21 @@ equiv: finish
 	$(call equiv_level,sme_top,$(VIEWS)/sme_part_slow.lib,sme_part) || failed=$$((failed + 1)); \
 	echo "equiv: $$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Rebuild release 2.0's levels to GDS and the range gate ECO on its top, and
-# record that the rebuilt start equals the release's. Then run the whole
-# sign-off of the partition and of the ECO'd top (whose levels check reads
-# the partition's run), each level at both grades side by side on
+# Rebuild release 2.0's levels to GDS, the range gate ECO on its top and
+# the handshake ECO on that, and record that the rebuilt release 2.0 and 2.1
+# layouts equal the released ones. Then run the whole sign-off of the
+# partition and of the handshake ECO's top (whose levels check reads the
+# partition's run), each level at both grades side by side on
 # SIGNOFF_THREADS cores each, recording the figures in runs/signoff.csv.
 # Then run the project's own checks on the ECO'd top at both clocks, the
 # partition's port slack against the first flat run of the floorplan, and
 # the hand-off views.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-SIGNOFF_PAIRS := "sme_part sme_part_180" "sme_top_eco sme_top_eco_180"
-SIGNOFF_CONFIGS := sme_part sme_part_180 sme_top_eco sme_top_eco_180
+SIGNOFF_PAIRS := "sme_part sme_part_180" "sme_top_eco2 sme_top_eco2_180"
+SIGNOFF_CONFIGS := sme_part sme_part_180 sme_top_eco2 sme_top_eco2_180
 .PHONY: signoff rebudget-table
-signoff: finish eco start-check
+signoff: finish eco start-check range-check eco2
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for pair in $(SIGNOFF_PAIRS); do \
 	  pids=""; \
@@ -150,8 +151,9 @@ signoff: finish eco start-check
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  grep -q "^$$config," runs/signoff.csv || { echo "signoff: no row of $$config in runs/signoff.csv"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory equiv eco-equiv eco-formal eco-scan-flush eco-four-state-reset \
-	  flat-timing-grades FLAT_TOP_NAME=sme_top_eco rebudget-table eco-clock-range eco-paths eco-views
+	$(MAKE) --no-print-directory equiv eco2-equiv eco-formal eco2-layers eco2-scan-flush eco2-four-state-reset \
+	  flat-timing-grades FLAT_TOP_NAME=sme_top_eco2 rebudget-table eco2-ports eco2-congestion \
+	  eco-clock-range ECO_SIGNOFF_RUN=$(BUILD)/signoff/sme_top_eco2 eco2-views
 
 # Port slack before each grade's rebudget (the first flat run of the
 # turned-memory floorplan, runs/flat_ports_before.csv, and the grade's first

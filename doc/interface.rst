@@ -162,7 +162,14 @@ engine, through two flip-flops at the top and two more in each partition.
 
 * The minimum reset pulse is 4 cycles of ``clk`` with the clock running.
 * While ``rst_n`` is low, ``s_left_tready``, ``s_right_tready`` and
-  ``m_depth_tvalid`` are low.
+  ``m_depth_tvalid`` are low. Each is driven by its own register
+  (``ready_q`` of each input unit, ``m_tvalid`` of the output unit), which
+  the synchronized reset clears as soon as ``rst_n`` falls, before the next
+  clock edge.
+* A simulation that starts with ``rst_n`` already low sees these three
+  outputs unknown up to the first rising edge of ``clk``, since no falling
+  edge of the reset has cleared their registers yet. From that edge on they
+  are low. In silicon they are low at all times while ``rst_n`` is low.
 * After the release, ``s_left_tready`` and ``s_right_tready`` rise no earlier
   than the third rising edge of ``clk``. A beat offered in the first cycle
   after the release is therefore held, not lost, and is accepted later.

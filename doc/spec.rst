@@ -829,3 +829,54 @@ change left without a load, and moves or resizes no start cell; 1,699 nets
 are routed again. These are the figures of the release run signoff-9,
 within the ECO's own targets of at most 990 cells added, 10 removed and
 2,500 nets routed again (``runs/eco.rst``).
+
+Handshake gates
+---------------
+
+``s_left_tready``, ``s_right_tready`` and ``m_depth_tvalid`` are driven
+by their registers: ``ready_q`` of each input unit and ``m_tvalid`` of the
+output unit. Up to release 2.1 each of the three was ANDed with the
+synchronized reset ``rst_sync_n``, for a simulation that starts with
+``rst_n`` already low. That gate changes no port at any clock edge, and in
+silicon at no time, because the same net clears each register
+asynchronously. It did put the whole reset buffer tree on the three output
+paths, so that any change of the tree's loads or of the spine's mean clock
+arrival moved the ports' timing. Release 2.2 takes the reset term out. The
+interface document gives the ports' values in reset and before the first
+clock edge of a simulation.
+
+The reference model is unchanged, since no port changes at a clock edge.
+
+ECO on release 2.1's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is a metal-only ECO on release 2.1's routed top: no cell is
+added, removed, moved or resized, and the filler stays. Releases 2.0 and
+2.1 keep their RTL, patches and scripts, so ``make`` still builds both
+routed tops byte for byte. The patch ``eco/handshake.patch`` is applied
+after the range gate's patches to a copy under ``build/eco2/src``. It sets
+the three ports to their registers in ``sme_top`` and adds the testbench's
+check of the handshakes half a cycle after each fall of ``rst_n``.
+``sme_reset_sync`` and the partition's files are not touched.
+
+#. ``scripts/eco_handshake.py`` writes the ECO's netlist from release 2.1's
+   final netlist. It follows each port back through its buffers and
+   inverters to the AND gate, finds the input whose buffer chain comes from
+   the reset synchronizer, and moves that input onto the net of the gate's
+   other input, whose chain comes from the port's register. The gate then
+   passes the register. One reset tree buffer, ``load_slew16304``, is left
+   without a load and stays in place.
+#. The patched RTL is synthesized with release 2.0's settings for the
+   sign-off's comparison, and the equivalence checker proves the written
+   netlist and the layout's final netlist equal to the RTL with both
+   patches.
+#. ``flow/eco2_stage.tcl`` loads release 2.1's routed top, makes the same
+   three pin moves, takes the wires off the six nets that they change, holds
+   the wires of every other net, the clock nets among them, and routes the
+   six nets globally and in detail. Nothing is repaired. The flow's final
+   report and GDS merge follow, into the flow variant ``eco2``.
+
+The ECO's own targets, which the sign-off's frozen check measures, are no
+cell added, removed, moved or resized and at most six nets routed again.
+The GDS equals release 2.1's on every layer below Metal1, contacts
+included, which ``make eco2-layers`` compares.

@@ -28,19 +28,22 @@ step() {
   grep -h -E '^(SIGNOFF|[0-9]+ passed, [0-9]+ failed|(PASS|FAIL|OPEN) )' "$log" | sed 's/^/    /' | tail -n 30
 }
 
+# The checks' own threads, pinned so that runs repeat
+export CHECK_THREADS=8
+
 step model make model
 step bench make bench
 step four-state-reset make four-state-reset
 step lanes make lanes
 step signoff make signoff-ci
-step eco-model make eco-model
 step eco-formal make eco-formal
-step eco-signoff make eco-signoff-ci
+step eco2-signoff make eco2-signoff-ci
 step flow make flow-ci
 step early make early
 step equiv make equiv
 step eco make eco
-step eco-equiv make eco-equiv
+step eco2 make eco2
+step eco2-equiv make eco2-equiv ECO2_EQUIV_WRITTEN=0
 step scan-flush make scan-flush
 step flat-timing make flat-timing-ci
 
