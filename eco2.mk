@@ -88,7 +88,10 @@ $(ECO2_BUILD)/stamps/finish.done: $(ECO2_BUILD)/stamps/route.done $(PART_VIEWS)
 	$(ECO2_FLOW) PARTITION_MODEL=views do-6_final.sdc do-6_report do-gds
 	@touch $@
 eco2-finish: $(ECO2_BUILD)/stamps/finish.done
-eco2: eco2-finish
+
+# The ECO's layout with the patched sources and their synthesis, which its
+# sign-off configurations read as the design and files.synth
+eco2: eco2-finish eco2-synth
 
 # Prove the ECO's netlist, as written and as the layout's final netlist,
 # equal to the RTL with both patches, the partition a black box. With
@@ -194,3 +197,20 @@ eco2-congestion: eco2
 eco2-signoff-ci: eco2-src
 	$(SIGNOFF) run signoff/sme_top_eco2.toml --only lock,design,bench --out $(BUILD)/signoff-ci/sme_top_eco2
 	$(SIGNOFF) run signoff/sme_top_eco2_180.toml --only lock,design --out $(BUILD)/signoff-ci/sme_top_eco2_180
+
+# The fall of each handshake, of its gate's inputs and of the last reset
+# pin of the unit behind it after rst_n falls, at the slow corner in the
+# flow's extraction, on release 2.1's layout and on the ECO's
+.PHONY: eco2-reset-ports
+eco2-reset-ports: $(ECO2_BUILD)/stamps/finish.done
+	@mkdir -p $(BUILD)/checks/reset_ports
+	@for results in $(ECO_RESULTS) $(ECO2_RESULTS); do \
+	  variant=$$(basename $$results); \
+	  RESET_PORTS_GATES="$$(awk 'NR > 1 { print $$1, $$2 }' $(ECO2_NETLIST)/moves.tsv)" \
+	  RESET_PORTS_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB) $(VIEWS)/sme_part_slow.lib" \
+	  RESET_PORTS_NETLIST=$$results/6_final.v RESET_PORTS_SPEF=$$results/6_final_slow.spef \
+	  RESET_PORTS_SDC=$(ROOT)/constraints/sme_top_func.sdc FLOW_SCAN_FREE=0 \
+	    $(TIMER_CMD) $(ROOT)/scripts/reset_ports.tcl > $(BUILD)/checks/reset_ports/$$variant.log 2>&1 \
+	    || { tail -3 $(BUILD)/checks/reset_ports/$$variant.log; exit 1; }; \
+	  echo "== $$variant"; grep '^reset_ports: ' $(BUILD)/checks/reset_ports/$$variant.log; \
+	done

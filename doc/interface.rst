@@ -162,20 +162,40 @@ engine, through two flip-flops at the top and two more in each partition.
 
 * The minimum reset pulse is 4 cycles of ``clk`` with the clock running.
 * While ``rst_n`` is low, ``s_left_tready``, ``s_right_tready`` and
-  ``m_depth_tvalid`` are low. Each is driven by its own register
+  ``m_depth_tvalid`` are low once the assertion delay in the table below
+  has passed since the fall. Each is driven by its own register
   (``ready_q`` of each input unit, ``m_tvalid`` of the output unit), which
-  the synchronized reset clears as soon as ``rst_n`` falls, before the next
-  clock edge.
-* A simulation that starts with ``rst_n`` already low sees these three
-  outputs unknown up to the first rising edge of ``clk``, since no falling
-  edge of the reset has cleared their registers yet. From that edge on they
-  are low. In silicon they are low at all times while ``rst_n`` is low.
+  the synchronized reset clears asynchronously. A handshake seen at a clock
+  edge within that delay belongs to the traffic that the reset aborts
+  (Stream source requirements).
+* A simulation that starts with ``rst_n`` already low shows these three
+  outputs at their registers' start values up to the first rising edge of
+  ``clk``: unknown in a four-state simulator, and either value in a
+  two-state one. They are low after that edge. With ``test_mode`` high the
+  synchronizer's bypass passes ``rst_n`` straight to the registers, and a
+  four-state simulation shows the outputs low from the start.
 * After the release, ``s_left_tready`` and ``s_right_tready`` rise no earlier
   than the third rising edge of ``clk``. A beat offered in the first cycle
   after the release is therefore held, not lost, and is accepted later.
 * A reset discards every row in progress, the pending and active
   configurations and every word not yet sent. Memory contents are not cleared,
   and no row of before the reset is ever sent after it.
+
+The assertion delays below are at the slow corner, with the constraints'
+loads and 5% derate, in the flow's extraction of release 2.2's layout
+(``make eco2-reset-ports``). At 155 MHz a fall of ``rst_n`` less than 5.72 ns
+before a rising edge can therefore leave a ``tready`` high at that edge
+while the input unit behind it is already in reset. Release 2.1's AND gates
+took the handshakes low from the reset tree, with each gate's input low
+1.3 to 1.9 ns sooner than its register's output is now.
+
+================== ========================== =========================================
+Output             Low after ``rst_n`` falls  Last reset pin of the unit behind it low
+================== ========================== =========================================
+``s_left_tready``  5.65 ns                    4.06 ns (``u_input_left``)
+``s_right_tready`` 5.72 ns                    4.38 ns (``u_input_right``)
+``m_depth_tvalid`` 4.01 ns                    3.71 ns (``u_output``)
+================== ========================== =========================================
 
 Partition ports
 ---------------

@@ -837,15 +837,18 @@ Handshake gates
 by their registers: ``ready_q`` of each input unit and ``m_tvalid`` of the
 output unit. Up to release 2.1 each of the three was ANDed with the
 synchronized reset ``rst_sync_n``, for a simulation that starts with
-``rst_n`` already low. That gate changes no port at any clock edge, and in
-silicon at no time, because the same net clears each register
-asynchronously. It did put the whole reset buffer tree on the three output
-paths, so that any change of the tree's loads or of the spine's mean clock
-arrival moved the ports' timing. Release 2.2 takes the reset term out. The
-interface document gives the ports' values in reset and before the first
-clock edge of a simulation.
+``rst_n`` already low. Because the same net clears each register
+asynchronously, the gate changes no port at a clock edge that comes after
+the reset has reached the registers. It did put the whole reset buffer tree
+on the three output paths, so that any change of the tree's loads or of the
+spine's mean clock arrival moved the ports' timing. Release 2.2 takes the
+reset term out. The handshakes then fall through their registers' clears,
+up to 5.72 ns after ``rst_n`` at the slow corner, where the gate took them
+low 1.3 to 1.9 ns sooner. The interface document gives these delays and the
+ports' values before the first clock edge of a simulation.
 
-The reference model is unchanged, since no port changes at a clock edge.
+The reference model is unchanged, since it has no delays and no port of it
+changes at a clock edge.
 
 ECO on release 2.1's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
