@@ -557,3 +557,167 @@ its configurations. Results name the trial or run that gave them.
      - 
      - Lint of both RTL copies.
      - Three, of kinds that release 2.0 has.
+
+Handshake ECO
+-------------
+
+Rows H1 to H5 come from the review of the plan for the handshake ECO after
+release 2.1, by two readers with the requirements and the plan only; its
+first version gated the ports with two new enable flip-flops, and the plan
+was rewritten with the fixes below. Rows K1 to K4 come from the review of
+the patch (``eco/handshake.patch``) and its ECO stage by one reader who had
+no part in them, with the requirements and the revised interface document,
+who measured the reset assertion on both layouts and ran the bench and
+scratch benches that start in reset. Row K5 comes from the simulations made
+for the argument of the new surviving mutant. Results name the trial or run that
+gave them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 22 20 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - H1
+     - ``sme_reset_sync`` is also the partition's synchronizer. A design
+       description that takes the partition from ``rtl/`` and a changed
+       synchronizer from the patched copy elaborates two bodies of one
+       module, so either the top loses its change or the partitions gain
+       flip-flops.
+     - high
+     - The patch changes the three port assignments of ``sme_top`` alone;
+       ``sme_reset_sync`` and every partition file are untouched.
+     - ``lock`` and ``design`` of both ECO configurations; the partition
+       rebuilt byte for byte in the release run.
+     - ``lock`` and ``design`` pass in both ECO configurations in signoff-10,
+       and the partition's routed DEF and netlist equal signoff-8's.
+   * - H2
+     - Port enable flip-flops never decide a port at a clock edge, since the
+       registers behind the ports are cleared by the same reset and first
+       load 1 on the edge on which an enable would rise, so mutants of the
+       enables survive every bench. The same holds for release 2.1's AND
+       with ``rst_sync_n``.
+     - high
+     - The reset term is dropped: each AND gate's reset input moves onto
+       the register's net, as a metal-only ECO. The interface document
+       states the ports before a simulation's first clock edge.
+     - The ECO's bench on the patched RTL and the ECO's netlist; equivalence
+       of the written and the final netlist with the patched RTL; the layer
+       comparison below Metal1.
+     - The bench passes 15 of 15 on the patched RTL and the gate simulation
+       24 of 24 on the synthesized and final netlists at both grades in
+       signoff-10; it fails with ``ready_q``'s reset tied high. Both
+       netlists are proved equal to the patched RTL, and the 10 layers below
+       Metal1 equal release 2.1's. See K1 for the silicon case.
+   * - H3
+     - The plan's budget left out the bypass stage and the east distance,
+       and a floor of +0.028 ns would have passed an east enable 0.6 ns of
+       wire away.
+     - medium
+     - No enable and no bypass; each of the three port paths must keep at
+       least 0.2 ns at 5.555 ns in flat timing and in the sign-off.
+     - Flat timing at both clocks; ``make eco2-ports`` with a floor of
+       0.2 ns at 5.555 ns in the flow's and the sign-off's extraction.
+     - Flat timing 828 of 828 at both clocks in signoff-10; the three paths
+       keep +0.888, +0.588 and +0.943 ns at 5.555 ns in the sign-off's
+       extraction and +0.876, +0.582 and +0.937 ns in the flow's.
+   * - H4
+     - Release 2.1 was called signed off at both grades while flat timing
+       missed at 5.555 ns, the ECO's route ceiling was set at release 2.1's
+       170 edges, and the sign-off's port check and flat timing disagree by
+       0.217 ns on one path.
+     - medium
+     - Release 2.1 is stated as not signed off at 180 MHz. The route
+       target stays no overflow, with 170 (15 and 24 for release 2.0) listed
+       as a miss; the gap is explained term by term (``runs/port_gap.rst``)
+       before either timer judges the ECO.
+     - ``signoff/pending``; ``make eco2-congestion``; both timers' figures
+       of the three paths side by side.
+     - Release 2.1 is stated as not signed off at 180 MHz in the README and
+       the release notes; 174 edges for the ECO (170, 15) in
+       ``signoff/pending``; the gap explained before the ECO was judged.
+   * - H5
+     - A new leaf buffer on a leaf's parent could break the fanout limit of
+       8 or delay every sink below it.
+     - low
+     - No clock sink or buffer is added; the frozen table keeps the clock
+       tree with no exception, and the stage holds every clock net's wires.
+     - The frozen check of both ECO configurations.
+     - The frozen check of both configurations passes in signoff-10 with no
+       exception (clock tree, placement and base layers unchanged).
+   * - K1
+     - In silicon the handshakes now fall after the logic behind them is in
+       reset. At the slow corner ``s_left_tready`` falls 5.65 ns after
+       ``rst_n`` where the last reset pin of ``u_input_left`` is low at
+       4.06 ns (5.72 and 4.38 ns on the right, 4.01 and 3.71 ns at the
+       output). Release 2.1's AND inputs on the reset tree fell 1.3 to
+       1.9 ns sooner. At 155 MHz, with ``rst_n`` falling 0.3 cycles after an
+       edge in mid-traffic, the next edge sees ``tready`` high with the input
+       unit in reset. The specification's and interface document's first
+       claims ("in silicon at no time", "low at all times") were wrong.
+     - medium
+     - None in the ECO, which the plan asks to take the reset tree off the
+       port paths with no cell added. The interface document gives the
+       assertion delays and states that a handshake seen within them belongs
+       to the traffic that the reset aborts, which the stream source
+       requirements already have the source drop. Open: the requirement that
+       no port accepts a transfer while the logic behind it is in reset
+       holds only after these delays.
+     - ``make eco2-reset-ports`` on release 2.1's and the ECO's layout (the
+       flow's extraction, slow corner, the constraints' loads and derates).
+       No bench can see it, since the simulations have no delays.
+     - Open. The figures are those of the release run's layout, which
+       equals trial e2-1.
+   * - K2
+     - A two-state simulation that starts with ``rst_n`` low shows the
+       registers' random start values at the first edge: with
+       ``test_mode`` at 1 and seed 1 release 2.1 gives 0, 0, 0 and release
+       2.2 gives 1, 1, 0 for the three ports. Release 2.1 was also high at
+       that edge with other seeds. Both are low from the second edge.
+     - low
+     - The specification no longer claims an equal port at every edge, and
+       the interface document states the start values up to the first edge.
+     - Scratch bench holding ``rst_n`` low from time 0, in Verilator with
+       seeds 1 to 8 in both modes.
+     - As stated; no project bench starts in reset.
+   * - K3
+     - With ``test_mode`` at 1 a four-state simulation that starts in reset
+       shows the three ports low from the start, not unknown.
+     - low
+     - The interface document says so.
+     - The same scratch bench in the four-state simulator.
+     - As stated.
+   * - K4
+     - The bench's new check runs half a cycle after each fall of ``rst_n``,
+       which for the first reset (at 0.25 cycles) is after the first rising
+       edge, so the bench README's "ahead of the next clock edge" is wrong
+       there. In zero-delay simulation it repeats the check at each edge: a
+       copy with ``ready_q`` reset at the clock edge fails both at the same
+       reset.
+     - low
+     - None in this release: the README line stands in the released patch
+       and is to be corrected with the next change of it. The check is kept,
+       since it fails a netlist whose handshake stays high in reset.
+     - The sign-off's gate simulation with ``u_input_left.ready_q``'s reset
+       tied high (``runs/eco2.rst``, "Bench").
+     - Both checks fail on that netlist from every start.
+   * - K5
+     - From a random start state in which ``u_reset_sync.stage2`` starts at
+       0, ``rst_sync_n`` is low from the start and the fall of ``rst_n``
+       gives it no edge, so the handshake registers keep their start values
+       up to the first rising edge. The bench checks the handshakes at that
+       edge and fails on release 2.2's RTL for some start values; release
+       2.1's AND held them low.
+     - low
+     - None in this release. The interface document allows the start values
+       up to the first edge; the bench's check in reset is to start once the
+       reset has acted, with the next change of the patch.
+     - Verilator runs of the 12 bench runs with random start values, made
+       while arguing mutant 18 of the ECO's run (``runs/eco2.rst``,
+       "Mutants").
+     - Open. The sign-off's bench and gate simulation, from three random
+       starts and from all ones, passed in signoff-10.

@@ -16,6 +16,13 @@ Each figure in this guide names the run it comes from:
 =========== ========= ============================================================
 Run         Commit    Content
 =========== ========= ============================================================
+signoff-10  464b79d   ``make signoff`` on a clean clone (release 2.2): release
+                      2.0's levels and the range gate ECO rebuilt byte for byte,
+                      the handshake ECO on that top, and the sign-off of
+                      ``sme_part``, ``sme_part_180``, ``sme_top_eco2`` and
+                      ``sme_top_eco2_180``, which all ended in SIGNOFF PASS
+                      (29, 29, 31 and 31 checks passed), with every own check
+                      on the handshake ECO's top passed at both clocks.
 signoff-9   57b9d4d   ``make signoff`` on a clean clone (release 2.1): release
                       2.0's levels rebuilt byte for byte, the range gate ECO on
                       its top, and the sign-off of ``sme_part``,
@@ -266,17 +273,22 @@ through one in each partition, so the release may come at any time in the
 functional mode. Inside the block every path from ``rst_n`` must arrive
 within 6.0 ns (``set_max_delay 6.0 -ignore_clock_latency``) and has no
 removal check. The flow's final report of signoff-8, which leaves
-``test_mode`` free, gives those paths 0.150 ns to spare at the slow corner,
+``test_mode`` free, gave those paths 0.150 ns to spare at the slow corner,
 on the test-mode bypass from ``rst_n`` through the synchronizer's bypass
-to ``s_left_tready``, whose output budget of 2.6 ns leaves 3.4 ns of the
-6.0 ns (1.150 ns in signoff-6). In the functional mode your chip need not
+and release 2.0's AND gate to ``s_left_tready``, whose output budget of
+2.6 ns leaves 3.4 ns of the 6.0 ns (1.150 ns in signoff-6). Release 2.2 has
+no such path to a port: the handshakes come from registers, which ``rst_n``
+clears through their reset pins. In the functional mode your chip need not
 time ``rst_n`` against ``clk``.
 
 The streams must behave as follows around a reset (interface document,
 "Reset" and "Stream source requirements"):
 
 * While ``rst_n`` is low, ``s_left_tready``, ``s_right_tready`` and
-  ``m_depth_tvalid`` are low, and the DMA must abort both input streams.
+  ``m_depth_tvalid`` are low once their assertion delay has passed (up to
+  5.72 ns at the slow corner, interface document, "Reset"), and the DMA must
+  abort both input streams. A handshake that it sees within that delay
+  belongs to the traffic that the reset aborts.
 * After the release the DMA must restart both views at the first beat of
   the same frame. Each view discards beats until its first beat with
   ``tuser[0]``.
@@ -375,6 +387,31 @@ with ``scan_en`` low, and raises ``scan_en`` 50 ns before the first shift
 edge, so two rising edges and 105 ns lie between the release and the first
 shift edge. Leave at least as much on your tester.
 
+Handshake ECO (release 2.2)
+---------------------------
+
+Release 2.2 drives ``s_left_tready``, ``s_right_tready`` and
+``m_depth_tvalid`` straight from their registers, as a metal-only ECO on
+release 2.1's layout: three gate inputs move off the reset tree, no cell
+is added, removed, moved or resized, and six nets are routed again. The
+function at every clock edge, the ports, pins, scan chains and the clock
+tree are release 2.1's. For your chip:
+
+* Every output keeps its whole budget at both grades. Flat timing of the
+  release run signoff-10 passes with no miss, and the layout tool's timer on
+  the sign-off's extraction gives ``s_left_tready`` +1.784 ns of slack at
+  6.451 ns and +0.888 ns at 5.555 ns against its 2.6 ns output budget,
+  where release 2.1 left you 2.476 ns of it at 180 MHz (see Flat timing).
+* The three handshakes fall through their registers' clears after ``rst_n``
+  falls, up to 5.72 ns later at the slow corner, 1.3 to 1.9 ns later than
+  in release 2.1 (interface document, "Reset"). A handshake that your
+  logic sees within that time after asserting ``rst_n`` belongs to traffic
+  that the reset aborts: have your DMA drop it, as the stream source
+  requirements ask.
+* Take release 2.2's views. Their insertion delays equal release 2.1's
+  (2.727, 1.763 and 1.236 ns at the slow, typical and fast corners), and the
+  three handshakes' arcs start at their registers (see Views).
+
 Views
 -----
 
@@ -382,10 +419,11 @@ You take ``sme_top`` as a hardened block. ``make views`` builds its hand-off
 views from the routed top that the sign-off passed, into
 ``build/sme_top/views``. It reads four sign-off runs (``build/signoff/NAME``
 for ``sme_top``, ``sme_part``, ``sme_top_180`` and ``sme_part_180``) and the
-top's flow results. For release 2.1, ``make signoff`` ends with ``make
-eco-views``, the same target on the ECO'd top: it reads the runs of
-``sme_top_eco`` and ``sme_top_eco_180`` in place of the top's two and the
-flow variant ``eco``, and the views below are built that way. It stops unless every run ended in SIGNOFF PASS, the flow's GDS
+top's flow results. For release 2.2, ``make signoff`` ends with ``make
+eco2-views``, the same target on the handshake ECO's top: it reads the runs
+of ``sme_top_eco2`` and ``sme_top_eco2_180`` in place of the top's two and
+the flow variant ``eco2``, and the views below are built that way (release
+2.1's ``make eco-views`` read ``sme_top_eco`` and ``sme_top_eco_180``). It stops unless every run ended in SIGNOFF PASS, the flow's GDS
 and DEF are the files that both top runs read, and the runs of both grades
 exported the same netlists. The views are built beside the folder and
 replace it only once every check below has passed. On the layouts of
@@ -426,11 +464,11 @@ sign-off runs of its grade:
 ============ ============ ============================ ========================== ============================
 Mode         ``clk``      Constraints                  Sign-off runs              Models
 ============ ============ ============================ ========================== ============================
-``func``     6.451 ns     ``sme_top_func.sdc``         ``sme_top_eco``,           ``sme_top_CORNER.lib``
+``func``     6.451 ns     ``sme_top_func.sdc``         ``sme_top_eco2``,          ``sme_top_CORNER.lib``
                                                        ``sme_part``
-``func_180`` 5.555 ns     ``sme_top_180_func.sdc``     ``sme_top_eco_180``,       ``sme_top_180_CORNER.lib``
+``func_180`` 5.555 ns     ``sme_top_180_func.sdc``     ``sme_top_eco2_180``,      ``sme_top_180_CORNER.lib``
                                                        ``sme_part_180``
-``shift``    50 ns        ``sme_top_shift.sdc``        ``sme_top_eco``,           ``sme_top_shift_CORNER.lib``
+``shift``    50 ns        ``sme_top_shift.sdc``        ``sme_top_eco2``,          ``sme_top_shift_CORNER.lib``
                                                        ``sme_part``
 ============ ============ ============================ ========================== ============================
 
@@ -934,60 +972,38 @@ File                                          Content
                                               delay over the four instances, with its budget
 ============================================= ===============================================
 
-These lines come from the flat timing of signoff-9 at 180 MHz, on the
-ECO'd top, one block for each mode and corner. At 155 MHz the functional
-setup is +0.772 ns on the same path and the rest equals these lines:
+These lines come from the flat timing of signoff-10 at 180 MHz, on the
+handshake ECO's top, one block for each mode and corner. At 155 MHz the
+functional setup is +0.903 ns on the same path and the rest equals these
+lines:
 
 .. code-block:: text
 
-   func slow setup: worst slack -0.124 ns, TNS -0.124 ns, 1 failing endpoints
-   func slow setup:     -0.124  u_reset_sync.stage2$_DFF_PN0_/Q -> s_left_tready (inside top)
-   func slow setup:      0.007  u_norm_right.g_divider[4].u_divider.low_a[4]$_DFF_P_/Q -> u_norm_right.g_divider[4].u_divider.rem_b[6]$_DFF_P_/D (inside top)
-   func slow setup:   scan          0.720  u_part_nw: scan_lockup_3/Q -> u_part_nw/u_drain.div_edge[5]$_DFF_P_/SCD
-
-.. code-block:: text
-
+   func slow setup: worst slack 0.007 ns, TNS 0.000 ns, 0 failing endpoints
    func fast hold: worst slack 0.028 ns, TNS 0.000 ns, 0 failing endpoints
-   func fast hold:      0.028  u_part_sw/u_rowbuf.right_write_data[17]$_DFF_P_/Q -> u_part_sw/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[17] (inside u_part_sw)
-   func fast hold:   res           0.319  u_part_ne: u_part_ne/u_drain.res_data[11]$_DFF_P_/Q -> u_output.near_data[107]$_DFF_P_/D
-
-.. code-block:: text
-
    shift slow setup: worst slack 13.388 ns, TNS 0.000 ns, 0 failing endpoints
-   shift slow setup:     13.388  u_dispatch.west_right_addr[1]$_DFFE_PP_/Q -> scan_lockup_0/D (inside top)
-
-.. code-block:: text
-
    shift fast hold: worst slack 0.028 ns, TNS 0.000 ns, 0 failing endpoints
-   shift fast hold:      0.028  u_part_sw/u_rowbuf.right_write_data[17]$_DFF_P_/Q -> u_part_sw/u_rowbuf.u_right.g_bank[1].u_mem.u_macro/A_DIN[17] (inside u_part_sw)
-   shift fast hold:   dsp_left      0.383  u_part_nw: u_dispatch.west_left_addr[2]$_DFFE_PP_/Q -> u_part_nw/u_rowbuf.left_write_addr[2]$_DFF_P_/D
 
-The functional setup path is the reset synchronizer's output to
-``s_left_tready`` against that port's 2.6 ns output budget. Flat timing
-gives it -0.124 ns at 5.555 ns on the ECO'd top (+0.028 ns on release
-2.0's), the sign-off with the partitions as views +0.093 ns. The ECO's new
-wires load the clock trunks beside the output corner, the spine's mean
-arrival moves 0.012 ns, and the register nearest that mean, from which the
-constraints count the ports, is now below the right normalizer's clock
-gate, so the output path shares less of its clock path with it. The miss
-stands in ``signoff/pending`` (``flat-timing-setup-func``), so the run
-reports it as known and does not fail. For your chip it means that at
-180 MHz and the slow corner ``s_left_tready`` leaves your logic 2.476 ns
-from the pin to its capturing register, 0.124 ns less than the port's
-output budget of 2.6 ns; at 155 MHz it keeps the whole budget. The
-timing model's clock to output of ``s_left_tready`` equals flat timing's
-within 0.02 ns (see Views), so a chip timed with the model sees the late
-arrival. The worst hold is inside each partition, at the
-row buffer's write data into its memory, which the partition's own sign-off
-gives +0.025 ns.
+The worst functional setup path is inside the right normalizer's divider
+(``u_norm_right.g_divider[4].u_divider.low_a[4]`` to ``rem_b[6]``), which
+the range gate routed again. In release 2.1 flat timing missed by 0.124 ns
+at 5.555 ns on ``u_reset_sync.stage2`` to ``s_left_tready``, whose path ran
+through the reset buffer tree; release 2.2 starts that output at its own
+register, and every output keeps its whole budget at both grades. The
+layout tool's timer on the sign-off's extraction gives the three handshakes
++0.888, +0.588 and +0.943 ns at 5.555 ns (``make eco2-ports``). The
+sign-off's own port check counts from the late arrival at its reference
+register, with no pessimism removed, and reads such paths higher than flat
+timing does (0.217 ns on release 2.1's path, ``runs/port_gap.rst``). The
+worst hold is inside each partition, at the row buffer's write data into
+its memory, which the partition's own sign-off gives +0.025 ns.
 
-Apart from that path the whole block meets setup and hold in both modes,
-and every partition port has a path with positive slack, except ``rst_n``
-in the shift mode, which case analysis holds at 1 in all four instances:
+The whole block meets setup and hold in both modes, and every partition
+port has a path with positive slack, except ``rst_n`` in the shift mode,
+which case analysis holds at 1 in all four instances:
 
 .. code-block:: text
 
-   KNOWN flat-timing-setup-func: -0.124 (pending: -0.124 ns at 5.555 ns on u_reset_sync.stage2 to s_left_tready ...)
    held by case analysis in shift setup, in all four instances: rst_n 1, scan_en 1, test_mode 1
    HELD flat-timing-setup-shift-rst_n: every port of the group held by case analysis in all four instances
    828 passed, 0 failed, 2 held

@@ -1,10 +1,107 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 is commit 464b79d. It takes the reset tree off the three
+handshake outputs of release 2.1's routed top, as a metal-only ECO, which
+closes flat timing at 180 MHz. Releases 2.0's and 2.1's RTL, patches,
+synthesis, flow, constraints, budget tables and the range gate's stage stay
+as they are, and ``make`` still builds both routed tops. ``make signoff``
+ran once on a clean clone of it (run signoff-10, 187 minutes): it rebuilt
+release 2.0's levels and the range gate ECO and found their routed DEFs and
+netlists byte for byte signoff-8's and signoff-9's, ran the handshake ECO,
+ran the whole sign-off command on ``sme_part``, ``sme_part_180``,
+``sme_top_eco2`` and ``sme_top_eco2_180``, which all ended in SIGNOFF PASS,
+and then every own check on the handshake ECO's top at both clocks, which
+all passed. A first run of 4993eab was stopped when both top runs failed
+their design group: ``make eco2`` did not build the patched sources or their
+synthesis, which 464b79d adds. The commit after 464b79d adds the run's
+records and changes no step of ``make`` or ``make signoff``.
+
+Changes since 2.1:
+
+* ``s_left_tready``, ``s_right_tready`` and ``m_depth_tvalid`` are driven
+  by their registers, without the AND with the synchronized reset
+  (specification, "Handshake gates"). The function at every clock edge is
+  unchanged. The three fall through their registers' clears after ``rst_n``,
+  up to 5.72 ns at the slow corner, 1.3 to 1.9 ns later than in release 2.1
+  (interface document, "Reset").
+* The patch ``eco/handshake.patch``, applied after the range gate's, with the
+  bench's check of the three half a cycle after each fall of ``rst_n``.
+* The ECO (``make eco2``, ``runs/eco2.rst``): its netlist is written from
+  release 2.1's by moving three gate inputs off the reset tree, and the stage
+  makes the same moves on release 2.1's routed database, holds every other
+  net's wires and routes the six changed nets. No cell is added, removed,
+  moved or resized, and the layers below Metal1 equal release 2.1's.
+* Two sign-off configurations, ``sme_top_eco2`` and ``sme_top_eco2_180``,
+  with the locked limits of the range gate's, a frozen table from release
+  2.1's routed top with no exception, and the ECO's own targets (no cell
+  changed, at most six nets routed again).
+* ``make signoff`` signs off the partition and the handshake ECO's top at
+  both grades, checks both rebuilt tops against their releases (``make
+  start-check``, ``make range-check``), and runs every own check on the new
+  top, the layer comparison, the three port paths in both extractions and
+  the global-route count among them. CI runs the handshake ECO's stage, proof
+  and sign-off groups, where the range gate's model tests, bench run and
+  proof were.
+* Records: the 0.217 ns between flat timing and the sign-off's port check on
+  release 2.1 explained (``runs/port_gap.rst``); release 2.1 stated as not
+  signed off at 180 MHz; its global-route overflow listed in
+  ``signoff/pending``.
+
+Sign-off of the release run:
+
+* ``sme_part`` and ``sme_part_180``: SIGNOFF PASS, 29 checks passed each,
+  with release 2.0's figures (setup +0.144 and +0.262 ns, hold +0.025 ns).
+* ``sme_top_eco2``: SIGNOFF PASS, 31 checks passed, the frozen check with no
+  exception and the ECO's targets included (0 cells added, removed, moved
+  or resized, 6 nets routed again), setup +0.903 ns, hold +0.077 ns,
+  static drop 0.20%, 272.1 mW.
+* ``sme_top_eco2_180``: SIGNOFF PASS, 31 checks passed (setup +0.007 ns,
+  hold +0.077 ns, static drop 0.23%, 316.0 mW, 110.8 frames a second).
+* Own checks: both rebuilt tops equal to their releases, equivalence 2 of 2
+  and the ECO's 2 of 2 (written and final netlist), the compare register's
+  proof, the layers below Metal1 equal (10 of 10), scan flush 10 of 10,
+  four-state reset 11 of 11, flat timing 828 of 828 at 155 MHz (setup
+  +0.903 ns) and 828 of 828 at 180 MHz (setup +0.007 ns) with no pending
+  row, all 794 port budget checks within at each clock, both rebudget
+  tables with no negative slack, the three handshake paths at +0.888,
+  +0.588 and +0.943 ns at 5.555 ns in the sign-off's extraction (6 of 6
+  port path runs), the global-route count (174 edges, listed), the range
+  gate's sinks within the clock range at 3 of 3 corners, and the views with
+  all 11 checks passed.
+
+Releases 2.1 and 2.0 stay buildable: the release run rebuilt their routed
+tops byte for byte, and ``make eco`` on a clean clone of 57b9d4d gave
+release 2.1's routed DEF and netlist of the range gate top, and the routed
+DEFs and netlists of release 2.0's levels, byte for byte
+(``runs/signoff.rst``).
+
+What stays open:
+
+* The handshakes fall 1.3 to 1.9 ns later after ``rst_n`` than in release
+  2.1, after the logic behind them is in reset, so a clock edge in that
+  window sees ``tready`` high (review row K1). The interface document gives
+  the delays.
+* The bench's check at the first clock edge in reset can fail from a random
+  start in which the reset synchronizer starts at 0 (review row K5,
+  ``runs/eco2.rst``).
+* The top's global-route overflow from placement: 174 edges (170 in
+  release 2.1, 15 in release 2.0); the target is none.
+* Setup at 180 MHz is +0.007 ns on the right normalizer's divider.
+* Carried: the flow's route check of release 2.0's top (-0.070 ns), the
+  test-mode reset release timed by no sign-off mode, and surviving mutants
+  argued equivalent (nine now).
+
 Release 2.1
 -----------
 
-Release 2.1 is commit 57b9d4d. It adds the range gate, ``disp_min``
+Release 2.1 is commit 57b9d4d. It is signed off at 155 MHz and not at
+180 MHz: all four sign-off configurations passed, but the project's flat
+timing missed by 0.124 ns at 5.555 ns (What stays open, below). An earlier
+version of this entry called it signed off at both grades. It adds the range gate, ``disp_min``
 (interface document, "Configuration beats"), as a functional ECO on release
 2.0's routed top. Release 2.0's RTL, synthesis, floorplan, flow, constraints,
 budget tables, partition and its four instances stay as they are, and

@@ -56,6 +56,9 @@ signoff-8   a21466f  sme_top   sign-off   +0.100  0       +0.077   24        0  
 eco-12      bf2f081  sme_top   sign-off   +0.007  0       +0.077   n/a       n/a   6.990
 signoff-9   57b9d4d  sme_part  sign-off   +0.262  0       +0.025   2         0     1.322
 signoff-9   57b9d4d  sme_top   sign-off   +0.007  0       +0.077   170 **    0     6.990
+e2-1        4993eab  sme_top   sign-off   +0.007  0       +0.077   174 **    0     6.990
+signoff-10  464b79d  sme_part  sign-off   +0.262  0       +0.025   2         0     1.322
+signoff-10  464b79d  sme_top   sign-off   +0.007  0       +0.077   174 **    0     6.990
 =========== ======== ========= ========== ======= ======= ======== ========= ===== ==========
 
 \* Hold at the memory pins before the memory clock branch exists (slow corner).
@@ -63,6 +66,13 @@ signoff-9   57b9d4d  sme_top   sign-off   +0.007  0       +0.077   170 **    0  
 \** The ECO'd top routed again globally from its placement alone (``make
 eco-congestion``), where release 2.0's top gives 15; the ECO's own
 incremental route counts only the nets it reroutes.
+
+e2-1 and signoff-10's top are the handshake ECO on signoff-9's top
+(``eco2.rst``), with the sign-off's figures of ``sme_top_eco2_180`` at
+5.555 ns; e2-1's come from its quick sign-off run, whose DRC was not judged,
+and signoff-10 is the release run of release 2.2, whose layouts equal
+e2-1's. The ECO's own route changed six nets and ended with no router
+violation; its overflow is counted from placement as for signoff-9.
 
 eco-12 and signoff-9's top are the range gate ECO on signoff-8's top
 (``eco.rst``), with the sign-off's figures of ``sme_top_eco_180`` at

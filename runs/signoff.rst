@@ -1,6 +1,315 @@
 Sign-off runs
 =============
 
+Run signoff-10 is ``make signoff`` on a clean clone of commit 464b79d,
+release 2.2: the handshake ECO on release 2.1's layout. It rebuilt release
+2.0's levels to GDS and the range gate ECO on that top, whose routed DEFs
+and netlists ``make start-check`` and ``make range-check`` found byte for
+byte signoff-8's and signoff-9's, ran the handshake ECO (``make eco2``),
+ran the whole sign-off command on the partition's two configurations side
+by side and then on the handshake ECO's two, on seven cores each and each
+with ``--record`` (figures in ``runs/signoff.csv``), and then the project's
+own checks on the new top at both clocks. The run took 187 minutes, from
+00:59 to 04:05, and ended with every step passed. Beside it ran, by hand, the
+rebuild of release 2.1 from its own commit and the antenna probe, both
+below. The handshake ECO's layout is that of trial e2-1: its routed DEF and
+netlist are byte for byte e2-1's (``runs/eco2.rst``).
+
+A first run of 4993eab, started at 23:29, was stopped at 00:58: both top
+runs failed their design group, since ``make eco2`` had built neither the
+patched sources that the ECO's design description names nor their
+synthesis. 464b79d makes ``make eco2`` build both.
+
+================ =============================== ================= ========= ======
+Configuration    Verdict                         Setup / hold (ns) Power     Drop
+================ =============================== ================= ========= ======
+sme_part         SIGNOFF PASS, 29 checks passed  +0.144 / +0.025   60.3 mW   0.15%
+sme_part_180     SIGNOFF PASS, 29 checks passed  +0.262 / +0.025   70.0 mW   0.18%
+sme_top_eco2     SIGNOFF PASS, 31 checks passed  +0.903 / +0.077   272.1 mW  0.20%
+sme_top_eco2_180 SIGNOFF PASS, 31 checks passed  +0.007 / +0.077   316.0 mW  0.23%
+================ =============================== ================= ========= ======
+
+Setup is the functional mode's at the slow corner and hold the worst of
+both modes at the fast corner; the drop is the larger of ``VDD`` and
+``VSS``. The partition's figures equal signoff-8's and signoff-9's, on the
+same layout, and the top's equal signoff-9's to the digits given.
+``sme_top_eco2_180`` gives 110.8 frames a second against its goal of at
+least 108, at 8.2632 cycles a pixel.
+
+Partition, 155 MHz
+------------------
+
+``signoff run signoff/sme_part.toml --record``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    6 of 6 items passed, 18 s
+   PASS  antenna      1 of 1 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 88 s
+   PASS  placement    3 of 3 items passed, 90 s
+   PASS  coverage     3 of 3 items passed, 96 s
+   PASS  grid         7 of 7 items passed, 100 s
+   PASS  crossings    3 of 3 items passed, 126 s
+   PASS  parasitics   3 of 3 items passed, 137 s
+   PASS  electrical   19 of 19 items passed, 137 s
+   PASS  slack        42 of 42 items passed, 139 s
+   PASS  corners      12 of 12 items passed, 139 s
+   PASS  bench        14 of 14 items passed, 203 s
+   PASS  macros       7 of 7 items passed, 298 s
+   PASS  routing      6 of 6 items passed, 352 s
+   PASS  exceptions   3 of 3 items passed, 464 s
+   PASS  clocks       10 of 10 items passed, 464 s
+   PASS  constrained  19 of 19 items passed, 464 s
+   PASS  sdc          20 of 20 items passed, 465 s
+   PASS  power        3 of 3 items passed, 547 s
+   PASS  rtl          7 of 7 items passed, 602 s
+   PASS  lvs          10 of 10 items passed, 645 s
+   PASS  gatesim      22 of 22 items passed, 650 s
+   PASS  ir           2 of 2 items passed, 655 s
+   PASS  mutants      2 of 2 items passed, 814 s
+   PASS  drc          3 of 3 items passed, 1820 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sme_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Partition, 180 MHz
+------------------
+
+``signoff run signoff/sme_part_180.toml --record``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    6 of 6 items passed, 19 s
+   PASS  crossings    3 of 3 items passed, 76 s
+   PASS  equiv        6 of 6 items passed, 84 s
+   PASS  placement    3 of 3 items passed, 88 s
+   PASS  antenna      1 of 1 items passed, 97 s
+   PASS  coverage     3 of 3 items passed, 113 s
+   PASS  parasitics   3 of 3 items passed, 200 s
+   PASS  bench        14 of 14 items passed, 200 s
+   PASS  electrical   19 of 19 items passed, 200 s
+   PASS  slack        42 of 42 items passed, 202 s
+   PASS  corners      12 of 12 items passed, 202 s
+   PASS  grid         7 of 7 items passed, 249 s
+   PASS  exceptions   3 of 3 items passed, 326 s
+   PASS  constrained  19 of 19 items passed, 326 s
+   PASS  clocks       10 of 10 items passed, 327 s
+   PASS  sdc          20 of 20 items passed, 332 s
+   PASS  power        3 of 3 items passed, 402 s
+   PASS  macros       7 of 7 items passed, 441 s
+   PASS  ir           2 of 2 items passed, 512 s
+   PASS  rtl          7 of 7 items passed, 533 s
+   PASS  routing      6 of 6 items passed, 649 s
+   PASS  gatesim      22 of 22 items passed, 680 s
+   PASS  lvs          10 of 10 items passed, 686 s
+   PASS  mutants      2 of 2 items passed, 850 s
+   PASS  drc          3 of 3 items passed, 1850 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sme_part_180: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Handshake ECO's top, 155 MHz
+----------------------------
+
+``signoff run signoff/sme_top_eco2.toml --record``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  bench        15 of 15 items passed, 49 s
+   PASS  antenna      1 of 1 items passed, 120 s
+   PASS  placement    3 of 3 items passed, 122 s
+   PASS  grid         7 of 7 items passed, 143 s
+   PASS  crossings    3 of 3 items passed, 150 s
+   PASS  parasitics   3 of 3 items passed, 180 s
+   PASS  electrical   19 of 19 items passed, 180 s
+   PASS  equiv        6 of 6 items passed, 180 s
+   PASS  slack        42 of 42 items passed, 184 s
+   PASS  corners      12 of 12 items passed, 187 s
+   PASS  macros       11 of 11 items passed, 192 s
+   PASS  coverage     3 of 3 items passed, 255 s
+   PASS  constrained  19 of 19 items passed, 308 s
+   PASS  exceptions   3 of 3 items passed, 309 s
+   PASS  clocks       10 of 10 items passed, 309 s
+   PASS  sdc          20 of 20 items passed, 310 s
+   PASS  frozen       7 of 7 items passed, 393 s
+   PASS  routing      6 of 6 items passed, 599 s
+   PASS  power        3 of 3 items passed, 628 s
+   PASS  gatesim      24 of 24 items passed, 630 s
+   PASS  rtl          7 of 7 items passed, 776 s
+   PASS  ir           2 of 2 items passed, 823 s
+   PASS  mutants      2 of 2 items passed, 1110 s
+   PASS  lvs          11 of 11 items passed, 1158 s
+   PASS  drc          3 of 3 items passed, 7394 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sme_top_eco2: 31 passed; not applicable: rebuilt, faults, record
+
+Handshake ECO's top, 180 MHz
+----------------------------
+
+``signoff run signoff/sme_top_eco2_180.toml --record``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  bench        15 of 15 items passed, 35 s
+   PASS  antenna      1 of 1 items passed, 102 s
+   PASS  placement    3 of 3 items passed, 116 s
+   PASS  grid         7 of 7 items passed, 139 s
+   PASS  crossings    3 of 3 items passed, 142 s
+   PASS  parasitics   3 of 3 items passed, 151 s
+   PASS  electrical   19 of 19 items passed, 156 s
+   PASS  slack        42 of 42 items passed, 159 s
+   PASS  corners      12 of 12 items passed, 163 s
+   PASS  equiv        6 of 6 items passed, 181 s
+   PASS  coverage     3 of 3 items passed, 188 s
+   PASS  macros       11 of 11 items passed, 202 s
+   PASS  clocks       10 of 10 items passed, 257 s
+   PASS  constrained  19 of 19 items passed, 258 s
+   PASS  exceptions   3 of 3 items passed, 260 s
+   PASS  sdc          20 of 20 items passed, 262 s
+   PASS  frozen       7 of 7 items passed, 316 s
+   PASS  power        3 of 3 items passed, 482 s
+   PASS  routing      6 of 6 items passed, 631 s
+   PASS  gatesim      24 of 24 items passed, 635 s
+   PASS  ir           2 of 2 items passed, 786 s
+   PASS  rtl          7 of 7 items passed, 794 s
+   PASS  lvs          11 of 11 items passed, 1139 s
+   PASS  mutants      2 of 2 items passed, 1183 s
+   PASS  drc          3 of 3 items passed, 7114 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sme_top_eco2_180: 31 passed; not applicable: rebuilt, faults, record
+
+The frozen check compares the top with release 2.1's routed top
+(``[frozen]`` of both configurations) and finds no change of ports, pins,
+pin order, outline, clock tree, placement or base layers, with no
+exception listed, and the goals check holds the ECO's own targets:
+
+.. code-block:: text
+
+   goals cells_added      0 (at most 0)
+   goals cells_removed    0 (at most 0)
+   goals cells_moved      0 (at most 0)
+   goals cells_resized    0 (at most 0)
+   goals nets_rerouted    6 (at most 6)
+
+The worst register path at both grades is still the right normalizer's
+divider (+0.903 ns at 6.451 ns, +0.007 ns at 5.555 ns). Both mutants checks
+leave six survivors (86.7% of all mutants caught, 90% of the control ones):
+the five of signoff-9, argued in ``tb/README.rst``, and number 18, which
+inverts ``test_mode`` in the top's ``test_enable`` and is argued equivalent
+in ``runs/eco2.rst`` ("Mutants"):
+
+.. code-block:: text
+
+   note: survivor 13 (all): rtl/sme_part_rowbuf.sv:30: u_part_sw.u_rowbuf.right_write is never reset
+   note: survivor 16 (all): rtl/sme_part.sv:83: u_part_ne.u_reset_sync.test_mode inverted in 'scan_en | test_mode', ...
+   note: survivor 17 (all): rtl/sme_clock_gate.sv:10: u_part_sw.g_lane_gate[0].u_gate.test_enable stuck at 1 at pin SCE ...
+   note: survivor 18 (all): .../eco2/src/rtl/sme_top.sv:105: u_part_ne.u_reset_sync.test_mode inverted in 'scan_en | test_mode', in the logic of u_norm_left.u_gate.test_enable
+   note: survivor 92 (control): rtl/sme_part.sv:87: '~rst_sync_n' stuck at 1 in 'part_enable | ~rst_sync_n', ...
+   note: survivor 109 (control): .../eco2/src/rtl/sme_dispatch.sv:143: 'pending[target]' stuck at 0 in '!pending[target]', ...
+
+Own checks
+----------
+
+.. code-block:: text
+
+   start-check: the rebuilt start equals release 2.0's layouts (signoff-8)
+   range-check: the rebuilt range gate layout equals release 2.1's (signoff-9)
+   equiv sme_part: EQUIVALENT, proof 21 s, 27 s in all
+   equiv sme_top: EQUIVALENT, proof 197 s, 208 s in all
+   equiv: 2 passed, 0 failed
+   equiv sme_top (written netlist): EQUIVALENT, proof 160 s, 168 s in all
+   equiv sme_top (6_final.v of eco2): EQUIVALENT, proof 161 s, 169 s in all
+   eco2-equiv: 2 passed, 0 failed
+   SBY  3:51:07 [rules] DONE (PASS, rc=0)
+   PASS layer_compare: 10 layers below Metal1 equal
+   PASS sme_top chain 3: length expected 2615, seen 2615
+   PASS sme_top chain 5: length expected 2649, seen 2649
+   scan flush: 10 passed, 0 failed
+   four-state reset: 11 passed, 0 failed
+   flat timing, 155 MHz: 828 passed, 0 failed, 2 held (func setup +0.903, hold +0.028; shift setup +13.388, hold +0.028 ns)
+   flat timing, 180 MHz: 828 passed, 0 failed, 2 held (func setup +0.007, hold +0.028; shift setup +13.388, hold +0.028 ns)
+   partition ports against their budgets: 794 of 794 port checks within at each clock, worst instance
+   eco2_signoff_180 at sme_top_180_func, floor 0.2 ns
+   port_paths: s_left_tready   from u_input_left.ready_q$_DFF_PP0_/Q         +0.888 ns
+   port_paths: s_right_tready  from u_input_right.ready_q$_DFF_PP0_/Q        +0.588 ns
+   port_paths: m_depth_tvalid  from u_output.m_tvalid$_DFFE_PP0P_/Q          +0.943 ns
+   eco2-ports: 6 passed, 0 failed
+   eco2-congestion base: global_route_overflow_edges 15
+   eco2-congestion eco: global_route_overflow_edges 170
+   eco2-congestion eco2: global_route_overflow_edges 174
+   eco-clock-range: 3 passed, 0 failed
+   views signed: 10 passed, 0 failed
+   top-views-check: 11 passed, 0 failed
+
+The flat timing lines are each clock's summary, condensed; the equivalence
+lines of the ECO are labelled here, the run prints them as ``equiv
+sme_top``. Flat timing's worst setup at both clocks is now the right
+normalizer's divider (+0.903 and +0.007 ns); the handshake that missed in
+signoff-9 keeps +0.888 ns at 5.555 ns (``runs/eco2.rst``, "Port paths").
+The views' insertion delays are 2.727, 1.763 and 1.236 ns at the slow,
+typical and fast corners, release 2.1's. The rebudget tables are rewritten
+by the run (``runs/rebudget.rst``, ``runs/rebudget_180.rst``), with no
+negative slack after.
+
+Release 2.1 from its own commit
+-------------------------------
+
+``make eco`` on a clean clone of 57b9d4d, release 2.1, run beside the
+release run with the same thread count, gave the range gate top's routed
+DEF and netlist of ``eco/range.sha256`` (signoff-9's) and release 2.0's
+routed DEFs and netlists of ``eco/start.sha256`` (signoff-8's):
+
+.. code-block:: text
+
+   build/sme_top/results/ihp-sg13g2/sme_top/eco/6_final.def: OK
+   build/sme_top/results/ihp-sg13g2/sme_top/eco/6_final.v: OK
+   build/sme_part/results/ihp-sg13g2/sme_part/base/6_final.def: OK
+   build/sme_part/results/ihp-sg13g2/sme_part/base/6_final.v: OK
+   build/sme_top/results/ihp-sg13g2/sme_top/base/6_final.def: OK
+   build/sme_top/results/ihp-sg13g2/sme_top/base/6_final.v: OK
+
+Antenna probe
+-------------
+
+The project's antenna probe, the kit's antenna deck with its diode
+exemption taken out as the sign-off command's notes describe, ran by hand
+on the handshake ECO's flow GDS of this run (``6_final.gds`` of the flow
+variant ``eco2``, 25 minutes on one thread) and gave no marker, as on
+signoff-9's GDS. It is not part of ``make signoff``.
+
+Signoff-9
+---------
+
 Run signoff-9 is ``make signoff`` on a clean clone of commit 57b9d4d,
 release 2.1: the range gate ECO on release 2.0's layout. It rebuilt release
 2.0's levels to GDS, whose routed DEFs and netlists ``make start-check``
@@ -34,7 +343,7 @@ at 180 MHz). ``sme_top_eco_180`` gives 110.8 frames a second against its
 goal of at least 108, at 8.2632 cycles a pixel.
 
 Partition, 155 MHz
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/sme_part.toml --record``:
 
@@ -77,7 +386,7 @@ Partition, 155 MHz
    SIGNOFF PASS sme_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Partition, 180 MHz
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/sme_part_180.toml --record``:
 
@@ -127,7 +436,7 @@ worst hold, +0.025 ns at the fast corner, is a row buffer's write data into
 its memory.
 
 ECO'd top, 155 MHz
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/sme_top_eco.toml --record``:
 
@@ -170,7 +479,7 @@ ECO'd top, 155 MHz
    SIGNOFF PASS sme_top_eco: 31 passed; not applicable: rebuilt, faults, record
 
 ECO'd top, 180 MHz
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/sme_top_eco_180.toml --record``:
 
@@ -255,7 +564,7 @@ is number 108, here 109):
    note: survivor 109 (control): .../eco/src/rtl/sme_dispatch.sv:143: 'pending[target]' stuck at 0 in '!pending[target]', ...
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. code-block:: text
 
@@ -312,7 +621,7 @@ to fail on signoff-8's GDS with the drawing of ``sg13g2_antennanp`` removed
 (1,210 markers, below). It is not part of ``make signoff``.
 
 Release 2.0 from its own commit
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make finish`` on a clean clone of a21466f, release 2.0, with the same
 thread count, gave routed DEFs and netlists of both levels that match
