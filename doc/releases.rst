@@ -17,8 +17,8 @@ ran the whole sign-off command on ``sme_part``, ``sme_part_180``,
 and then every own check on the handshake ECO's top at both clocks, which
 all passed. A first run of 4993eab was stopped when both top runs failed
 their design group: ``make eco2`` did not build the patched sources or their
-synthesis, which 464b79d adds. The commit after 464b79d adds the run's
-records and changes no step of ``make`` or ``make signoff``.
+synthesis, which 464b79d adds. The commits after 464b79d add the run's
+records and change no step of ``make`` or ``make signoff``.
 
 Changes since 2.1:
 
