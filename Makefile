@@ -51,8 +51,9 @@ part-views: $(VIEWS)/views.done $(VIEWS)/budget.done
 views: top-views
 
 # CI runs both levels at full size as far as they go, through detailed
-# routing, and checks each routed level. A failed stage stops the stages
-# that need it, and a failed check fails the run at the end.
+# routing, and checks the routed partition. The top that ships is checked
+# after its ECOs (eco3-route-check). A failed stage stops the stages that
+# need it, and a failed check fails the run at the end.
 FLOW_CI_PART := sme_part-synth sme_part-floorplan sme_part-place sme_part-cts sme_part-route
 FLOW_CI_TOP := sme_part-finish part-views sme_top-synth sme_top-floorplan sme_top-place sme_top-cts sme_top-route
 flow-ci:
@@ -66,11 +67,7 @@ flow-ci:
 	stages() { for goal in "$$@"; do run $$goal || return 1; done; }; \
 	if stages $(FLOW_CI_PART); then \
 	  run sme_part-route-check || status=1; \
-	  if stages $(FLOW_CI_TOP); then \
-	    run sme_top-route-check || status=1; \
-	  else \
-	    status=1; \
-	  fi; \
+	  stages $(FLOW_CI_TOP) || status=1; \
 	else \
 	  status=1; \
 	fi; \
@@ -291,3 +288,4 @@ FORCE:
 # range gate ECO
 include $(ROOT)/eco.mk
 include $(ROOT)/eco2.mk
+include $(ROOT)/eco3.mk

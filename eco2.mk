@@ -69,7 +69,7 @@ $(ECO2_BUILD)/stamps/route.sig: FORCE $(ECO2_NETLIST)/stamp.done
 	@mkdir -p $(dir $@)
 	@{ echo "$(TOOL_VERSIONS) free $(ECO2_FREE)"; $(call STAGE_SECTION,Routing,$(ROOT)/flow/sme_top/config.mk); \
 	  sha256sum $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO2_NETLIST)/moves.tsv \
-	  $(ROOT)/flow/eco2_stage.tcl $(ROOT)/flow/eco_repair.tcl $(ROOT)/flow/fastroute.tcl $(PART_VIEWS); } | sha256sum > $@.new
+	  $(ROOT)/flow/pin_move_stage.tcl $(ROOT)/flow/eco_repair.tcl $(ROOT)/flow/fastroute.tcl $(PART_VIEWS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 
 $(ECO2_BUILD)/stamps/route.done: $(ECO2_BUILD)/stamps/route.sig
@@ -77,8 +77,8 @@ $(ECO2_BUILD)/stamps/route.done: $(ECO2_BUILD)/stamps/route.sig
 	rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS) && mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_0_start.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_0_start.sdc
-	$(ECO2_FLOW) PARTITION_MODEL=views ECO_MOVES=$(ECO2_NETLIST)/moves.tsv ECO_FREE="$(ECO2_FREE)" \
-	  RUN_SCRIPT=$(ROOT)/flow/eco2_stage.tcl RUN_LOG_NAME_STEM=6_0_eco2 run
+	$(ECO2_FLOW) PARTITION_MODEL=views ECO_STAGE=eco2 ECO_MOVES=$(ECO2_NETLIST)/moves.tsv ECO_FREE="$(ECO2_FREE)" \
+	  RUN_SCRIPT=$(ROOT)/flow/pin_move_stage.tcl RUN_LOG_NAME_STEM=6_0_eco2 run
 	@cat $(ECO2_REPORTS)/6_0_eco2_summary.txt
 	@touch $@
 
@@ -198,19 +198,8 @@ eco2-signoff-ci: eco2-src
 	$(SIGNOFF) run signoff/sme_top_eco2.toml --only lock,design,bench --out $(BUILD)/signoff-ci/sme_top_eco2
 	$(SIGNOFF) run signoff/sme_top_eco2_180.toml --only lock,design --out $(BUILD)/signoff-ci/sme_top_eco2_180
 
-# The fall of each handshake, of its gate's inputs and of the last reset
-# pin of the unit behind it after rst_n falls, at the slow corner in the
-# flow's extraction, on release 2.1's layout and on the ECO's
+# The reset ports check on release 2.2's layout with the flow's extraction,
+# where each handshake falls after the unit behind it
 .PHONY: eco2-reset-ports
 eco2-reset-ports: $(ECO2_BUILD)/stamps/finish.done
-	@mkdir -p $(BUILD)/checks/reset_ports
-	@for results in $(ECO_RESULTS) $(ECO2_RESULTS); do \
-	  variant=$$(basename $$results); \
-	  RESET_PORTS_GATES="$$(awk 'NR > 1 { print $$1, $$2 }' $(ECO2_NETLIST)/moves.tsv)" \
-	  RESET_PORTS_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB) $(VIEWS)/sme_part_slow.lib" \
-	  RESET_PORTS_NETLIST=$$results/6_final.v RESET_PORTS_SPEF=$$results/6_final_slow.spef \
-	  RESET_PORTS_SDC=$(ROOT)/constraints/sme_top_func.sdc FLOW_SCAN_FREE=0 \
-	    $(TIMER_CMD) $(ROOT)/scripts/reset_ports.tcl > $(BUILD)/checks/reset_ports/$$variant.log 2>&1 \
-	    || { tail -3 $(BUILD)/checks/reset_ports/$$variant.log; exit 1; }; \
-	  echo "== $$variant"; grep '^reset_ports: ' $(BUILD)/checks/reset_ports/$$variant.log; \
-	done
+	$(MAKE) --no-print-directory reset-ports RESET_PORTS_VARIANT=eco2 RESET_PORTS_SPEF_DIR=$(ECO2_RESULTS)

@@ -3,6 +3,12 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := sme_part sme_top
+
+# the top that ships, the reset gate ECO's, with its sources and layout
+SHIPPED_TOP := sme_top_eco3
+SHIPPED_SRC := eco3-src
+SHIPPED_LAYOUT := eco3
+SHIPPED_DEF = $(ECO3_RESULTS)/6_final.def
 placed_def = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_place.def
 
 CHECK_THREADS ?= 4
@@ -31,9 +37,10 @@ lanes:
 # they run the groups that read their own files.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CI_GRADE_CHECKS ?= lock,design
-GRADE_LEVELS := sme_part_180 sme_top_180
-signoff-ci:
-	for level in $(LEVELS); do \
+SIGNOFF_CI_LEVELS := sme_part $(SHIPPED_TOP)
+GRADE_LEVELS := sme_part_180 $(SHIPPED_TOP)_180
+signoff-ci: $(SHIPPED_SRC)
+	for level in $(SIGNOFF_CI_LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only $(SIGNOFF_CI_CHECKS) \
 	    --out $(BUILD)/signoff-ci/$$level || exit 1; \
 	done
@@ -42,12 +49,11 @@ signoff-ci:
 	    --out $(BUILD)/signoff-ci/$$level || exit 1; \
 	done
 
-# constraints and taps of each placed level
-early: place
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --early $(call placed_def,$$level) \
-	    --out $(BUILD)/signoff-early/$$level || exit 1; \
-	done
+# constraints and taps of the placed partition and of the shipped top, whose
+# ECOs keep release 2.0's placement with the range gate's cells added
+early: place $(SHIPPED_LAYOUT)
+	$(SIGNOFF) run signoff/sme_part.toml --early $(call placed_def,sme_part) --out $(BUILD)/signoff-early/sme_part
+	$(SIGNOFF) run signoff/$(SHIPPED_TOP).toml --early $(SHIPPED_DEF) --out $(BUILD)/signoff-early/$(SHIPPED_TOP)
 
 # scan chains of both routed levels, shifted in the simulator
 scan-flush:
@@ -89,13 +95,13 @@ flat-timing-grades:
 # CI has no whole sign-off run, so it extracts both levels as the sign-off
 # does, times both grades on that extraction and keeps the tables under
 # build/.
-flat-timing-ci:
-	for level in $(LEVELS); do \
+flat-timing-ci: $(SHIPPED_LAYOUT)
+	for level in sme_part $(SHIPPED_TOP); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only parasitics --out $(BUILD)/signoff-parasitics/$$level || exit 1; \
 	done
 	status=0; \
 	for grade in 155 180; do \
-	  $(MAKE) --no-print-directory flat-timing FLAT_GRADE=$$grade FLAT_TOP_RUN=$(BUILD)/signoff-parasitics/sme_top \
+	  $(MAKE) --no-print-directory flat-timing FLAT_GRADE=$$grade FLAT_TOP_RUN=$(BUILD)/signoff-parasitics/$(SHIPPED_TOP) \
 	    FLAT_PART_RUN=$(BUILD)/signoff-parasitics/sme_part FLAT_OUT=$(BUILD)/checks/flat_timing_$$grade \
 	    FLAT_TABLE=$(BUILD)/checks/flat_ports_$$grade || status=1; \
 	done; \
@@ -114,27 +120,28 @@ EQUIV_NETLIST_sme_top ?= $(call results,sme_top)/6_final.v
 equiv_level = $(EQUIV_CMD) --top $(1) --netlist $(EQUIV_NETLIST_$(1)) \
   --flow-synth $(call results,$(1))/1_2_yosys.v --rtl "$(RTL)" --sdc $(ROOT)/constraints/$(1)_func.sdc \
   --macro-libs "$(SRAM_SLOW_LIB) $(2)" --macro-lefs "$(SRAM_LEF)" --boxes "$(3)" --out $(BUILD)/equiv/$(1)
+EQUIV_LEVELS ?= sme_part sme_top
+equiv_sme_part = $(call equiv_level,sme_part,,)
+equiv_sme_top = $(call equiv_level,sme_top,$(VIEWS)/sme_part_slow.lib,sme_part)
 equiv: finish
 	@failed=0; \
-	$(call equiv_level,sme_part,,) || failed=$$((failed + 1)); \
-	$(call equiv_level,sme_top,$(VIEWS)/sme_part_slow.lib,sme_part) || failed=$$((failed + 1)); \
-	echo "equiv: $$((2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+	$(foreach level,$(EQUIV_LEVELS),$(equiv_$(level)) || failed=$$((failed + 1));) \
+	echo "equiv: $$(($(words $(EQUIV_LEVELS)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Rebuild release 2.0's levels to GDS, the range gate ECO on its top and
-# the handshake ECO on that, and record that the rebuilt release 2.0 and 2.1
-# layouts equal the released ones. Then run the whole sign-off of the
-# partition and of the handshake ECO's top (whose levels check reads the
-# partition's run), each level at both grades side by side on
-# SIGNOFF_THREADS cores each, recording the figures in runs/signoff.csv.
-# Then run the project's own checks on the ECO'd top at both clocks, the
-# partition's port slack against the first flat run of the floorplan, and
-# the hand-off views.
+# Rebuild release 2.0's levels to GDS and the three ECOs on its top, and
+# record that the rebuilt release 2.0, 2.1 and 2.2 layouts equal the released
+# ones. Then run the whole sign-off of the partition and of the shipped top
+# (whose levels check reads the partition's run), each level at both grades
+# side by side on SIGNOFF_THREADS cores each, recording the figures in
+# runs/signoff.csv. Then run the project's own checks on the shipped top at
+# both clocks, the partition's port slack against the first flat run of the
+# floorplan, and the hand-off views.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-SIGNOFF_PAIRS := "sme_part sme_part_180" "sme_top_eco2 sme_top_eco2_180"
-SIGNOFF_CONFIGS := sme_part sme_part_180 sme_top_eco2 sme_top_eco2_180
+SIGNOFF_PAIRS := "sme_part sme_part_180" "$(SHIPPED_TOP) $(SHIPPED_TOP)_180"
+SIGNOFF_CONFIGS := sme_part sme_part_180 $(SHIPPED_TOP) $(SHIPPED_TOP)_180
 .PHONY: signoff rebudget-table
-signoff: finish eco start-check range-check eco2
+signoff: finish eco start-check range-check handshake-check $(SHIPPED_LAYOUT)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for pair in $(SIGNOFF_PAIRS); do \
 	  pids=""; \
@@ -151,9 +158,9 @@ signoff: finish eco start-check range-check eco2
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  grep -q "^$$config," runs/signoff.csv || { echo "signoff: no row of $$config in runs/signoff.csv"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory equiv eco2-equiv eco-formal eco2-layers eco2-scan-flush eco2-four-state-reset \
-	  flat-timing-grades FLAT_TOP_NAME=sme_top_eco2 rebudget-table eco2-ports eco2-congestion \
-	  eco-clock-range ECO_SIGNOFF_RUN=$(BUILD)/signoff/sme_top_eco2 eco2-views
+	$(MAKE) --no-print-directory equiv eco3-equiv eco-formal eco3-layers eco3-scan-flush eco3-four-state-reset \
+	  reset-ports eco3-route-check flat-timing-grades FLAT_TOP_NAME=$(SHIPPED_TOP) rebudget-table eco3-ports \
+	  eco3-congestion eco-clock-range ECO_SIGNOFF_RUN=$(BUILD)/signoff/$(SHIPPED_TOP) eco3-views
 
 # Port slack before each grade's rebudget (the first flat run of the
 # turned-memory floorplan, runs/flat_ports_before.csv, and the grade's first

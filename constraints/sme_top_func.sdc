@@ -50,9 +50,13 @@ set_output_delay {*}$outside -min 0.0 [get_ports {m_depth_tdata* m_depth_tvalid 
 set_input_delay {*}$outside -max 3.2 [get_ports m_depth_tready]
 set_input_delay {*}$outside -min 0.0 [get_ports m_depth_tready]
 
-# Reset is asynchronous. Its release reaches only the first two stages of the
-# top's reset synchronizer in this mode, so its delay is bounded instead of
-# timed against the clock, and it has no hold check.
+# Reset is asynchronous. In this mode it reaches the first two stages of
+# the top's reset synchronizer and the gates of s_left_tready,
+# s_right_tready and m_depth_tvalid. Its fall must take the three ports low
+# before the synchronized reset reaches the units behind them, which make
+# reset-ports checks, and its rise changes no port, since the gates' other
+# inputs stay cleared until two edges later. Its delay is therefore bounded
+# instead of timed against the clock, and it has no hold check.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -4,6 +4,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_DIR)/stage_summary.tcl
 
 set level $::env(DESIGN_NAME)
+if {[info exists ::env(ROUTE_CHECK_NAME)]} {
+  set level $::env(ROUTE_CHECK_NAME)
+}
 set results {}
 
 # Record one check as {key ok detail}. The flow's own slack takes a key of
@@ -20,7 +23,14 @@ proc verdict {check item ok detail} {
 
 # read the routed design and its extracted wires at each corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+# A flow variant that an ECO routes names its own database and router report
+set database 5_2_route.odb
+set drc $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[info exists ::env(ROUTE_CHECK_DB)]} {
+  set database $::env(ROUTE_CHECK_DB)
+  set drc $::env(REPORTS_DIR)/$::env(ROUTE_CHECK_DRC)
+}
+read_db $::env(RESULTS_DIR)/$database
 source $::env(FLOW_DIR)/final_extraction.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/5_route_check.spef
@@ -116,7 +126,6 @@ foreach net [$block getNets] {
 # every net routed, and no violation marker of the router
 set routed [design_is_routed]
 verdict routing unrouted $routed [expr {$routed ? "every net routed" : "nets left unrouted"}]
-set drc $::env(REPORTS_DIR)/5_route_drc.rpt
 if {[file exists $drc]} {
   set markers [regexp -all -line {^\s*violation type:} [exec cat $drc]]
   verdict routing router_violations [expr {$markers == 0}] "$markers markers in [file tail $drc]"
@@ -127,8 +136,12 @@ if {[file exists $drc]} {
 # global route overflow of the routed database's stage, over the router's
 # reserve-adjusted capacity; the project's own key, as the sign-off has no
 # such check
+# An ECO routes no whole design globally, so its overflow is counted by
+# routing its layout again from placement, outside this check.
 set summary $::env(REPORTS_DIR)/5_1_grt_summary.txt
-if {[file exists $summary] && [regexp -line {^global_route_overflow_edges (\d+)$} [exec cat $summary] -> edges]} {
+if {[info exists ::env(ROUTE_CHECK_DB)]} {
+  puts "SKIP global-route-overflow-$level: the ECO's route has no global route of the whole design"
+} elseif {[file exists $summary] && [regexp -line {^global_route_overflow_edges (\d+)$} [exec cat $summary] -> edges]} {
   lappend ::results [list "global-route-overflow-$level" [expr {$edges == 0}] "$edges gcell edges over capacity"]
 } else {
   lappend ::results [list "global-route-overflow-$level" 0 "no overflow count in [file tail $summary]"]
@@ -168,6 +181,21 @@ proc listed {key pending} {
   return [list 0 ""]
 }
 
+# A row whose reason opens with a figure (a slack in ns or a count of gcell
+# edges) lets through only a miss that is no worse than that figure.
+proc within {detail reason} {
+  if {![regexp {^(-?[0-9]+(?:\.[0-9]+)?) (ns|gcell edges)\M} $reason -> listed unit]} {
+    return [list 1 ""]
+  }
+  if {![regexp "^(-?\[0-9\]+(?:\\.\[0-9\]+)?) $unit\\M" $detail -> measured]} {
+    return [list 0 "no figure in $unit to compare with the row's $listed $unit"]
+  }
+  if {$unit eq "ns" ? $measured < $listed : $measured > $listed} {
+    return [list 0 "worse than the row's $listed $unit"]
+  }
+  return [list 1 ""]
+}
+
 set failed 0
 set known 0
 foreach result $::results {
@@ -176,10 +204,17 @@ foreach result $::results {
     puts "PASS $key: $detail"
     continue
   }
+  set why ""
   lassign [listed $key $pending] found reason
+  if {$found} {
+    lassign [within $detail $reason] found why
+  }
   if {$found} {
     puts "KNOWN $key: $detail (pending: $reason)"
     incr known
+  } elseif {$why ne ""} {
+    puts "FAIL $key: $detail, $why (pending: $reason)"
+    incr failed
   } else {
     puts "FAIL $key: $detail"
     incr failed

@@ -59,6 +59,7 @@ signoff-9   57b9d4d  sme_top   sign-off   +0.007  0       +0.077   170 **    0  
 e2-1        4993eab  sme_top   sign-off   +0.007  0       +0.077   174 **    0     6.990
 signoff-10  464b79d  sme_part  sign-off   +0.262  0       +0.025   2         0     1.322
 signoff-10  464b79d  sme_top   sign-off   +0.007  0       +0.077   174 **    0     6.990
+reset-1     (work)   sme_top   sign-off   +0.007  0       +0.077   162 **    0     6.990
 =========== ======== ========= ========== ======= ======= ======== ========= ===== ==========
 
 \* Hold at the memory pins before the memory clock branch exists (slow corner).
@@ -73,6 +74,12 @@ e2-1 and signoff-10's top are the handshake ECO on signoff-9's top
 and signoff-10 is the release run of release 2.2, whose layouts equal
 e2-1's. The ECO's own route changed six nets and ended with no router
 violation; its overflow is counted from placement as for signoff-9.
+
+reset-1 is the reset gate ECO on release 2.2's top (``eco3.rst``), built
+from the release commit's sources before the commit was made, with the
+sign-off's figures of ``sme_top_eco3_180`` at 5.555 ns from its groups
+run one by one; DRC was not judged. Its DRC column is the ECO's router
+report. The ECO's own route changed five nets.
 
 eco-12 and signoff-9's top are the range gate ECO on signoff-8's top
 (``eco.rst``), with the sign-off's figures of ``sme_top_eco_180`` at

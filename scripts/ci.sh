@@ -31,20 +31,20 @@ step() {
 # The checks' own threads, pinned so that runs repeat
 export CHECK_THREADS=8
 
-step model make model
-step bench make bench
-step four-state-reset make four-state-reset
-step lanes make lanes
+# Each gate checks the top that ships, the reset gate ECO's, and the
+# partition. Release 2.0's own top, RTL and bench are checked by make alone.
+step model make eco-model
+step four-state-reset make eco3-four-state-reset
 step signoff make signoff-ci
 step eco-formal make eco-formal
-step eco2-signoff make eco2-signoff-ci
 step flow make flow-ci
+step eco3 make eco3
+step route make eco3-route-check
+step reset-ports make reset-ports-flow
 step early make early
-step equiv make equiv
-step eco make eco
-step eco2 make eco2
-step eco2-equiv make eco2-equiv ECO2_EQUIV_WRITTEN=0
-step scan-flush make scan-flush
+step equiv make equiv EQUIV_LEVELS=sme_part
+step eco3-equiv make eco3-equiv ECO3_EQUIV_WRITTEN=0
+step scan-flush make eco3-scan-flush
 step flat-timing make flat-timing-ci
 
 echo "ci: failed steps: ${failures[*]:-none}"

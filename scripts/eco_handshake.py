@@ -101,6 +101,18 @@ def rewrite(text, moves):
     return text
 
 
+def write_moved(text, cells, moves, path, tool):
+    """Write the netlist with the moves, and check them by parsing it again."""
+    written = rewrite(text, moves)
+    after = parse(written)
+    changed = [name for name in cells if cells[name] != after.get(name)]
+    if sorted(changed) != sorted({move[1] for move in moves}) or len(after) != len(cells):
+        sys.exit(f"{tool}: the written netlist changes {changed}")
+    with open(path, "w") as out:
+        out.write(written)
+    print(f"{tool}: {len(moves)} pins moved, {len(after)} cells kept, {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", required=True, help="the routed top's final netlist")
@@ -128,15 +140,7 @@ def main():
                   + (f", leaving {unloaded} without a load" if unloaded != "-" else ""))
             table.write(f"{port}\t{gate}\t{pin}\t{old}\t{new}\t{unloaded}\n")
 
-    # Write the netlist and check the moves by parsing it again
-    written = rewrite(text, moves)
-    after = parse(written)
-    changed = [name for name in cells if cells[name] != after.get(name)]
-    if sorted(changed) != sorted(move[1] for move in moves) or len(after) != len(cells):
-        sys.exit(f"eco_handshake: the written netlist changes {changed}")
-    with open(args.out, "w") as out:
-        out.write(written)
-    print(f"eco_handshake: {len(moves)} pins moved, {len(after)} cells kept, {args.out}")
+    write_moved(text, cells, moves, args.out, "eco_handshake")
 
 
 if __name__ == "__main__":

@@ -1,11 +1,12 @@
-# Handshake ECO on the routed top
+# Gate pin moves on the routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_repair.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 
 set block [ord::get_db_block]
-eco_summary 6_0_eco2_summary.txt
+set stage $::env(ECO_STAGE)
+eco_summary 6_0_${stage}_summary.txt
 set start_cells [llength [$block getInsts]]
 record start_cells $start_cells
 
@@ -26,8 +27,8 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal5 $::env(ROUTE_METAL5_ADJUSTMENT)
 global_route -allow_congestion
 
-# Move each gate input from the reset tree onto the net of the gate's
-# other input, and take the wires off both nets.
+# Move each gate input as the table gives, and take the wires off both
+# nets.
 global_route -start_incremental
 set changed {}
 foreach move $moves {
@@ -68,7 +69,7 @@ record nets_held $held
 global_route -end_incremental -allow_congestion
 
 # Route the changed nets in detail
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco2_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_${stage}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} {
