@@ -660,18 +660,18 @@ gave them.
        unit in reset. The specification's and interface document's first
        claims ("in silicon at no time", "low at all times") were wrong.
      - medium
-     - None in the ECO, which the plan asks to take the reset tree off the
-       port paths with no cell added. The interface document gives the
-       assertion delays and states that a handshake seen within them belongs
-       to the traffic that the reset aborts, which the stream source
-       requirements already have the source drop. Open: the requirement that
-       no port accepts a transfer while the logic behind it is in reset
-       holds only after these delays.
-     - ``make eco2-reset-ports`` on release 2.1's and the ECO's layout (the
-       flow's extraction, slow corner, the constraints' loads and derates).
-       No bench can see it, since the simulations have no delays.
-     - Open. The figures are those of the release run's layout, which
-       equals trial e2-1.
+     - Release 2.3's reset gate ECO ANDs each handshake with ``rst_n``
+       itself, moving the same gate input onto the raw reset's buffered
+       trunk, metal only.
+     - ``make reset-ports``: each handshake's latest fall against the
+       earliest reset pin of its unit at every corner, failing where the
+       handshake is later; run by ``make signoff`` on the sign-off's
+       extraction, and seen failing on release 2.2's layout (``make
+       eco2-reset-ports``).
+     - Closed by the reset gate ECO: in trial reset-1 the handshakes fall
+       0.70 to 2.39 ns ahead of their units' first reset pins at the slow
+       corner and 0.28 to 0.99 ns at the fast one (flow's extraction), where
+       release 2.2's fall 0.79 to 2.63 ns after them.
    * - K2
      - A two-state simulation that starts with ``rst_n`` low shows the
        registers' random start values at the first edge: with
@@ -683,7 +683,9 @@ gave them.
        the interface document states the start values up to the first edge.
      - Scratch bench holding ``rst_n`` low from time 0, in Verilator with
        seeds 1 to 8 in both modes.
-     - As stated; no project bench starts in reset.
+     - As stated for release 2.2; no project bench starts in reset. The
+       reset gate ECO of release 2.3 holds the three ports low whenever
+       ``rst_n`` is low, from any start.
    * - K3
      - With ``test_mode`` at 1 a four-state simulation that starts in reset
        shows the three ports low from the start, not unknown.
@@ -699,12 +701,13 @@ gave them.
        copy with ``ready_q`` reset at the clock edge fails both at the same
        reset.
      - low
-     - None in this release: the README line stands in the released patch
-       and is to be corrected with the next change of it. The check is kept,
-       since it fails a netlist whose handshake stays high in reset.
+     - The reset gate patch replaces the check and the README line: the
+       handshakes must be low a hundredth of a period after each fall of
+       ``rst_n``, and none may rise while it is low.
      - The sign-off's gate simulation with ``u_input_left.ready_q``'s reset
        tied high (``runs/eco2.rst``, "Bench").
-     - Both checks fail on that netlist from every start.
+     - Both checks fail on that netlist from every start. Closed in release
+       2.3 by the new checks.
    * - K5
      - From a random start state in which ``u_reset_sync.stage2`` starts at
        0, ``rst_sync_n`` is low from the start and the fall of ``rst_n``
@@ -713,11 +716,95 @@ gave them.
        edge and fails on release 2.2's RTL for some start values; release
        2.1's AND held them low.
      - low
-     - None in this release. The interface document allows the start values
-       up to the first edge; the bench's check in reset is to start once the
-       reset has acted, with the next change of the patch.
+     - The reset gate ECO holds the handshakes low whenever ``rst_n`` is,
+       whatever the registers' start values, so the check at the first edge
+       holds from every start.
      - Verilator runs of the 12 bench runs with random start values, made
        while arguing mutant 18 of the ECO's run (``runs/eco2.rst``,
        "Mutants").
-     - Open. The sign-off's bench and gate simulation, from three random
-       starts and from all ones, passed in signoff-10.
+     - Closed by the reset gate ECO. The sign-off's bench and gate
+       simulation, from three random starts and from all ones, passed in
+       signoff-10 and on the reset gate ECO's RTL in trial reset-1.
+
+Reset gate ECO
+--------------
+
+Rows L1 to L5 come from the review of the reset gate ECO after release 2.2
+(``eco/reset_gate.patch``, its stage and ``make reset-ports``) by one reader
+who had no part in it, with the requirements, the specification's and
+interface document's sections on the gates and reset, and the trial's
+layout. The reader timed the flow's extraction of trial reset-1 and ran a
+scratch simulation of the gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 22 20 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - L1
+     - The check holds each handshake's fall at the port against the first
+       reset pin of its unit, but the DMA and the post-filter may take the
+       port up to its output delay (2.6 ns, 3.2 ns on ``m_depth_tvalid``)
+       before their edge. At the fast corner, with ``rst_n`` falling 2.0 ns
+       before an edge, ``s_left_tready`` falls 1.62 ns before it, inside the
+       DMA's budget, while every reset pin of ``u_input_left`` is low 0.24 ns
+       before it. Such windows are 0.21 to 2.50 ns wide at the slow corner
+       and 1.61 to 2.92 ns at the fast one.
+     - blocks
+     - None that a metal-only change can make: the units' reset would have
+       to come 1.6 to 2.9 ns later at the fast corner. A synchronizer that
+       also asserts on the clock (trial reset-2) meets it with 3.05 ns to
+       spare, but from an unknown start the partitions' own checks then see
+       an unknown reset for two edges, and the partition's RTL would have
+       to change. The integration notes require the DMA and the post-filter
+       to take the same ``rst_n``, so that a beat in that window is dropped
+       on both sides.
+     - ``make reset-ports`` reports the receiver's margin at each corner
+       beside its verdict; ``runs/eco3.rst``, "Review".
+     - Open. The check passes the requirement as the port sees it; the
+       receiver's margin is negative at every corner.
+   * - L2
+     - In a simulation ``rst_n`` clears the synchronizer and, through it,
+       the handshake registers in the same time step, so the bench's new
+       checks pass with the gate or without it. A scratch bench with the
+       ECO's RTL gave no failure either way.
+     - medium
+     - No bench can show the gate, since it acts only between the fall of
+       ``rst_n`` and the clears at the ends of the tree, and the bench may
+       not reach inside the design. The gate is verified by the timing check
+       alone, which the specification states.
+     - ``make reset-ports``, seen failing on release 2.2's layout.
+     - As stated.
+   * - L3
+     - A low pulse on ``rst_n`` now reaches the handshakes. One too short to
+       clear the synchronizer drops ``tready`` at the port while the input
+       unit, which reads ``ready_q``, still takes the beat, so the DMA sends
+       it twice. One that clears it alone gives ``tready`` 1, 0, 1, 0.
+     - low
+     - The interface document and the integration notes require ``rst_n``
+       to be free of any low pulse shorter than its 4 rising edges.
+     - The documents.
+     - As stated.
+   * - L4
+     - The gate input on ``rst_n`` stuck at 1 is untestable by scan: in
+       every mode ``rst_n`` low also clears the register on the other input.
+       A die with that defect passes scan and behaves as release 2.2.
+     - low
+     - None; the fault is listed as untestable.
+     - ``runs/eco3.rst``, "Review".
+     - Open.
+   * - L5
+     - The bound of 6.0 ns on ``rst_n`` leaves ``m_depth_tvalid`` 2.8 ns,
+       while the first reset pin of ``u_output`` falls at 0.90 ns at the fast
+       corner, so a new route could break the order and still meet timing.
+       The constraints gave no reason for the fall's path to the ports.
+     - low
+     - The constraints give the fall its reason, and CI runs the reset
+       ports check on the flow's extraction.
+     - ``make reset-ports-flow`` in CI.
+     - As stated.

@@ -266,29 +266,33 @@ ECO's sign-off runs, see Views) replace release 2.0's. For your chip:
 Reset
 -----
 
-``rst_n`` is active low. Assert it asynchronously and hold it low for at
-least 4 cycles of ``clk`` with the clock running. The block releases it
-through the two-stage synchronizer ``sme_reset_sync`` at the top and again
-through one in each partition, so the release may come at any time in the
-functional mode. Inside the block every path from ``rst_n`` must arrive
-within 6.0 ns (``set_max_delay 6.0 -ignore_clock_latency``) and has no
-removal check. The flow's final report of signoff-8, which leaves
-``test_mode`` free, gave those paths 0.150 ns to spare at the slow corner,
-on the test-mode bypass from ``rst_n`` through the synchronizer's bypass
-and release 2.0's AND gate to ``s_left_tready``, whose output budget of
-2.6 ns leaves 3.4 ns of the 6.0 ns (1.150 ns in signoff-6). Release 2.2 has
-no such path to a port: the handshakes come from registers, which ``rst_n``
-clears through their reset pins. In the functional mode your chip need not
-time ``rst_n`` against ``clk``.
+``rst_n`` is active low. Assert it asynchronously and hold it low over at
+least 4 rising edges of ``clk`` (interface document, "Reset"). The block
+releases it through the two-stage synchronizer ``sme_reset_sync`` at the
+top and again through one in each partition, so the release may come at any
+time in the functional mode. Inside the block every path from ``rst_n``
+must arrive within 6.0 ns (``set_max_delay 6.0 -ignore_clock_latency``) and
+has no removal check. Besides the synchronizers, ``rst_n`` reaches the
+three handshake outputs through their AND gates, whose output budgets leave
+3.4 ns of the 6.0 ns on ``s_left_tready`` and ``s_right_tready`` and 2.8 ns
+on ``m_depth_tvalid``. On release the gates' register inputs stay low for
+two more edges, so no output moves with the rise of ``rst_n``. In the
+functional mode your chip need not time ``rst_n`` against ``clk``.
 
 The streams must behave as follows around a reset (interface document,
 "Reset" and "Stream source requirements"):
 
 * While ``rst_n`` is low, ``s_left_tready``, ``s_right_tready`` and
-  ``m_depth_tvalid`` are low once their assertion delay has passed (up to
-  5.72 ns at the slow corner, interface document, "Reset"), and the DMA must
-  abort both input streams. A handshake that it sees within that delay
-  belongs to the traffic that the reset aborts.
+  ``m_depth_tvalid`` are low, from a delay after its fall that is shorter
+  than that of any reset pin of the units behind them, and the DMA must
+  abort both input streams.
+* Reset the DMA and the post-filter with the same ``rst_n``. They may take a
+  handshake up to its output delay after it falls, by when the units behind
+  it can already be in reset, so what they see accepted in that time must
+  be dropped with the rest of the aborted traffic.
+* Keep ``rst_n`` free of low pulses shorter than 4 rising edges of ``clk``.
+  The handshake gates pass any pulse to the ports, and one too short to
+  reset the engine can make the DMA send a beat twice.
 * After the release the DMA must restart both views at the first beat of
   the same frame. Each view discards beats until its first beat with
   ``tuser[0]``.
@@ -387,30 +391,22 @@ with ``scan_en`` low, and raises ``scan_en`` 50 ns before the first shift
 edge, so two rising edges and 105 ns lie between the release and the first
 shift edge. Leave at least as much on your tester.
 
-Handshake ECO (release 2.2)
----------------------------
+Reset gate ECO (release 2.3)
+----------------------------
 
-Release 2.2 drives ``s_left_tready``, ``s_right_tready`` and
-``m_depth_tvalid`` straight from their registers, as a metal-only ECO on
-release 2.1's layout: three gate inputs move off the reset tree, no cell
-is added, removed, moved or resized, and six nets are routed again. The
-function at every clock edge, the ports, pins, scan chains and the clock
-tree are release 2.1's. For your chip:
+Release 2.3 gates ``s_left_tready``, ``s_right_tready`` and
+``m_depth_tvalid`` with ``rst_n`` itself, as a metal-only ECO on release
+2.2's layout: one input of each of the three AND gates moves onto the
+buffered ``rst_n`` net, no cell is added, removed, moved or resized, and
+five nets are routed again. The function at every clock edge, the ports,
+pins, scan chains and the clock tree are release 2.2's. For your chip:
 
-* Every output keeps its whole budget at both grades. Flat timing of the
-  release run signoff-10 passes with no miss, and the layout tool's timer on
-  the sign-off's extraction gives ``s_left_tready`` +1.784 ns of slack at
-  6.451 ns and +0.888 ns at 5.555 ns against its 2.6 ns output budget,
-  where release 2.1 left you 2.476 ns of it at 180 MHz (see Flat timing).
-* The three handshakes fall through their registers' clears after ``rst_n``
-  falls, up to 5.72 ns later at the slow corner, 1.3 to 1.9 ns later than
-  in release 2.1 (interface document, "Reset"). A handshake that your
-  logic sees within that time after asserting ``rst_n`` belongs to traffic
-  that the reset aborts: have your DMA drop it, as the stream source
-  requirements ask.
-* Take release 2.2's views. Their insertion delays equal release 2.1's
-  (2.727, 1.763 and 1.236 ns at the slow, typical and fast corners), and the
-  three handshakes' arcs start at their registers (see Views).
+* The three handshakes fall ahead of every reset pin of the units behind
+  them at every corner (interface document, "Reset"), so no clock edge in
+  reset sees one of them high.
+* Each of the three outputs now has an arc from ``rst_n`` as well as from
+  ``clk``. It is asynchronous, and only its falling edge moves the output.
+* Take release 2.3's views (see Views).
 
 Views
 -----
@@ -419,11 +415,10 @@ You take ``sme_top`` as a hardened block. ``make views`` builds its hand-off
 views from the routed top that the sign-off passed, into
 ``build/sme_top/views``. It reads four sign-off runs (``build/signoff/NAME``
 for ``sme_top``, ``sme_part``, ``sme_top_180`` and ``sme_part_180``) and the
-top's flow results. For release 2.2, ``make signoff`` ends with ``make
-eco2-views``, the same target on the handshake ECO's top: it reads the runs
-of ``sme_top_eco2`` and ``sme_top_eco2_180`` in place of the top's two and
-the flow variant ``eco2``, and the views below are built that way (release
-2.1's ``make eco-views`` read ``sme_top_eco`` and ``sme_top_eco_180``). It stops unless every run ended in SIGNOFF PASS, the flow's GDS
+top's flow results. For release 2.3, ``make signoff`` ends with ``make
+eco3-views``, the same target on the reset gate ECO's top: it reads the
+runs of ``sme_top_eco3`` and ``sme_top_eco3_180`` in place of the top's two
+and the flow variant ``eco3``, and the views below are built that way. It stops unless every run ended in SIGNOFF PASS, the flow's GDS
 and DEF are the files that both top runs read, and the runs of both grades
 exported the same netlists. The views are built beside the folder and
 replace it only once every check below has passed. On the layouts of

@@ -84,18 +84,22 @@ Stream source requirements
 
 The DMA must meet these rules. The engine does not detect a breach.
 
-* While ``rst_n`` is low, the DMA aborts both streams. After reset it restarts
-  both views at the first beat of the same frame.
-* The DMA never sends more beats of one frame on one view than on the other,
-  apart from configuration beats.
+* The DMA and the post-filter take the same ``rst_n`` as the engine. While it
+  is low, the DMA aborts both streams, a beat that it sees accepted up to the
+  output delay after the fall included. After reset it restarts both views
+  at the first beat of the same frame.
+* In each frame the DMA sends as many pixel beats on one view as on the
+  other, configuration beats apart. At any moment either view may be ahead.
 
 Configuration beats
 ~~~~~~~~~~~~~~~~~~~
 
 A left beat with ``tuser[1]`` set is a configuration beat and carries no
 pixel. Its ``tlast`` and ``tuser[0]`` are ignored. A configuration beat is
-accepted at any time, including in the middle of a row, and it is not counted
-as a pixel.
+decoded in every state of the stream, before the first frame start, within a
+row and in a discard, and it is not counted as a pixel. Like any beat, it
+waits while the input completes a short row or holds a row's first pixel for
+the staging buffer.
 
 ================ ===== ============== ============= ==========================================
 Field            Bits  Reset value    Since release Use
@@ -160,20 +164,14 @@ Reset
 ``rst_n`` is asserted asynchronously and released synchronously inside the
 engine, through two flip-flops at the top and two more in each partition.
 
-* The minimum reset pulse is 4 cycles of ``clk`` with the clock running.
+* ``rst_n`` must be low over at least 4 rising edges of ``clk``, with no
+  shorter low pulse, since the handshake gates pass any pulse to the ports.
 * While ``rst_n`` is low, ``s_left_tready``, ``s_right_tready`` and
-  ``m_depth_tvalid`` are low once the assertion delay in the table below
-  has passed since the fall. Each is driven by its own register
-  (``ready_q`` of each input unit, ``m_tvalid`` of the output unit), which
-  the synchronized reset clears asynchronously. A handshake seen at a clock
-  edge within that delay belongs to the traffic that the reset aborts
-  (Stream source requirements).
-* A simulation that starts with ``rst_n`` already low shows these three
-  outputs at their registers' start values up to the first rising edge of
-  ``clk``: unknown in a four-state simulator, and either value in a
-  two-state one. They are low after that edge. With ``test_mode`` high the
-  synchronizer's bypass passes ``rst_n`` straight to the registers, and a
-  four-state simulation shows the outputs low from the start.
+  ``m_depth_tvalid`` are low. Each is the AND of its register (``ready_q``
+  of each input unit, ``m_tvalid`` of the output unit) and ``rst_n``, so it
+  falls ahead of every reset pin of the unit behind it (table below), and
+  no clock edge in reset sees it high. A simulation shows the three low
+  whenever ``rst_n`` is, whatever the registers' start values.
 * After the release, ``s_left_tready`` and ``s_right_tready`` rise no earlier
   than the third rising edge of ``clk``. A beat offered in the first cycle
   after the release is therefore held, not lost, and is accepted later.
@@ -181,21 +179,22 @@ engine, through two flip-flops at the top and two more in each partition.
   configurations and every word not yet sent. Memory contents are not cleared,
   and no row of before the reset is ever sent after it.
 
-The assertion delays below are at the slow corner, with the constraints'
-loads and 5% derate, in the flow's extraction of release 2.2's layout
-(``make eco2-reset-ports``). At 155 MHz a fall of ``rst_n`` less than 5.72 ns
-before a rising edge can therefore leave a ``tready`` high at that edge
-while the input unit behind it is already in reset. Release 2.1's AND gates
-took the handshakes low from the reset tree, with each gate's input low
-1.3 to 1.9 ns sooner than its register's output is now.
+The table gives each handshake's latest fall after ``rst_n`` falls and the
+earliest fall at any reset pin of the unit behind it, with the constraints'
+loads and 5% derate, in the flow's extraction of the reset gate ECO's layout
+at each corner, as port / first reset pin (trial reset-1, ``make
+reset-ports``). A receiver that takes a handshake with its whole output
+delay (2.6 ns, 3.2 ns on ``m_depth_tvalid``) sees the fall that much later,
+after the first reset pin at every corner, so the DMA and the post-filter
+must take the same ``rst_n`` (Stream source requirements).
 
-================== ========================== =========================================
-Output             Low after ``rst_n`` falls  Last reset pin of the unit behind it low
-================== ========================== =========================================
-``s_left_tready``  5.65 ns                    4.06 ns (``u_input_left``)
-``s_right_tready`` 5.72 ns                    4.38 ns (``u_input_right``)
-``m_depth_tvalid`` 4.01 ns                    3.71 ns (``u_output``)
-================== ========================== =========================================
+================== ================= ================ ================ ================
+Output             Unit behind it    Slow             Typical          Fast
+================== ================= ================ ================ ================
+``s_left_tready``  ``u_input_left``  0.856 / 3.101 ns 0.550 / 1.984 ns 0.376 / 1.343 ns
+``s_right_tready`` ``u_input_right`` 0.996 / 3.385 ns 0.643 / 2.137 ns 0.435 / 1.426 ns
+``m_depth_tvalid`` ``u_output``      1.387 / 2.090 ns 0.901 / 1.327 ns 0.619 / 0.896 ns
+================== ================= ================ ================ ================
 
 Partition ports
 ---------------
@@ -298,7 +297,7 @@ Case                                             Outcome
 Row copy against the last pass's reads           Each address is written one cycle after the last pass's read of it, so the pass reads the old row. Right addresses 512 - D to 511, which the last pass never reads, are written first.
 Winner record read-modify-write                  Each record is read and written once a pass. The write trails the read by an odd number of cycles, so they use different banks, and the next pass reads the written value.
 Drain against winner writes                      The drain starts after the last pass's last write.
-Staging writes against dispatch reads            A staging buffer holds one row. Input for the next row waits (``tready`` low) until the dispatch has read the whole row.
+Staging writes against dispatch reads            A staging buffer holds one row. The input takes up to two beats of the next row, then holds ``tready`` low until the dispatch has read the whole row. From then on that row does not stall.
 Configuration beat in mid-frame                  The pending configuration changes. Rows of the current frame keep their configuration.
 Configuration and frame start in one cycle       Not possible, since a configuration beat carries no frame start.
 Output back-pressure during a drain              The spine gives no credit, the drain waits, and the partition's next row waits for it. The staging buffers and then the inputs back up.

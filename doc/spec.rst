@@ -130,7 +130,7 @@ b_edge = pending:
 * frac = 0 if a_edge or b_edge, else
   sign(A - B) x floor((32 abs(A - B) + (A + B)) / (2 (A + B))),
   which is 16 (A - B) / (A + B) rounded, in -16 to 16
-* disparity = 32 bd + frac, in 0 to 4048
+* disparity = 32 bd + frac, in 0 to 4064
 * C = A + B if neither edge, 2B if only a_edge, 2A if only b_edge, 0 if both
 * confidence = min(255, floor(C / 128))
 * valid = (confidence >= conf_min) and (floor(disparity / 32) >= disp_min)
@@ -219,9 +219,12 @@ Spine
 
 The input unit registers both streams and decodes configuration beats.
 Configuration beats are decoded even before the first frame start after
-reset, and only pixel beats are discarded there. A row's first pixel waits
-until its view's staging buffer is free, and within a row the input never
-stalls. The pixels that complete a short row pass through the normalizer as
+reset, and only pixel beats are discarded there. The input unit holds up
+to two beats in its port and spill registers. A row's first pixel waits
+there until its view's staging buffer is free, so the input takes up to two
+beats of the row and then holds ``tready`` low until the buffer is free.
+From then on the row takes every beat, configuration beats included,
+without a stall. The pixels that complete a short row pass through the normalizer as
 zero pixels, one a cycle, and a frame start in the middle of a row waits
 until they are done.
 
@@ -268,7 +271,7 @@ Throughput
 
 A partition spends 16,923 cycles on a row at L = 4, and the four work on
 interleaved rows. The engine therefore gives one depth word every 8.26 cycles,
-or 94 frames a second at 512 x 384. This holds only if no partition waits for
+or 95 frames a second at 512 x 384. This holds only if no partition waits for
 its results: the west pair's credit round trip, from a credit to the freeing
 of its word's buffer slot, is exactly 16 cycles and fits the 16-word result
 buffer, because a word that finds the buffer empty goes straight to the
@@ -482,9 +485,10 @@ Mode      ``scan_en`` ``test_mode`` Clock
 ``rst_n`` is released through the two-stage synchronizer ``sme_reset_sync`` at
 the top, and again through one in each partition, on the ungated clock. Every
 control register is reset asynchronously. Datapath registers have no reset
-and are qualified by reset valid bits. The minimum reset pulse is 4 cycles:
-one cycle would clear every register, and the other three let each lane clock
-gate's latch close on a low enable before the release. The partition's own
+and are qualified by reset valid bits. ``rst_n`` must be low over at least 4
+rising edges of ``clk`` (interface document, "Reset"): one edge would clear
+every register, and the other three let each lane clock gate's latch close
+on a low enable before the release. The partition's own
 clock gate is held open while its synchronized reset is low, so every
 register behind it takes its reset, and it closes in the first cycle after
 the release.
@@ -833,53 +837,66 @@ within the ECO's own targets of at most 990 cells added, 10 removed and
 Handshake gates
 ---------------
 
-``s_left_tready``, ``s_right_tready`` and ``m_depth_tvalid`` are driven
-by their registers: ``ready_q`` of each input unit and ``m_tvalid`` of the
-output unit. Up to release 2.1 each of the three was ANDed with the
-synchronized reset ``rst_sync_n``, for a simulation that starts with
-``rst_n`` already low. Because the same net clears each register
-asynchronously, the gate changes no port at a clock edge that comes after
-the reset has reached the registers. It did put the whole reset buffer tree
-on the three output paths, so that any change of the tree's loads or of the
-spine's mean clock arrival moved the ports' timing. Release 2.2 takes the
-reset term out. The handshakes then fall through their registers' clears,
-up to 5.72 ns after ``rst_n`` at the slow corner, where the gate took them
-low 1.3 to 1.9 ns sooner. The interface document gives these delays and the
-ports' values before the first clock edge of a simulation.
+``s_left_tready``, ``s_right_tready`` and ``m_depth_tvalid`` are each the
+AND of their register (``ready_q`` of each input unit, ``m_tvalid`` of the
+output unit) and the raw reset ``rst_n``. The registers clear at the ends
+of the synchronized reset's buffer tree, later than the first reset pins of
+the units behind them, so a handshake taken from its register alone would
+still be high at a clock edge that finds its unit partly in reset. Through
+the gate each handshake falls ahead of every reset pin of its unit at every
+corner, which ``make reset-ports`` checks on the sign-off's extraction
+(interface document, "Reset").
 
-The reference model is unchanged, since it has no delays and no port of it
-changes at a clock edge.
+A receiver that takes a handshake late within its output budget (2.6 ns,
+3.2 ns on ``m_depth_tvalid``) can still see it high at an edge at which its
+unit is partly in reset, so the DMA and the post-filter must take the same
+``rst_n`` and drop what it cuts off (design review, row L1). In a
+simulation ``rst_n`` clears the registers in the same time step as it
+falls, so the gate shows only from a start in which the synchronizer is
+already low, and its timing is verified by the check alone.
 
-ECO on release 2.1's layout
+On release the registers stay cleared until the synchronizer lets them go,
+two rising edges later, so the rise of ``rst_n`` changes no port. Its paths
+to the three ports therefore share the bounded delay and the missing hold
+check of its paths to the synchronizer (integration notes, "Reset"). In a
+simulation the three ports are low whenever ``rst_n`` is, whatever state the
+registers start in. ``rst_n`` must have no low pulse shorter than its 4
+rising edges, since a shorter one reaches the ports. The reference model is
+unchanged, since it has no delays and no port of it changes at a clock
+edge.
+
+ECO on release 2.2's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change is a metal-only ECO on release 2.1's routed top: no cell is
-added, removed, moved or resized, and the filler stays. Releases 2.0 and
-2.1 keep their RTL, patches and scripts, so ``make`` still builds both
-routed tops byte for byte. The patch ``eco/handshake.patch`` is applied
-after the range gate's patches to a copy under ``build/eco2/src``. It sets
-the three ports to their registers in ``sme_top`` and adds the testbench's
-check of the handshakes half a cycle after each fall of ``rst_n``.
-``sme_reset_sync`` and the partition's files are not touched.
+The gates are built by two metal-only ECOs, which add, remove, move or
+resize no cell and keep the filler. The handshake ECO (``make eco2``) moves
+one input of each of release 2.1's three gates off the reset tree onto its
+register's net. The reset gate ECO (``make eco3``) moves that input onto
+the raw reset's buffered trunk. Releases 2.0, 2.1 and 2.2 keep their RTL,
+patches and scripts, so ``make`` still builds their routed tops byte for
+byte. The patches ``eco/handshake.patch`` and ``eco/reset_gate.patch`` are
+applied in that order after the range gate's patches, to copies under
+``build/eco2/src`` and ``build/eco3/src``. The second ANDs the three ports
+with ``rst_n`` in ``sme_top`` and adds the testbench's checks of the
+handshakes through each reset.
 
-#. ``scripts/eco_handshake.py`` writes the ECO's netlist from release 2.1's
-   final netlist. It follows each port back through its buffers and
-   inverters to the AND gate, finds the input whose buffer chain comes from
-   the reset synchronizer, and moves that input onto the net of the gate's
-   other input, whose chain comes from the port's register. The gate then
-   passes the register. One reset tree buffer, ``load_slew16304``, is left
-   without a load and stays in place.
+#. ``scripts/eco_reset_gate.py`` writes the ECO's netlist from release
+   2.2's final netlist and DEF. It follows ``rst_n`` through its buffers to
+   the synchronizer and moves the gate input that the handshake ECO moved
+   onto the trunk net whose pins lie nearest the gate: ``net15595`` for both
+   input handshakes, ``net13183`` beside the synchronizer for
+   ``m_depth_tvalid``.
 #. The patched RTL is synthesized with release 2.0's settings for the
    sign-off's comparison, and the equivalence checker proves the written
-   netlist and the layout's final netlist equal to the RTL with both
+   netlist and the layout's final netlist equal to the RTL with all three
    patches.
-#. ``flow/eco2_stage.tcl`` loads release 2.1's routed top, makes the same
-   three pin moves, takes the wires off the six nets that they change, holds
-   the wires of every other net, the clock nets among them, and routes the
-   six nets globally and in detail. Nothing is repaired. The flow's final
-   report and GDS merge follow, into the flow variant ``eco2``.
+#. ``flow/pin_move_stage.tcl`` loads release 2.2's routed top, makes the
+   three pin moves, takes the wires off the five nets that they change,
+   holds the wires of every other net, the clock nets among them, and routes
+   the five nets globally and in detail. Nothing is repaired. The flow's
+   final report and GDS merge follow, into the flow variant ``eco3``.
 
 The ECO's own targets, which the sign-off's frozen check measures, are no
-cell added, removed, moved or resized and at most six nets routed again.
-The GDS equals release 2.1's on every layer below Metal1, contacts
-included, which ``make eco2-layers`` compares.
+cell added, removed, moved or resized and at most five nets routed again.
+The GDS equals release 2.2's on every layer below Metal1, contacts
+included, which ``make eco3-layers`` compares.
