@@ -17,12 +17,13 @@ set ::clock_tree_built 1
 source $::env(PORT_PATHS_SDC)
 set_propagated_clock [all_clocks]
 
-# Write each handshake's worst path and slack, and the worst slack of
-# every path group
+# Write each handshake's worst path from a clock launch and its slack, and
+# the worst slack of every path group. A handshake gated by rst_n also has
+# a bounded path from that port, which is not its output budget's.
 set out [open $::env(PORT_PATHS_OUT) w]
 set short 0
 foreach port {s_left_tready s_right_tready m_depth_tvalid} {
-  set paths [find_timing_paths -path_delay max -to [get_ports $port] -group_path_count 1]
+  set paths [find_timing_paths -path_delay max -from [get_clocks clk] -to [get_ports $port] -group_path_count 1]
   if {[llength $paths] != 1} {
     error "no setup path to $port"
   }
@@ -35,7 +36,7 @@ foreach port {s_left_tready s_right_tready m_depth_tvalid} {
     puts "port_paths: $port keeps less than $::env(PORT_PATHS_FLOOR) ns"
     incr short
   }
-  report_checks -path_delay max -to [get_ports $port] -format full_clock_expanded -digits 3 > $::env(PORT_PATHS_OUT).$port.rpt
+  report_checks -path_delay max -from [get_clocks clk] -to [get_ports $port] -format full_clock_expanded -digits 3 > $::env(PORT_PATHS_OUT).$port.rpt
 }
 with_output_to_variable text {
   report_checks -path_delay max -format slack_only
