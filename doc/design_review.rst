@@ -668,10 +668,11 @@ gave them.
        handshake is later; run by ``make signoff`` on the sign-off's
        extraction, and seen failing on release 2.2's layout (``make
        eco2-reset-ports``).
-     - Closed by the reset gate ECO: in trial reset-1 the handshakes fall
-       0.70 to 2.39 ns ahead of their units' first reset pins at the slow
-       corner and 0.28 to 0.99 ns at the fast one (flow's extraction), where
-       release 2.2's fall 0.79 to 2.63 ns after them.
+     - Closed by the reset gate ECO at the port: in signoff-12 the
+       handshakes fall 0.69 to 2.39 ns ahead of their units' first reset
+       pins at the slow corner and 0.27 to 0.99 ns at the fast one
+       (sign-off's extraction), where release 2.2's fall 0.79 to 2.63 ns
+       after them (flow's extraction). A receiver's view stays open (L1).
    * - K2
      - A two-state simulation that starts with ``rst_n`` low shows the
        registers' random start values at the first edge: with
@@ -724,7 +725,8 @@ gave them.
        "Mutants").
      - Closed by the reset gate ECO. The sign-off's bench and gate
        simulation, from three random starts and from all ones, passed in
-       signoff-10 and on the reset gate ECO's RTL in trial reset-1.
+       signoff-10, and on the reset gate ECO's RTL and netlists in trial
+       reset-1 and signoff-12 (bench 15 of 15, gate simulation 24 of 24).
 
 Reset gate ECO
 --------------
@@ -766,8 +768,9 @@ scratch simulation of the gate.
        on both sides.
      - ``make reset-ports`` reports the receiver's margin at each corner
        beside its verdict; ``runs/eco3.rst``, "Review".
-     - Open. The check passes the requirement as the port sees it; the
-       receiver's margin is negative at every corner.
+     - Open. In signoff-12 the check passes at every corner, with the
+       ports 0.27 ns or more ahead of the first reset pins, and the
+       receiver's margin is -0.50 to -3.09 ns.
    * - L2
      - In a simulation ``rst_n`` clears the synchronizer and, through it,
        the handshake registers in the same time step, so the bench's new

@@ -16,6 +16,14 @@ Each figure in this guide names the run it comes from:
 =========== ========= ============================================================
 Run         Commit    Content
 =========== ========= ============================================================
+signoff-12  4ab4cc5   ``make signoff`` on a clean clone (release 2.3): release
+                      2.0's levels and the range gate and handshake ECOs
+                      rebuilt byte for byte, the reset gate ECO on that top,
+                      and the sign-off of ``sme_part``, ``sme_part_180``,
+                      ``sme_top_eco3`` and ``sme_top_eco3_180``, which all
+                      ended in SIGNOFF PASS (29, 29, 31 and 31 checks
+                      passed), with every own check on the reset gate ECO's
+                      top passed at both clocks.
 signoff-10  464b79d   ``make signoff`` on a clean clone (release 2.2): release
                       2.0's levels and the range gate ECO rebuilt byte for byte,
                       the handshake ECO on that top, and the sign-off of
@@ -459,11 +467,11 @@ sign-off runs of its grade:
 ============ ============ ============================ ========================== ============================
 Mode         ``clk``      Constraints                  Sign-off runs              Models
 ============ ============ ============================ ========================== ============================
-``func``     6.451 ns     ``sme_top_func.sdc``         ``sme_top_eco2``,          ``sme_top_CORNER.lib``
+``func``     6.451 ns     ``sme_top_func.sdc``         ``sme_top_eco3``,          ``sme_top_CORNER.lib``
                                                        ``sme_part``
-``func_180`` 5.555 ns     ``sme_top_180_func.sdc``     ``sme_top_eco2_180``,      ``sme_top_180_CORNER.lib``
+``func_180`` 5.555 ns     ``sme_top_180_func.sdc``     ``sme_top_eco3_180``,      ``sme_top_180_CORNER.lib``
                                                        ``sme_part_180``
-``shift``    50 ns        ``sme_top_shift.sdc``        ``sme_top_eco2``,          ``sme_top_shift_CORNER.lib``
+``shift``    50 ns        ``sme_top_shift.sdc``        ``sme_top_eco3``,          ``sme_top_shift_CORNER.lib``
                                                        ``sme_part``
 ============ ============ ============================ ========================== ============================
 
@@ -498,7 +506,10 @@ A model holds, for the rising edge of ``clk``:
 * the pin capacitance of every port and the insertion delay of ``clk``.
 
 ``scan_en`` and ``test_mode`` have no arcs, because each mode holds them
-constant. For the same reason ``rst_n`` has none in the shift mode. The
+constant. For the same reason ``rst_n`` has none in the shift mode. In the
+functional modes ``rst_n`` has a combinational arc to each of the three
+handshakes, ``s_left_tready``, ``s_right_tready`` and ``m_depth_tvalid``,
+besides their arcs from ``clk``. The
 setup and hold tables already hold the 5% on-chip variation of the block's
 constraints. The clock-to-output tables are nominal, and your
 timer's own early and late cell derates of 5% give the figures of flat
@@ -967,8 +978,8 @@ File                                          Content
                                               delay over the four instances, with its budget
 ============================================= ===============================================
 
-These lines come from the flat timing of signoff-10 at 180 MHz, on the
-handshake ECO's top, one block for each mode and corner. At 155 MHz the
+These lines come from the flat timing of signoff-12 at 180 MHz, on the
+reset gate ECO's top, one block for each mode and corner. At 155 MHz the
 functional setup is +0.903 ns on the same path and the rest equals these
 lines:
 
@@ -981,12 +992,12 @@ lines:
 
 The worst functional setup path is inside the right normalizer's divider
 (``u_norm_right.g_divider[4].u_divider.low_a[4]`` to ``rem_b[6]``), which
-the range gate routed again. In release 2.1 flat timing missed by 0.124 ns
-at 5.555 ns on ``u_reset_sync.stage2`` to ``s_left_tready``, whose path ran
-through the reset buffer tree; release 2.2 starts that output at its own
-register, and every output keeps its whole budget at both grades. The
+the range gate routed again. Each handshake's output path starts at its
+own register, and every output keeps its whole budget at both grades. The
 layout tool's timer on the sign-off's extraction gives the three handshakes
-+0.888, +0.588 and +0.943 ns at 5.555 ns (``make eco2-ports``). The
++0.953, +0.619 and +0.943 ns at 5.555 ns from ``clk`` (``make
+eco3-ports``). Their paths from ``rst_n`` are bounded by the 6.0 ns of the
+reset, less the output delay, and keep at least +1.38 ns. The
 sign-off's own port check counts from the late arrival at its reference
 register, with no pessimism removed, and reads such paths higher than flat
 timing does (0.217 ns on release 2.1's path, ``runs/port_gap.rst``). The

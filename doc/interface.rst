@@ -169,8 +169,9 @@ engine, through two flip-flops at the top and two more in each partition.
 * While ``rst_n`` is low, ``s_left_tready``, ``s_right_tready`` and
   ``m_depth_tvalid`` are low. Each is the AND of its register (``ready_q``
   of each input unit, ``m_tvalid`` of the output unit) and ``rst_n``, so it
-  falls ahead of every reset pin of the unit behind it (table below), and
-  no clock edge in reset sees it high. A simulation shows the three low
+  falls ahead of every reset pin of the unit behind it (table below) and is
+  low at the port at every clock edge at which any of them is in reset. A
+  simulation shows the three low
   whenever ``rst_n`` is, whatever the registers' start values.
 * After the release, ``s_left_tready`` and ``s_right_tready`` rise no earlier
   than the third rising edge of ``clk``. A beat offered in the first cycle
@@ -181,19 +182,19 @@ engine, through two flip-flops at the top and two more in each partition.
 
 The table gives each handshake's latest fall after ``rst_n`` falls and the
 earliest fall at any reset pin of the unit behind it, with the constraints'
-loads and 5% derate, in the flow's extraction of the reset gate ECO's layout
-at each corner, as port / first reset pin (trial reset-1, ``make
-reset-ports``). A receiver that takes a handshake with its whole output
-delay (2.6 ns, 3.2 ns on ``m_depth_tvalid``) sees the fall that much later,
-after the first reset pin at every corner, so the DMA and the post-filter
-must take the same ``rst_n`` (Stream source requirements).
+loads and 5% derate, in the sign-off's extraction of the reset gate ECO's
+layout at each corner, as port / first reset pin (release run signoff-12,
+``make reset-ports``). A receiver that takes a handshake with its whole
+output delay (2.6 ns, 3.2 ns on ``m_depth_tvalid``) sees the fall that much
+later, after the first reset pin at every corner, so the DMA and the
+post-filter must take the same ``rst_n`` (Stream source requirements).
 
 ================== ================= ================ ================ ================
 Output             Unit behind it    Slow             Typical          Fast
 ================== ================= ================ ================ ================
-``s_left_tready``  ``u_input_left``  0.856 / 3.101 ns 0.550 / 1.984 ns 0.376 / 1.343 ns
-``s_right_tready`` ``u_input_right`` 0.996 / 3.385 ns 0.643 / 2.137 ns 0.435 / 1.426 ns
-``m_depth_tvalid`` ``u_output``      1.387 / 2.090 ns 0.901 / 1.327 ns 0.619 / 0.896 ns
+``s_left_tready``  ``u_input_left``  0.856 / 3.097 ns 0.550 / 1.983 ns 0.377 / 1.344 ns
+``s_right_tready`` ``u_input_right`` 0.993 / 3.378 ns 0.641 / 2.134 ns 0.435 / 1.425 ns
+``m_depth_tvalid`` ``u_output``      1.386 / 2.080 ns 0.902 / 1.323 ns 0.621 / 0.894 ns
 ================== ================= ================ ================ ================
 
 Partition ports

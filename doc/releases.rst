@@ -1,6 +1,100 @@
 Releases
 ========
 
+Release 2.3
+-----------
+
+Release 2.3 is commit 4ab4cc5. It gates the three handshake outputs of
+release 2.2's routed top with ``rst_n`` itself, as a metal-only ECO, so that
+each falls ahead of every reset pin of the unit behind it, and moves CI's
+gates onto the top that ships. The RTL, patches, synthesis, flow,
+constraints, budget tables and ECO stages of releases 2.0, 2.1 and 2.2 stay
+as they are, and ``make`` still builds their routed tops. ``make signoff``
+ran once on a clean clone of it (run signoff-12, 119 minutes): it
+rebuilt release 2.0's levels and the range gate and handshake ECOs and found
+their routed DEFs and netlists byte for byte signoff-8's, signoff-9's and
+release 2.2's, ran the reset gate ECO, ran the whole sign-off command on
+``sme_part``, ``sme_part_180``, ``sme_top_eco3`` and ``sme_top_eco3_180``,
+which all ended in SIGNOFF PASS, and then every own check on the new top at
+both clocks, which all passed. A first run of e78c0d1 (signoff-11) passed
+the same four sign-off runs and stopped at the handshake port paths, whose
+check found each port's second path, from ``rst_n``; 4ab4cc5 times the
+output budget from ``clk``. The commits after 4ab4cc5 add the run's records
+and change no step of ``make``, ``make signoff`` or CI. The release also
+carries six corrections of the specification and the interface document,
+whose design was checked against the requirements and kept.
+
+Changes since 2.2:
+
+* ``s_left_tready``, ``s_right_tready`` and ``m_depth_tvalid`` are each the
+  AND of their register and ``rst_n`` (specification, "Handshake gates").
+  The function at every clock edge is unchanged. Each falls 0.27 ns or more
+  ahead of the first reset pin of its unit at every corner (interface
+  document, "Reset"), where release 2.2's fell 0.79 to 2.63 ns after it.
+* The patch ``eco/reset_gate.patch``, applied after the handshake patch,
+  with the bench's checks that the three are low a hundredth of a period
+  after each fall of ``rst_n`` and never rise while it is low.
+* The ECO (``make eco3``, ``runs/eco3.rst``): its netlist is written from
+  release 2.2's by moving each gate's free input onto the nearest net of
+  the raw reset's buffered trunk, and the stage, now shared with the
+  handshake ECO (``flow/pin_move_stage.tcl``), makes the same moves on
+  release 2.2's routed database, holds every other net's wires and routes
+  the five changed nets. No cell is added, removed, moved or resized, and
+  the layers below Metal1 equal release 2.2's.
+* Two sign-off configurations, ``sme_top_eco3`` and ``sme_top_eco3_180``,
+  with the locked limits of the handshake ECO's, a frozen table from
+  release 2.2's routed top with no exception, and the ECO's own targets (no
+  cell changed, at most five nets routed again).
+* ``make reset-ports``: each handshake's fall after ``rst_n`` against the
+  first reset pin of the unit behind it at each corner, failing where the
+  port is later, run by ``make signoff`` on the sign-off's extraction and by
+  CI on the flow's. It fails on release 2.2's layout. It also prints the
+  margin of a receiver that uses the port's whole output delay, which is
+  negative (open, below).
+* CI runs on the top that ships: the route checks of the ECO's database,
+  flat timing through ``sme_top_eco3``'s extraction, scan flush of its
+  netlist, the four-state check of its patched RTL, its early sign-off, its
+  mutants and coverage and the equivalence of its layout netlist. A pending
+  row with a figure fails a worse miss. Release 2.0's top and base RTL left
+  CI. CI takes 25.5 minutes.
+* ``make signoff`` also checks the rebuilt release 2.2 top against
+  ``eco/handshake.sha256``.
+* Documents: the reset is at least 4 rising edges of ``clk`` with no shorter
+  pulse, and the DMA and the post-filter take the same ``rst_n``; the
+  input's two beats at a row's start, when a configuration beat is taken,
+  the disparity range (0 to 4064), 95 frames a second at 155 MHz and the
+  views' pixel beats in a frame are stated as the design behaves.
+
+Sign-off of the release run:
+
+* ``sme_part`` and ``sme_part_180``: SIGNOFF PASS, 29 checks passed each,
+  with release 2.0's figures (setup +0.144 and +0.262 ns, hold +0.025 ns).
+* ``sme_top_eco3``: SIGNOFF PASS, 31 checks passed, the frozen check with no
+  exception and the ECO's targets included (0 cells added, removed, moved
+  or resized, 5 nets routed again), setup +0.903 ns, hold +0.077 ns,
+  static drop 0.20%, 272.1 mW, mutants 90% and 90%.
+* ``sme_top_eco3_180``: SIGNOFF PASS, 31 checks passed (setup +0.007 ns,
+  hold +0.077 ns, static drop 0.23%, 316.0 mW, 110.8 frames a second).
+* Own checks: the three rebuilt tops equal to their releases, equivalence
+  2 of 2 and the ECO's 2 of 2 (written and final netlist), the compare
+  register's proof, the layers below Metal1 equal (10 of 10), scan flush 10
+  of 10, four-state reset 11 of 11, the reset ports check at 3 of 3
+  corners, the route checks with one known miss (-0.030 ns, listed), flat
+  timing 828 of 828 at 155 MHz (setup +0.903 ns) and 828 of 828 at 180 MHz
+  (setup +0.007 ns), both rebudget tables with no negative slack, the
+  three handshake paths at +0.953, +0.619 and +0.943 ns at 5.555 ns (4 of 4
+  port path runs), the global-route count (162 edges, listed), the range
+  gate's sinks within the clock range at 3 of 3 corners, and the views with
+  all 11 checks passed.
+
+Open in this release: a receiver that takes a handshake with its whole
+output delay can still see it high at an edge at which its unit is partly
+in reset, by up to 3.09 ns at the fast corner (review row L1); the gate's
+``rst_n`` input stuck at 1 is untestable by scan (L4); the top's
+global-route overflow (162 edges) and the partition's (2); the flow's
+-0.030 ns on the right normalizer's divider; and the other items of the
+README's list.
+
 Release 2.2
 -----------
 

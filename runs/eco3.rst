@@ -174,3 +174,51 @@ documents now require the DMA and the post-filter to take the same
 gate input on ``rst_n`` stuck at 1 cannot be tested by scan, since in every
 mode ``rst_n`` low also clears the register on the other input (L4). CI
 runs the reset ports check on the flow's extraction (L5).
+
+Checks in CI
+------------
+
+CI's gates now run on the shipped top, ``sme_top_eco3``, and on the
+partition (``scripts/ci.sh``). Each new gate, or gate that now reads the
+shipped top, was seen failing once on a broken input, in the working tree
+of the release commit:
+
+* ``make eco3-route-check``, with a copy of ``signoff/pending`` whose
+  divider row reads -0.020 ns: ``FAIL flow-slack-sme_top_eco3-setup-func-slow:
+  -0.030 ns, worse than the row's -0.020 ns``. With a router report of one
+  marker: ``FAIL sme_top_eco3:routing:router_violations: 1 markers``. With
+  no router report: ``FAIL sme_top_eco3:routing:router_violations: no
+  report``.
+* ``make reset-ports-flow``, on release 2.2's layout (``make
+  eco2-reset-ports``): 0 of 3 corners passed, margins -0.79 to -2.63 ns.
+* ``make eco3-four-state-reset``, with the patched ``sme_top.sv`` driving
+  ``m_depth_tvalid`` unknown: ``FAIL sme_top m_depth_tvalid: unknown at 400
+  of 400 edges``, 10 passed, 1 failed.
+* ``make eco3-scan-flush``, with one spine scan flip-flop's scan input moved
+  onto its data net in the ECO's netlist: ``FAIL sme_top chain 3: ... chain
+  broken after 115 flops``, 9 passed, 1 failed.
+* ``make eco3-equiv``, with ``_26919_/A`` tied to 0 in the ECO's written
+  netlist: NOT-EQUIVALENT (exit 1).
+* ``make eco-model``, with the patched model's confidence divided by 64
+  instead of 128: 2 failed, 26 passed.
+* ``make eco3-congestion``, with a copy of ``signoff/pending`` whose
+  overflow row reads 150 edges: ``FAIL eco3-congestion: 162 gcell edges,
+  pending at 150``.
+* ``make flat-timing-ci``'s timing at 180 MHz on the shipped top's
+  extraction, with ``rst_n``'s budgets 0.5 ns tighter (``FLAT_TIGHTEN``):
+  ``FAIL flat-budget-func-hold-rst_n: outside 0.718 ns in u_part_ne against
+  the budget 0.900 ns``, 827 passed, 1 failed.
+
+The early run, lock, design, bench, mutants and coverage are the sign-off
+command's own checks, which the project does not test. Before the gate was
+moved, the equivalence checker proved release 2.2's layout netlist equal
+to the RTL with the gate, since in logic without delays ``rst_n`` clears
+the registers at once and the gate changes no function (row L2). The
+equivalence proof therefore cannot show a missing gate; the frozen check's
+five rerouted nets and the reset ports check do.
+
+The CI dry run of the release commit e78c0d1, on a clean clone with an
+empty HOME and beside the release run, passed 13 of 13 steps in 25.5
+minutes: the sign-off groups 340 s, the flow 223 s, the three ECO stages
+183 s, the scan flush 304 s, flat timing 165 s, the ECO's equivalence
+177 s, the early runs 58 s and the rest under a minute each.

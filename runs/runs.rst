@@ -60,6 +60,10 @@ e2-1        4993eab  sme_top   sign-off   +0.007  0       +0.077   174 **    0  
 signoff-10  464b79d  sme_part  sign-off   +0.262  0       +0.025   2         0     1.322
 signoff-10  464b79d  sme_top   sign-off   +0.007  0       +0.077   174 **    0     6.990
 reset-1     (work)   sme_top   sign-off   +0.007  0       +0.077   162 **    0     6.990
+signoff-11  e78c0d1  sme_part  sign-off   +0.262  0       +0.025   2         0     1.322
+signoff-11  e78c0d1  sme_top   sign-off   +0.007  0       +0.077   162 **    0     6.990
+signoff-12  4ab4cc5  sme_part  sign-off   +0.262  0       +0.025   2         0     1.322
+signoff-12  4ab4cc5  sme_top   sign-off   +0.007  0       +0.077   162 **    0     6.990
 =========== ======== ========= ========== ======= ======= ======== ========= ===== ==========
 
 \* Hold at the memory pins before the memory clock branch exists (slow corner).
@@ -79,7 +83,11 @@ reset-1 is the reset gate ECO on release 2.2's top (``eco3.rst``), built
 from the release commit's sources before the commit was made, with the
 sign-off's figures of ``sme_top_eco3_180`` at 5.555 ns from its groups
 run one by one; DRC was not judged. Its DRC column is the ECO's router
-report. The ECO's own route changed five nets.
+report. The ECO's own route changed five nets. signoff-11 and signoff-12 are
+``make signoff`` on e78c0d1 and on the release commit 4ab4cc5 of release 2.3
+(``signoff.rst``); signoff-11's sign-off runs all passed, and it stopped at
+the handshake port path check, which 4ab4cc5 mends. Their routed DEFs and
+netlists are byte for byte equal.
 
 eco-12 and signoff-9's top are the range gate ECO on signoff-8's top
 (``eco.rst``), with the sign-off's figures of ``sme_top_eco_180`` at

@@ -116,6 +116,41 @@ sme_top_eco2_180,setup_slack_ns,0.006652
 sme_top_eco2_180,synth_cells,33277
 sme_top_eco2_180,timed_endpoints,28653
 sme_top_eco2_180,wire_length_um,2.93224e+06
+sme_top_eco3,bench_cycles,92352
+sme_top_eco3,bench_cycles_per_pixel,8.2632
+sme_top_eco3,bench_pass_overhead_pct,3.29
+sme_top_eco3,cell_area_um2,778851
+sme_top_eco3,core_area_um2,6.96229e+06
+sme_top_eco3,die_area_um2,6.99006e+06
+sme_top_eco3,die_aspect_ratio,1.37722
+sme_top_eco3,excepted_endpoints,12
+sme_top_eco3,exceptions,7
+sme_top_eco3,hold_slack_ns,0.077045
+sme_top_eco3,max_delays_ns,6
+sme_top_eco3,period_ns,6.451
+sme_top_eco3,power_mw,272.118
+sme_top_eco3,setup_slack_ns,0.902652
+sme_top_eco3,synth_cells,33327
+sme_top_eco3,timed_endpoints,28653
+sme_top_eco3,wire_length_um,2.93308e+06
+sme_top_eco3_180,bench_cycles,92352
+sme_top_eco3_180,bench_cycles_per_pixel,8.2632
+sme_top_eco3_180,bench_pass_overhead_pct,3.29
+sme_top_eco3_180,cell_area_um2,778851
+sme_top_eco3_180,core_area_um2,6.96229e+06
+sme_top_eco3_180,die_area_um2,6.99006e+06
+sme_top_eco3_180,die_aspect_ratio,1.37722
+sme_top_eco3_180,excepted_endpoints,12
+sme_top_eco3_180,exceptions,7
+sme_top_eco3_180,frames_per_second,110.807
+sme_top_eco3_180,hold_slack_ns,0.077045
+sme_top_eco3_180,max_delays_ns,6
+sme_top_eco3_180,period_ns,5.555
+sme_top_eco3_180,power_mw,316.004
+sme_top_eco3_180,setup_slack_ns,0.006652
+sme_top_eco3_180,synth_cells,33327
+sme_top_eco3_180,timed_endpoints,28653
+sme_top_eco3_180,wire_length_um,2.93308e+06
 sme_top_eco_180,bench_cycles,92352
 sme_top_eco_180,bench_cycles_per_pixel,8.2632
 sme_top_eco_180,bench_pass_overhead_pct,3.29

@@ -1,6 +1,148 @@
 Sign-off runs
 =============
 
+Run signoff-12 is ``make signoff`` on a clean clone of commit 4ab4cc5,
+release 2.3: the reset gate ECO on release 2.2's layout. It rebuilt release
+2.0's levels to GDS and the range gate and handshake ECOs on that top, whose
+routed DEFs and netlists ``make start-check``, ``make range-check`` and
+``make handshake-check`` found byte for byte signoff-8's, signoff-9's and
+release 2.2's, ran the reset gate ECO (``make eco3``), ran the whole
+sign-off command on the partition's two configurations side by side and
+then on the reset gate ECO's two, on seven cores each and each with
+``--record`` (figures in ``runs/signoff.csv``), and then the project's own
+checks on the new top at both clocks. The run took 119 minutes, from
+14:56 to 16:56, and ended with every step passed. The reset gate ECO's
+layout is that of trial reset-1 (``runs/eco3.rst``).
+
+A first run, signoff-11 of e78c0d1, ran from 13:00 to 14:50. All four
+sign-off runs ended in SIGNOFF PASS with the figures below, and every own
+check passed up to the handshake port paths, which stopped: with ``rst_n``
+gating the three ports, each has a second worst path, from ``rst_n`` in its
+own path group, and the check found two where it took one. 4ab4cc5 times
+each handshake's output budget from ``clk``; on signoff-11's layouts the
+three paths then kept +0.953, +0.619 and +0.943 ns at 5.555 ns, and the
+checks that had not run (the global-route count, the range gate's clock
+range and the views) passed there by hand.
+
+================ =============================== ================= ========= ======
+Configuration    Verdict                         Setup / hold (ns) Power     Drop
+================ =============================== ================= ========= ======
+sme_part         SIGNOFF PASS, 29 checks passed  +0.144 / +0.025   60.3 mW   0.15%
+sme_part_180     SIGNOFF PASS, 29 checks passed  +0.262 / +0.025   70.0 mW   0.18%
+sme_top_eco3     SIGNOFF PASS, 31 checks passed  +0.903 / +0.077   272.1 mW  0.20%
+sme_top_eco3_180 SIGNOFF PASS, 31 checks passed  +0.007 / +0.077   316.0 mW  0.23%
+================ =============================== ================= ========= ======
+
+Setup is the functional mode's at the slow corner and hold the worst of
+both modes at the fast corner; the drop is the larger of ``VDD`` and
+``VSS``. The partition's figures equal signoff-10's, on the same layout,
+and the top's equal signoff-10's to the digits given. ``sme_top_eco3_180``
+gives 110.8 frames a second against its goal of at least 108, at 8.2632
+cycles a pixel.
+
+Reset gate ECO's top
+--------------------
+
+``signoff run signoff/sme_top_eco3.toml --record`` and
+``sme_top_eco3_180.toml`` passed every group. The frozen check compares the
+top with release 2.2's routed top and finds no change of ports, pins, pin
+order, outline, clock tree, placement or base layers, with no exception,
+and the goals check holds the ECO's own targets:
+
+.. code-block:: text
+
+   goals cells_added      0 (at most 0)
+   goals cells_removed    0 (at most 0)
+   goals cells_moved      0 (at most 0)
+   goals cells_resized    0 (at most 0)
+   goals nets_rerouted    5 (at most 5)
+
+``crossings`` passes with the one ``reset`` entry of ``rst_n``, whose search
+ends at registers and so takes no account of the three gates. Coverage is
+99.2% of lines and 98.2% of branches. Both mutants checks leave five
+survivors (90% of all mutants caught, 90% of the control ones), each one of
+those argued in ``tb/README.rst`` under another number:
+
+.. code-block:: text
+
+   note: survivor 13 (all): rtl/sme_part_rowbuf.sv:30: u_part_sw.u_rowbuf.right_write is never reset
+   note: survivor 16 (all): rtl/sme_part.sv:83: u_part_ne.u_reset_sync.test_mode inverted in 'scan_en | test_mode', ...
+   note: survivor 18 (all): rtl/sme_clock_gate.sv:10: u_part_sw.g_lane_gate[0].u_gate.test_enable stuck at 1 at pin SCE ...
+   note: survivor 92 (control): rtl/sme_part.sv:87: '~rst_sync_n' stuck at 1 in 'part_enable | ~rst_sync_n', ...
+   note: survivor 109 (control): .../eco3/src/rtl/sme_dispatch.sv:143: 'pending[target]' stuck at 0 in '!pending[target]', ...
+
+These are ``tb/README.rst``'s sme_top 14 (``right_write`` never reset),
+sme_top 17 (``test_mode`` inverted in ``u_part_ne``'s ``test_enable``),
+sme_top 18 and 92 (the partition's clock gate always open) and sme_top 108
+(``pending[target]`` in ``idle_start``). The draw no longer picks
+signoff-10's survivor 18 in the top's own ``test_enable``.
+
+Own checks on the reset gate ECO's top
+--------------------------------------
+
+.. code-block:: text
+
+   start-check: the rebuilt start equals release 2.0's layouts (signoff-8)
+   range-check: the rebuilt range gate layout equals release 2.1's (signoff-9)
+   handshake-check: the rebuilt handshake ECO layout equals release 2.2's
+   equiv: 2 passed, 0 failed
+   eco3-equiv: 2 passed, 0 failed
+   PASS layer_compare: 10 layers below Metal1 equal
+   scan flush: 10 passed, 0 failed
+   four-state reset: 11 passed, 0 failed
+   reset-ports eco3: 3 of 3 corners passed, 0 failed
+   Route checks of sme_top_eco3: 21 checks, 0 failed, 1 known misses let through
+   flat timing, 155 MHz: 828 passed, 0 failed, 2 held
+   flat timing, 180 MHz: 828 passed, 0 failed, 2 held
+   eco3_signoff_180 at sme_top_180_func, floor 0.2 ns
+   port_paths: s_left_tready   from u_input_left.ready_q$_DFF_PP0_/Q         +0.953 ns
+   port_paths: s_right_tready  from u_input_right.ready_q$_DFF_PP0_/Q        +0.619 ns
+   port_paths: m_depth_tvalid  from u_output.m_tvalid$_DFFE_PP0P_/Q          +0.943 ns
+   eco3-ports: 4 passed, 0 failed
+   eco3-congestion eco3: global_route_overflow_edges 162
+   KNOWN eco3-congestion: 162 gcell edges, pending at 162
+   eco-clock-range: 3 passed, 0 failed
+   top-views-check: 11 passed, 0 failed
+
+The reset ports check on the sign-off's extraction, each handshake's fall
+after ``rst_n`` against the first reset pin of the unit behind it, and the
+margin of a receiver that uses the port's whole output delay (review row
+L1, open):
+
+================== ====== ========= =============== ======== ==================
+Handshake          Corner Port low  First reset pin Margin   Receiver's margin
+================== ====== ========= =============== ======== ==================
+``s_left_tready``  slow   0.856 ns  3.097 ns        2.241 ns -0.689 ns
+``s_right_tready`` slow   0.993 ns  3.378 ns        2.385 ns -0.501 ns
+``m_depth_tvalid`` slow   1.386 ns  2.080 ns        0.694 ns -2.869 ns
+``s_left_tready``  fast   0.377 ns  1.344 ns        0.967 ns -1.779 ns
+``s_right_tready`` fast   0.435 ns  1.425 ns        0.991 ns -1.741 ns
+``m_depth_tvalid`` fast   0.621 ns  0.894 ns        0.274 ns -3.088 ns
+================== ====== ========= =============== ======== ==================
+
+The typical corner lies between (margins 1.433, 1.493 and 0.421 ns). The
+flat timing lines are each clock's summary, condensed: functional setup
++0.903 and +0.007 ns on the right normalizer's divider, hold +0.028 ns,
+shift setup +13.388 ns. The route checks let through the divider's -0.030 ns
+in the flow's extraction, which ``signoff/pending`` lists. The views'
+insertion delays are 2.727, 1.763 and 1.236 ns at the slow, typical and
+fast corners, release 2.2's. The rebudget tables are rewritten by the run,
+with no negative slack after.
+
+Antenna probe of release 2.3
+----------------------------
+
+The project's antenna probe, the kit's antenna deck with its diode
+exemption taken out as the sign-off command's notes describe, ran by hand
+on the reset gate ECO's flow GDS of signoff-11 (``6_final.gds`` of the flow
+variant ``eco3``, from the routed DEF and netlist that signoff-12 rebuilt
+byte for byte), beside the release run, in 25 minutes on one thread, and
+gave no marker. It is not part of ``make
+signoff``.
+
+Signoff-10
+----------
+
 Run signoff-10 is ``make signoff`` on a clean clone of commit 464b79d,
 release 2.2: the handshake ECO on release 2.1's layout. It rebuilt release
 2.0's levels to GDS and the range gate ECO on that top, whose routed DEFs
