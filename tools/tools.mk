@@ -39,3 +39,6 @@ ECO_REPAIR_HOOK = $(ROOT)/tools/repair_reachable.tcl
 # the layout tool's repair of routed timing, which the ECO's stage after
 # detailed routing sources
 ECO_ROUTED_REPAIR_HOOK = $(ROOT)/tools/routed_repair.tcl
+# the router's check of a finished layout's wires, which make
+# router-reports runs on each route of the shipped top
+ROUTER_CHECK_HOOK = $(ROOT)/tools/router_check.tcl
