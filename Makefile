@@ -289,3 +289,4 @@ FORCE:
 include $(ROOT)/eco.mk
 include $(ROOT)/eco2.mk
 include $(ROOT)/eco3.mk
+include $(ROOT)/eco4.mk

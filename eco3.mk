@@ -147,38 +147,7 @@ eco3-ports: $(ECO3_BUILD)/stamps/finish.done
 	done; \
 	echo "eco3-ports: $$((runs - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Each handshake's fall after rst_n against the first reset pin of the unit
-# behind it, at each corner of a layout's extraction. The handshake must
-# fall first. RESET_PORTS_VARIANT and RESET_PORTS_SPEF_DIR choose another
-# layout, such as release 2.2's with its flow extraction.
-RESET_PORTS_VARIANT ?= eco3
-RESET_PORTS_SPEF_DIR ?= $(ECO3_SIGNOFF_RUN)/parasitics
-RESET_PORTS_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C typ:typ_1p20V_25C:typ_1p20V_25C
-.PHONY: reset-ports
-reset-ports:
-	@out=$(BUILD)/checks/reset_ports_$(RESET_PORTS_VARIANT); rm -rf $$out && mkdir -p $$out; \
-	results=$(BUILD)/sme_top/results/ihp-sg13g2/sme_top/$(RESET_PORTS_VARIANT); \
-	[ -f $$results/6_final.v ] || { echo "reset-ports: no layout $$results"; exit 1; }; \
-	failed=0; runs=0; \
-	for entry in $(RESET_PORTS_CORNERS); do \
-	  corner=$${entry%%:*}; names=$${entry#*:}; cells=$${names%%:*}; sram=$${names#*:}; \
-	  case "$(RESET_PORTS_SPEF_DIR)" in */parasitics) spef=$(RESET_PORTS_SPEF_DIR)/$$cells.spef ;; *) spef=$(RESET_PORTS_SPEF_DIR)/6_final_$$corner.spef ;; esac; \
-	  [ -f $$spef ] || { echo "reset-ports: no extraction $$spef"; failed=$$((failed + 1)); continue; }; \
-	  runs=$$((runs + 1)); \
-	  RESET_PORTS_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(SRAM_DIR)/lib/$(SRAM)_$$sram.lib $(VIEWS)/sme_part_$$corner.lib" \
-	  RESET_PORTS_NETLIST=$$results/6_final.v RESET_PORTS_SPEF=$$spef RESET_PORTS_CORNER=$$corner \
-	  RESET_PORTS_SDC=$(ROOT)/constraints/sme_top_func.sdc RESET_PORTS_OUT=$$out/$$corner.tsv FLOW_SCAN_FREE=0 \
-	    $(TIMER_CMD) $(ROOT)/scripts/reset_ports.tcl > $$out/$$corner.log 2>&1 || failed=$$((failed + 1)); \
-	  grep '^reset_ports: ' $$out/$$corner.log || tail -3 $$out/$$corner.log; \
-	done; \
-	echo "reset-ports $(RESET_PORTS_VARIANT): $$((runs - failed)) of $$runs corners passed, $$failed failed"; [ $$failed -eq 0 ]
-
-# the same check on the flow's extraction, which CI has
-.PHONY: reset-ports-flow
-reset-ports-flow: $(ECO3_BUILD)/stamps/finish.done
-	$(MAKE) --no-print-directory reset-ports RESET_PORTS_SPEF_DIR=$(ECO3_RESULTS)
-
-# scan chains and the four-state reset check of the shipped top
+# scan chains and the four-state reset check of release 2.3's top
 .PHONY: eco3-scan-flush eco3-four-state-reset eco3-views eco3-congestion eco3-signoff-ci
 eco3-scan-flush: $(ECO3_BUILD)/stamps/finish.done
 	$(PYTHON) scripts/scan_flush.py --threads $(CHECK_THREADS) --netlist sme_top=$(ECO3_RESULTS)/6_final.v \
@@ -188,15 +157,15 @@ eco3-four-state-reset: eco3-src
 	THREADS=$(CHECK_THREADS) scripts/four_state.sh --out $(BUILD)/checks/four_state_eco3 \
 	  $(foreach file,$(sort $(ECO_CHANGED) $(ECO3_CHANGED)),--replace rtl/$(file)=$(ECO3_SRC)/rtl/$(file))
 
-# hand-off views of the shipped top from its sign-off runs and the flow variant
+# hand-off views of release 2.3's top from its sign-off runs and the flow variant
 eco3-views:
 	$(MAKE) --no-print-directory views SIGNOFF_RUN_TOP=$(ECO3_SIGNOFF_RUN) \
 	  SIGNOFF_RUN_TOP_180=$(ECO3_SIGNOFF_RUN_180) TOP_RESULTS=$(ECO3_RESULTS) \
 	  TOP_RESULTS_KEY=build/sme_top/results/ihp-sg13g2/sme_top/eco3
 
-# Global-route overflow of the shipped top and its predecessors on equal
-# terms, each routed again globally from its placement. The shipped top's
-# count may not exceed the figure of its row in signoff/pending.
+# Global-route overflow of release 2.3's top and its predecessors on equal
+# terms, each routed again globally from its placement. Its count may not
+# exceed the figure of its row in signoff/pending.
 eco3-congestion: eco3
 	@for variant in base eco eco2 eco3; do \
 	  $(call FLOW,sme_top) FLOW_VARIANT=$$variant CONGESTION_DB=6_final.odb CONGESTION_SDC=6_final.sdc \
@@ -205,26 +174,26 @@ eco3-congestion: eco3
 	  echo "eco3-congestion $$variant: $$(cat $(BUILD)/sme_top/reports/ihp-sg13g2/sme_top/$$variant/congestion.txt)"; \
 	done
 	@count=$$(sed -n 's/^global_route_overflow_edges //p' $(ECO3_REPORTS)/congestion.txt); \
-	listed=$$(awk '$$1 == "global-route-overflow-$(SHIPPED_TOP)" { print $$2 }' $(PENDING)); \
+	listed=$$(awk '$$1 == "global-route-overflow-sme_top_eco3" { print $$2 }' $(PENDING)); \
 	if [ -z "$$count" ]; then echo "FAIL eco3-congestion: no count in $(ECO3_REPORTS)/congestion.txt"; exit 1; \
 	elif [ "$$count" -eq 0 ]; then echo "PASS eco3-congestion: no overflow"; \
 	elif [ -n "$$listed" ] && [ "$$count" -le "$$listed" ]; then echo "KNOWN eco3-congestion: $$count gcell edges, pending at $$listed"; \
 	else echo "FAIL eco3-congestion: $$count gcell edges, pending at $${listed:-none}"; exit 1; fi
 
-# the sign-off groups of the shipped top's configurations that need only
-# the sources
+# the sign-off groups of release 2.3's configurations that need only the
+# sources
 eco3-signoff-ci: eco3-src
 	$(SIGNOFF) run signoff/sme_top_eco3.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci/sme_top_eco3
 	$(SIGNOFF) run signoff/sme_top_eco3_180.toml --only lock,design --out $(BUILD)/signoff-ci/sme_top_eco3_180
 
-# The route checks of the shipped top, under its own name, on the ECO's
+# The route checks of release 2.3's top, under its own name, on the ECO's
 # final database and the router's report of the ECO's route. Each net that
 # the ECO did not change keeps release 2.2's wires. ECO3_ROUTE_DRC names
 # another report, relative to the variant's reports, to see the check fail.
 ECO3_ROUTE_DRC ?= 6_0_eco3_drc.rpt
 .PHONY: eco3-route-check
 eco3-route-check: $(ECO3_BUILD)/stamps/finish.done
-	@$(ECO3_FLOW) PARTITION_MODEL=views PENDING_LIST=$(PENDING) ROUTE_CHECK_NAME=$(SHIPPED_TOP) \
+	@$(ECO3_FLOW) PARTITION_MODEL=views PENDING_LIST=$(PENDING) ROUTE_CHECK_NAME=sme_top_eco3 \
 	  ROUTE_CHECK_DB=6_final.odb ROUTE_CHECK_DRC=$(ECO3_ROUTE_DRC) RUN_SCRIPT=$(ROOT)/flow/check_route.tcl \
 	  RUN_LOG_NAME_STEM=6_check run > /dev/null 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|KNOWN|SKIP|Route checks|No pending|Error)' $(BUILD)/sme_top/logs/ihp-sg13g2/sme_top/eco3/6_check.log; exit $$status

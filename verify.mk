@@ -4,11 +4,11 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := sme_part sme_top
 
-# the top that ships, the reset gate ECO's, with its sources and layout
-SHIPPED_TOP := sme_top_eco3
-SHIPPED_SRC := eco3-src
-SHIPPED_LAYOUT := eco3
-SHIPPED_DEF = $(ECO3_RESULTS)/6_final.def
+# the top that ships, the reset delay ECO's, with its sources and layout
+SHIPPED_TOP := sme_top_eco4
+SHIPPED_SRC := eco4-src
+SHIPPED_LAYOUT := eco4
+SHIPPED_DEF = $(ECO4_RESULTS)/6_final.def
 placed_def = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_place.def
 
 CHECK_THREADS ?= 4
@@ -128,9 +128,9 @@ equiv: finish
 	$(foreach level,$(EQUIV_LEVELS),$(equiv_$(level)) || failed=$$((failed + 1));) \
 	echo "equiv: $$(($(words $(EQUIV_LEVELS)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Rebuild release 2.0's levels to GDS and the three ECOs on its top, and
-# record that the rebuilt release 2.0, 2.1 and 2.2 layouts equal the released
-# ones. Then run the whole sign-off of the partition and of the shipped top
+# Rebuild release 2.0's levels to GDS and the four ECOs on its top, and
+# record that the rebuilt release 2.0, 2.1, 2.2 and 2.3 layouts equal the
+# released ones. Then run the whole sign-off of the partition and of the shipped top
 # (whose levels check reads the partition's run), each level at both grades
 # side by side on SIGNOFF_THREADS cores each, recording the figures in
 # runs/signoff.csv. Then run the project's own checks on the shipped top at
@@ -141,7 +141,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff-logs
 SIGNOFF_PAIRS := "sme_part sme_part_180" "$(SHIPPED_TOP) $(SHIPPED_TOP)_180"
 SIGNOFF_CONFIGS := sme_part sme_part_180 $(SHIPPED_TOP) $(SHIPPED_TOP)_180
 .PHONY: signoff rebudget-table
-signoff: finish eco start-check range-check handshake-check $(SHIPPED_LAYOUT)
+signoff: finish eco start-check range-check handshake-check reset-gate-check $(SHIPPED_LAYOUT)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for pair in $(SIGNOFF_PAIRS); do \
 	  pids=""; \
@@ -158,9 +158,9 @@ signoff: finish eco start-check range-check handshake-check $(SHIPPED_LAYOUT)
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  grep -q "^$$config," runs/signoff.csv || { echo "signoff: no row of $$config in runs/signoff.csv"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory equiv eco3-equiv eco-formal eco3-layers eco3-scan-flush eco3-four-state-reset \
-	  reset-ports eco3-route-check flat-timing-grades FLAT_TOP_NAME=$(SHIPPED_TOP) rebudget-table eco3-ports \
-	  eco3-congestion eco-clock-range ECO_SIGNOFF_RUN=$(BUILD)/signoff/$(SHIPPED_TOP) eco3-views
+	$(MAKE) --no-print-directory equiv eco4-equiv eco-formal eco4-scan-flush eco4-four-state-reset \
+	  reset-ports eco4-route-check router-reports flat-timing-grades FLAT_TOP_NAME=$(SHIPPED_TOP) rebudget-table eco4-ports \
+	  eco4-congestion eco-clock-range ECO_SIGNOFF_RUN=$(BUILD)/signoff/$(SHIPPED_TOP) eco4-views
 
 # Port slack before each grade's rebudget (the first flat run of the
 # turned-memory floorplan, runs/flat_ports_before.csv, and the grade's first

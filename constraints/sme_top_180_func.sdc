@@ -50,15 +50,25 @@ set_output_delay {*}$outside -min 0.0 [get_ports {m_depth_tdata* m_depth_tvalid 
 set_input_delay {*}$outside -max 3.2 [get_ports m_depth_tready]
 set_input_delay {*}$outside -min 0.0 [get_ports m_depth_tready]
 
-# Reset is asynchronous. In this mode it reaches the first two stages of
-# the top's reset synchronizer and the gates of s_left_tready,
-# s_right_tready and m_depth_tvalid. Its fall must take the three ports low
-# before the synchronized reset reaches the units behind them, which make
-# reset-ports checks, and its rise changes no port, since the gates' other
-# inputs stay cleared until two edges later. Its delay is therefore bounded
-# instead of timed against the clock, and it has no hold check.
+# Reset is asynchronous. In this mode it reaches the gates of
+# s_left_tready, s_right_tready and m_depth_tvalid, and through the reset
+# delay cells the first two stages of the top's reset synchronizer. Its fall
+# must take each of the three ports low at least the port's output delay
+# before the synchronized reset reaches the unit behind it, which make
+# reset-ports checks. Its rise changes no port, since the gates' other
+# inputs stay cleared until the synchronizer releases. Its delay is
+# therefore bounded instead of timed against the clock, and it has no hold
+# check.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The delay cells hold back the synchronizer's clear on purpose, so the
+# paths through them get a bound of their own, two periods of the 155 MHz
+# clock. Release 2.3 and the layouts before it have no such cells.
+set reset_delay [get_pins -quiet -of_objects [get_cells -quiet g_reset_delay*] -filter "direction == output"]
+if {[llength $reset_delay] > 0} {
+  set_max_delay 13.0 -ignore_clock_latency -from [get_ports rst_n] -through $reset_delay
+}
 
 # scan, 40 % of the period
 set_input_delay {*}$outside -max 2.6 [get_ports {scan_en test_mode scan_in*}]

@@ -31,20 +31,21 @@ step() {
 # The checks' own threads, pinned so that runs repeat
 export CHECK_THREADS=8
 
-# Each gate checks the top that ships, the reset gate ECO's, and the
+# Each gate checks the top that ships, the reset delay ECO's, and the
 # partition. Release 2.0's own top, RTL and bench are checked by make alone.
 step model make eco-model
-step four-state-reset make eco3-four-state-reset
+step four-state-reset make eco4-four-state-reset
 step signoff make signoff-ci
 step eco-formal make eco-formal
 step flow make flow-ci
-step eco3 make eco3
-step route make eco3-route-check
+step eco4 make eco4
+step route make eco4-route-check
+step router-reports make router-reports
 step reset-ports make reset-ports-flow
 step early make early
 step equiv make equiv EQUIV_LEVELS=sme_part
-step eco3-equiv make eco3-equiv ECO3_EQUIV_WRITTEN=0
-step scan-flush make eco3-scan-flush
+step eco4-equiv make eco4-equiv ECO4_EQUIV_WRITTEN=0
+step scan-flush make eco4-scan-flush
 step flat-timing make flat-timing-ci
 
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -136,6 +136,24 @@ foreach {port unit} $units {
 set first_stage [get_cells u_reset_sync.stage1*]
 set sampled [arrival [get_pins [get_full_name $first_stage]/D] arrival_min_fall]
 
+# Report how far both edges of the synchronizer's clear trail rst_n, and by
+# how much its low time can shrink
+set clear [get_pins [get_full_name [get_cells u_reset_sync.stage2*]]/RESET_B]
+set origin_rise_late [arrival [get_ports rst_n] arrival_max_rise]
+set origin_rise_early [arrival [get_ports rst_n] arrival_min_rise]
+set clear_times {}
+foreach {property origin} [list arrival_min_fall $origin_early arrival_max_fall $origin_late \
+    arrival_min_rise $origin_rise_early arrival_max_rise $origin_rise_late] {
+  set time [arrival $clear $property]
+  if {$time eq "" || $origin eq ""} {
+    error "the synchronizer's clear has no $property from rst_n"
+  }
+  lappend clear_times [expr {$time - $origin}]
+}
+lassign $clear_times fall_early fall_late rise_early rise_late
+puts [format "reset_ports: %s the synchronizer's clear falls %.3f to %.3f ns and rises %.3f to %.3f ns after rst_n, so its low time changes by %.3f ns at least" \
+  $corner $fall_early $fall_late $rise_early $rise_late [expr {$rise_early - $fall_late}]]
+
 # Second pass: the clock launches too. A synchronizer whose first stage
 # samples rst_n clears the spine one period after the edge that samples
 # the fall, which comes no sooner than the fall's arrival at its input.
@@ -153,10 +171,10 @@ if {$sampled ne ""} {
   set clocked_origin [expr {$sampled - $origin_early - $first_clock + $period}]
 }
 
-# Each unit's first reset pin, taken from the earlier of both passes,
-# against the port's fall. The receiver's view is reported too: the port's
-# fall plus its output delay, against the first reset pin less the unit's
-# clock skew.
+# Judge each handshake as its receiver sees it. The port's fall plus its
+# output delay must come no later than the unit's first reset pin, taken
+# from the earlier of both passes, less the clock skew across the unit's
+# registers. The port's own lead on that pin is reported too.
 set report [open $::env(RESET_PORTS_OUT) w]
 puts $report [join {corner port through port_ns unit reset_pins tied earliest_ns earliest_pin margin_ns verdict output_delay_ns seen_ns skew_ns seen_margin_ns} "\t"]
 set failed 0
@@ -207,8 +225,8 @@ foreach {port unit} $units {
   set seen [expr {$port_time + $delay}]
   set margin [expr {$earliest - $port_time}]
   set seen_margin [expr {$earliest - $skew - $seen}]
-  set verdict [expr {$margin >= 0 ? "PASS" : "FAIL"}]
-  if {$margin < 0} {
+  set verdict [expr {$seen_margin >= 0 ? "PASS" : "FAIL"}]
+  if {$seen_margin < 0} {
     incr failed
   }
   puts $report [join [list $corner $port $through [format %.3f $port_time] $unit [llength $pins] $tied_pins \
@@ -219,5 +237,5 @@ foreach {port unit} $units {
 }
 close $report
 if {$failed > 0} {
-  error "$failed handshakes fall after the first reset pin of their unit at the $corner corner"
+  error "$failed handshakes can be seen high by their receivers after the first reset pin of their unit falls, at the $corner corner"
 }

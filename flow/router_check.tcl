@@ -1,0 +1,5 @@
+# Router check of a finished layout
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::router_check_report $::env(REPORTS_DIR)/6_router_check.rpt
+source $::env(ROUTER_CHECK_HOOK)
