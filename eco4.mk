@@ -140,33 +140,38 @@ eco4-ports: $(ECO4_BUILD)/stamps/finish.done
 	done; \
 	echo "eco4-ports: $$((runs - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Each handshake's fall after rst_n as its receiver sees it, against the
-# first reset pin of the unit behind it, at each corner of a layout's
-# extraction. The port's fall plus its output delay must come no later than
-# that pin's fall less the clock skew across the unit's registers.
-# RESET_PORTS_VARIANT and RESET_PORTS_SPEF_DIR choose another layout, such
-# as release 2.3's with its flow extraction.
+# Each handshake as its receiver sees it, at each corner of a layout's
+# extraction and with each grade's constraints. The port's fall plus its
+# output delay must come before every reset pin of the unit behind it falls,
+# each against its register's clock and the receiver's, and after the
+# shortest reset the gate's register input must fall before its rst_n
+# input rises again. RESET_PORTS_VARIANT and RESET_PORTS_SPEF_DIR choose
+# another layout, such as release 2.3's with its sign-off extraction.
 RESET_PORTS_VARIANT ?= eco4
 RESET_PORTS_SPEF_DIR ?= $(ECO4_SIGNOFF_RUN)/parasitics
 RESET_PORTS_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C typ:typ_1p20V_25C:typ_1p20V_25C
+RESET_PORTS_GRADES := sme_top_func sme_top_180_func
 .PHONY: reset-ports
 reset-ports:
 	@out=$(BUILD)/checks/reset_ports_$(RESET_PORTS_VARIANT); rm -rf $$out && mkdir -p $$out; \
 	results=$(BUILD)/sme_top/results/ihp-sg13g2/sme_top/$(RESET_PORTS_VARIANT); \
 	[ -f $$results/6_final.v ] || { echo "reset-ports: no layout $$results"; exit 1; }; \
 	failed=0; runs=0; \
-	for entry in $(RESET_PORTS_CORNERS); do \
-	  corner=$${entry%%:*}; names=$${entry#*:}; cells=$${names%%:*}; sram=$${names#*:}; \
-	  case "$(RESET_PORTS_SPEF_DIR)" in */parasitics) spef=$(RESET_PORTS_SPEF_DIR)/$$cells.spef ;; *) spef=$(RESET_PORTS_SPEF_DIR)/6_final_$$corner.spef ;; esac; \
-	  [ -f $$spef ] || { echo "reset-ports: no extraction $$spef"; failed=$$((failed + 1)); continue; }; \
-	  runs=$$((runs + 1)); \
-	  RESET_PORTS_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(SRAM_DIR)/lib/$(SRAM)_$$sram.lib $(VIEWS)/sme_part_$$corner.lib" \
-	  RESET_PORTS_NETLIST=$$results/6_final.v RESET_PORTS_SPEF=$$spef RESET_PORTS_CORNER=$$corner \
-	  RESET_PORTS_SDC=$(ROOT)/constraints/sme_top_func.sdc RESET_PORTS_OUT=$$out/$$corner.tsv FLOW_SCAN_FREE=0 \
-	    $(TIMER_CMD) $(ROOT)/scripts/reset_ports.tcl > $$out/$$corner.log 2>&1 || failed=$$((failed + 1)); \
-	  grep '^reset_ports: ' $$out/$$corner.log || tail -3 $$out/$$corner.log; \
+	for sdc in $(RESET_PORTS_GRADES); do \
+	  for entry in $(RESET_PORTS_CORNERS); do \
+	    corner=$${entry%%:*}; names=$${entry#*:}; cells=$${names%%:*}; sram=$${names#*:}; \
+	    case "$(RESET_PORTS_SPEF_DIR)" in */parasitics) spef=$(RESET_PORTS_SPEF_DIR)/$$cells.spef ;; *) spef=$(RESET_PORTS_SPEF_DIR)/6_final_$$corner.spef ;; esac; \
+	    runs=$$((runs + 1)); \
+	    [ -f $$spef ] || { echo "reset-ports: no extraction $$spef"; failed=$$((failed + 1)); continue; }; \
+	    RESET_PORTS_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(SRAM_DIR)/lib/$(SRAM)_$$sram.lib $(VIEWS)/sme_part_$$corner.lib" \
+	    RESET_PORTS_NETLIST=$$results/6_final.v RESET_PORTS_SPEF=$$spef RESET_PORTS_CORNER=$$corner \
+	    RESET_PORTS_SDC=$(ROOT)/constraints/$$sdc.sdc RESET_PORTS_OUT=$$out/$${sdc}_$$corner.tsv FLOW_SCAN_FREE=0 \
+	      $(TIMER_CMD) $(ROOT)/scripts/reset_ports.tcl > $$out/$${sdc}_$$corner.log 2>&1 || failed=$$((failed + 1)); \
+	    grep '^reset_ports: ' $$out/$${sdc}_$$corner.log || tail -3 $$out/$${sdc}_$$corner.log; \
+	  done; \
 	done; \
-	echo "reset-ports $(RESET_PORTS_VARIANT): $$((runs - failed)) of $$runs corners passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "reset-ports $(RESET_PORTS_VARIANT): $$((runs - failed)) of $$runs corners and grades passed, $$failed failed"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
 
 # the same check on the flow's extraction, which CI has
 .PHONY: reset-ports-flow
@@ -227,9 +232,10 @@ eco4-route-check: $(ECO4_BUILD)/stamps/finish.done
 
 # The router's violation markers in every route that lays wires of the
 # shipped top: the report of each route as the router wrote it, and the
-# router's own check of each route's finished database, which also covers
-# the range gate ECO's repair of its routed change. A marker that
-# signoff/pending does not list fails. ROUTER_REPORT_<route> names another
+# router's own check of each route's finished database with its count,
+# which also covers the range gate ECO's repair of its routed change. A
+# marker fails unless a row of signoff/pending lists its route with a count
+# of markers that it does not exceed. ROUTER_REPORT_<route> names another
 # report for one route, to see the check fail.
 TOP_REPORTS := $(BUILD)/sme_top/reports/ihp-sg13g2/sme_top
 ROUTER_REPORT_base ?= $(TOP_REPORTS)/base/5_route_drc.rpt
@@ -241,9 +247,10 @@ ROUTER_CHECKED := base eco eco2 eco3 eco4
 .PHONY: router-reports
 router-reports: eco4
 	@for variant in $(ROUTER_CHECKED); do \
-	  rm -f $(TOP_REPORTS)/$$variant/6_router_check.rpt; \
+	  rm -f $(TOP_REPORTS)/$$variant/6_router_check.rpt $(TOP_REPORTS)/$$variant/6_router_check.txt; \
 	  $(call FLOW,sme_top) FLOW_VARIANT=$$variant ROUTER_CHECK_HOOK=$(ROUTER_CHECK_HOOK) \
 	    RUN_SCRIPT=$(ROOT)/flow/router_check.tcl RUN_LOG_NAME_STEM=6_router_check run > /dev/null || exit 1; \
 	done
 	@$(PYTHON) $(ROOT)/scripts/router_reports.py --level $(SHIPPED_TOP) --pending $(PENDING) \
-	  $(foreach route,$(ROUTER_CHECKED),$(route)=$(ROUTER_REPORT_$(route)) $(route)-final=$(TOP_REPORTS)/$(route)/6_router_check.rpt)
+	  $(foreach route,$(ROUTER_CHECKED),$(route)=$(ROUTER_REPORT_$(route)) \
+	    $(route)-final=$(TOP_REPORTS)/$(route)/6_router_check.rpt,$(TOP_REPORTS)/$(route)/6_router_check.txt)

@@ -63,8 +63,12 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The delay cells hold back the synchronizer's clear on purpose, so the
-# paths through them get a bound of their own, two periods of the 155 MHz
-# clock. Release 2.3 and the layouts before it have no such cells.
+# paths through them get a bound of their own. After the shortest reset at
+# the 180 MHz grade, 3 periods or 16.7 ns, the handshake registers must
+# clear before rst_n reopens their gates, and at the slow corner they clear
+# about 4 ns after the synchronizer's clear. That leaves it 13 ns in the
+# layout that both grades share, and make reset-ports checks the release
+# itself. Release 2.3 and the layouts before it have no such cells.
 set reset_delay [get_pins -quiet -of_objects [get_cells -quiet g_reset_delay*] -filter "direction == output"]
 if {[llength $reset_delay] > 0} {
   set_max_delay 13.0 -ignore_clock_latency -from [get_ports rst_n] -through $reset_delay

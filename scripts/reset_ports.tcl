@@ -51,6 +51,17 @@ proc output_delay {port} {
   error "the constraints give $port no output delay"
 }
 
+# The setup uncertainty of clk, which the receiver's edge carries too
+proc setup_uncertainty {} {
+  set channel [open $::env(RESET_PORTS_SDC)]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+\[get_clocks clk\]} $text -> value]} {
+    error "the constraints give clk no setup uncertainty"
+  }
+  return $value
+}
+
 # A reset pin with no falling arrival must be tied off
 proc tied {pin} {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
@@ -94,7 +105,7 @@ proc port_fall {port} {
     set arrival [arrival [get_ports $port] arrival_max_fall]
     unset_disable_timing -from $other -to X $gate
     if {$arrival ne "" && ($best eq "" || $arrival < [lindex $best 0])} {
-      set best [list $arrival "[get_full_name $gate]/$pin"]
+      set best [list $arrival "[get_full_name $gate]/$pin" "[get_full_name $gate]/$other"]
     }
   }
   if {$best eq ""} {
@@ -154,6 +165,18 @@ lassign $clear_times fall_early fall_late rise_early rise_late
 puts [format "reset_ports: %s the synchronizer's clear falls %.3f to %.3f ns and rises %.3f to %.3f ns after rst_n, so its low time changes by %.3f ns at least" \
   $corner $fall_early $fall_late $rise_early $rise_late [expr {$rise_early - $fall_late}]]
 
+# For the release, each gate's register input must have fallen before its
+# rst_n input rises again after the shortest reset
+foreach {port unit} $units {
+  lassign [dict get $fall $port] port_time through register_input
+  set cleared [arrival [get_pins $register_input] arrival_max_fall]
+  set reopened [arrival [get_pins $through] arrival_min_rise]
+  if {$cleared eq "" || $reopened eq ""} {
+    error "$port's gate has no fall from rst_n at $register_input or no rise at $through"
+  }
+  dict set release $port [list [expr {$cleared - $origin_late}] [expr {$reopened - $origin_rise_early}]]
+}
+
 # Second pass: the clock launches too. A synchronizer whose first stage
 # samples rst_n clears the spine one period after the edge that samples
 # the fall, which comes no sooner than the fall's arrival at its input.
@@ -171,19 +194,40 @@ if {$sampled ne ""} {
   set clocked_origin [expr {$sampled - $origin_early - $first_clock + $period}]
 }
 
-# Judge each handshake as its receiver sees it. The port's fall plus its
-# output delay must come no later than the unit's first reset pin, taken
-# from the earlier of both passes, less the clock skew across the unit's
-# registers. The port's own lead on that pin is reported too.
+# Judge each handshake as its receiver sees it. The receiver samples the
+# port on the clock at the constraints' reference pin, early and less the
+# setup uncertainty, and a register of the unit is in reset at an edge if
+# its reset pin falls before that edge reaches it, late. The port's fall
+# plus its output delay must come first for every register of the unit.
+# Judge the release too: after the shortest reset, low over 4 rising edges
+# and so just over 3 periods, the gate's register input must fall before its
+# rst_n input rises again. RESET_PORTS_LOW_EDGES sets another minimum.
+set reference [lindex $outside [expr {[lsearch -exact $outside -reference_pin] + 1}]]
+if {[lsearch -exact $outside -reference_pin] < 0 || $reference eq ""} {
+  error "the constraints' port budgets name no reference pin"
+}
+set reference_clock [arrival $reference arrival_min_rise]
+if {$reference_clock eq ""} {
+  error "the reference pin [get_full_name $reference] has no clock arrival"
+}
+puts [format "reset_ports: %s the port budgets' reference pin %s has its clock at %.3f ns, early" \
+  $corner [get_full_name $reference] $reference_clock]
+set uncertainty [setup_uncertainty]
+set low_edges 4
+if {[info exists ::env(RESET_PORTS_LOW_EDGES)]} {
+  set low_edges $::env(RESET_PORTS_LOW_EDGES)
+}
+set shortest [expr {($low_edges - 1) * $period}]
 set report [open $::env(RESET_PORTS_OUT) w]
-puts $report [join {corner port through port_ns unit reset_pins tied earliest_ns earliest_pin margin_ns verdict output_delay_ns seen_ns skew_ns seen_margin_ns} "\t"]
+puts $report [join {corner period_ns port through port_ns output_delay_ns seen_ns unit reset_pins tied earliest_ns \
+  binding_pin binding_reset_ns binding_clock_ns reference_clock_ns uncertainty_ns margin_ns \
+  register_cleared_ns reopened_ns shortest_reset_ns release_margin_ns verdict} "\t"]
 set failed 0
 foreach {port unit} $units {
   set earliest 1e9
-  set earliest_pin ""
+  set binding ""
   set tied_pins 0
   set pins [get_pins -hierarchical $unit.*/RESET_B]
-  set clocks {}
   foreach pin $pins {
     set name [get_full_name $pin]
     set times {}
@@ -202,40 +246,42 @@ foreach {port unit} $units {
       continue
     }
     set time [tcl::mathfunc::min {*}$times]
+    set clock_pin [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+    set clock [expr {[llength $clock_pin] ? [arrival $clock_pin arrival_max_rise] : ""}]
+    if {$clock eq ""} {
+      error "the register of $name has no clock arrival"
+    }
     if {$time < $earliest} {
       set earliest $time
-      set earliest_pin $name
     }
-    foreach clock_pin [get_pins -of_objects [get_property $pin instance]] {
-      if {[get_property $clock_pin lib_pin_name] eq "CLK"} {
-        lappend clocks [arrival $clock_pin arrival_max_rise] [arrival $clock_pin arrival_min_rise]
-      }
+    if {$binding eq "" || $time - $clock < [lindex $binding 1] - [lindex $binding 2]} {
+      set binding [list $name $time $clock]
     }
   }
-  if {$earliest_pin eq ""} {
+  if {$binding eq ""} {
     error "no reset pin of $unit has a falling arrival from rst_n"
   }
-  if {[llength $clocks] == 0 || "" in $clocks} {
-    error "the registers of $unit have no clock arrival"
-  }
-  set skew [expr {[tcl::mathfunc::max {*}$clocks] - [tcl::mathfunc::min {*}$clocks]}]
+  lassign $binding binding_pin binding_time binding_clock
   lassign [dict get $fall $port] port_time through
   set port_time [expr {$port_time - $origin_late}]
   set delay [output_delay $port]
   set seen [expr {$port_time + $delay}]
-  set margin [expr {$earliest - $port_time}]
-  set seen_margin [expr {$earliest - $skew - $seen}]
-  set verdict [expr {$seen_margin >= 0 ? "PASS" : "FAIL"}]
-  if {$seen_margin < 0} {
+  set margin [expr {$binding_time - $binding_clock + $reference_clock - $uncertainty - $seen}]
+  lassign [dict get $release $port] cleared reopened
+  set release_margin [expr {$shortest + $reopened - $cleared}]
+  set verdict [expr {$margin >= 0 && $release_margin >= 0 ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
     incr failed
   }
-  puts $report [join [list $corner $port $through [format %.3f $port_time] $unit [llength $pins] $tied_pins \
-    [format %.3f $earliest] $earliest_pin [format %.3f $margin] $verdict $delay [format %.3f $seen] \
-    [format %.3f $skew] [format %.3f $seen_margin]] "\t"]
-  puts [format "reset_ports: %s %s %-15s low at %.3f ns through %s, the first of %d reset pins of %s at %.3f ns (%s), margin %.3f ns; seen with its %s ns output delay at %.3f ns, skew %.3f ns, receiver's margin %.3f ns" \
-    $verdict $corner $port $port_time $through [expr {[llength $pins] - $tied_pins}] $unit $earliest $earliest_pin $margin $delay $seen $skew $seen_margin]
+  puts $report [join [list $corner [format %.3f $period] $port $through [format %.3f $port_time] $delay [format %.3f $seen] $unit \
+    [llength $pins] $tied_pins [format %.3f $earliest] $binding_pin [format %.3f $binding_time] [format %.3f $binding_clock] \
+    [format %.3f $reference_clock] $uncertainty [format %.3f $margin] [format %.3f $cleared] [format %.3f $reopened] \
+    [format %.3f $shortest] [format %.3f $release_margin] $verdict] "\t"]
+  puts [format "reset_ports: %s %s %.3f ns %-15s low at %.3f ns through %s, seen with its %s ns output delay at %.3f ns; %s first of %d reset pins at %.3f ns, binding %s at %.3f ns against its clock at %.3f ns and the reference's at %.3f ns, less %s ns uncertainty: receiver's margin %.3f ns; register input cleared at %.3f ns, rst_n input back %.3f ns after the rise, release margin %.3f ns after a %.3f ns reset" \
+    $verdict $corner $period $port $port_time $through $delay $seen $unit [expr {[llength $pins] - $tied_pins}] $earliest \
+    $binding_pin $binding_time $binding_clock $reference_clock $uncertainty $margin $cleared $reopened $release_margin $shortest]
 }
 close $report
 if {$failed > 0} {
-  error "$failed handshakes can be seen high by their receivers after the first reset pin of their unit falls, at the $corner corner"
+  error "$failed handshakes fail the receiver's view or the release at the $corner corner with a $period ns clock"
 }

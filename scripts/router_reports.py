@@ -24,6 +24,16 @@ def count_markers(path):
     return markers
 
 
+def read_count(path):
+    """The router's own count of its markers, written beside a report."""
+    with open(path) as summary:
+        text = summary.read()
+    match = re.fullmatch(r"markers (\d+)\n?", text)
+    if not match:
+        raise ValueError(f"{path}: no marker count in {text[:40]!r}")
+    return int(match.group(1))
+
+
 def read_pending(path):
     rows = {}
     with open(path) as listing:
@@ -48,18 +58,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, help="the level's name in the pending list")
     parser.add_argument("--pending", required=True, help="the pending list")
-    parser.add_argument("routes", nargs="+", metavar="ROUTE=REPORT",
-                        help="each route that lays wires of the layout, and its router report")
+    parser.add_argument("routes", nargs="+", metavar="ROUTE=REPORT[,COUNT]",
+                        help="each route that lays wires of the layout, its router report and, where the "
+                             "router wrote one, the file of its own marker count")
     args = parser.parse_args()
 
     rows = read_pending(args.pending)
     failed = 0
     known = 0
     for entry in args.routes:
-        route, _, path = entry.partition("=")
+        route, _, files = entry.partition("=")
+        path, _, count_path = files.partition(",")
         key = f"{args.level}:routing:router_violations:{route}"
         try:
             markers = count_markers(path)
+            if count_path and read_count(count_path) != len(markers):
+                raise ValueError(f"{path} holds {len(markers)} markers, the router counted {read_count(count_path)}")
         except (OSError, ValueError) as error:
             print(f"FAIL {key}: {error}")
             failed += 1
@@ -72,11 +86,17 @@ def main():
         limit = LEADING_COUNT.match(reason) if reason else None
         if not markers:
             print(f"PASS {key}: {detail}")
-        elif reason is not None and (limit is None or len(markers) <= int(limit.group(1))):
+        elif limit and len(markers) <= int(limit.group(1)):
             print(f"KNOWN {key}: {detail} (pending: {reason})")
             known += 1
+        elif limit:
+            print(f"FAIL {key}: {detail}, more than the row's {limit.group(1)} (pending: {reason})")
+            failed += 1
+        elif reason is not None:
+            print(f"FAIL {key}: {detail}, and its pending row opens with no count of markers (pending: {reason})")
+            failed += 1
         else:
-            print(f"FAIL {key}: {detail}" + (f", more than the row's {limit.group(1)} (pending: {reason})" if limit else ""))
+            print(f"FAIL {key}: {detail}")
             failed += 1
     print(f"Router reports of {args.level}: {len(args.routes)} routes, {failed} failed, {known} known misses let through")
     return 1 if failed else 0
