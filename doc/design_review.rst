@@ -766,11 +766,17 @@ scratch simulation of the gate.
        to change. The integration notes require the DMA and the post-filter
        to take the same ``rst_n``, so that a beat in that window is dropped
        on both sides.
-     - ``make reset-ports`` reports the receiver's margin at each corner
-       beside its verdict; ``runs/eco3.rst``, "Review".
-     - Open. In signoff-12 the check passes at every corner, with the
-       ports 0.27 ns or more ahead of the first reset pins, and the
-       receiver's margin is -0.50 to -3.09 ns.
+     - ``make reset-ports``, whose verdict is now the receiver's margin at
+       each corner, in ``make signoff`` and CI; ``runs/eco3.rst``,
+       "Review", and ``runs/eco4.rst``.
+     - Closed by the reset delay ECO of release 2.4 (``make eco4``,
+       ``runs/eco4.rst``): 16 delay cells ahead of the top's synchronizer
+       put every register of each unit in reset 0.706 ns or more after the
+       receiver's last view of its handshake at every corner (trial
+       delay-1), and ``make reset-ports`` now fails on the receiver's
+       margin. The documents no longer require the DMA and the
+       post-filter to share ``rst_n``. In signoff-12 the receiver's margin
+       was -0.50 to -3.09 ns.
    * - L2
      - In a simulation ``rst_n`` clears the synchronizer and, through it,
        the handshake registers in the same time step, so the bench's new
@@ -811,3 +817,144 @@ scratch simulation of the gate.
        ports check on the flow's extraction.
      - ``make reset-ports-flow`` in CI.
      - As stated.
+
+Rows M1 to M11 come from the review of the reset delay ECO after release
+2.3 (``eco/reset_delay.patch``, its netlist script and stage, the
+constraints, ``make reset-ports`` and ``make router-reports``) by one reader
+who had no part in it, with the requirements' rule, the sections on reset
+of the specification, the interface document and the integration notes, and
+the trial's layout. The reader ran the check and scripts of their own on the
+flow's extraction, and no sign-off, simulation or DRC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 22 20 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - M1
+     - After a reset of the minimum length the gates reopen with ``rst_n``
+       0.42 ns after it rises, while the delayed reset clears the handshake
+       registers only 15.88 ns after it falls (slow corner). At 180 MHz 4
+       rising edges can be 16.67 ns, which leaves 1.21 ns, and the bound of
+       13 ns on the delay cells would allow about 0.2 ns. If the register
+       input is still high, the port reopens while its unit enters reset.
+     - medium
+     - ``make reset-ports`` judges the release too: 3 periods of each grade
+       plus the earliest return of ``rst_n`` at the gate, against the latest
+       fall of the gate's register input. The interface document states the
+       time that the 4 edges must cover.
+     - ``make reset-ports``, seen failing at the slow corner with a reset of
+       3 edges (``RESET_PORTS_LOW_EDGES=3``).
+     - Closed: 1.251 ns or more at 180 MHz and 3.939 ns at 155 MHz (slow
+       corner, trial delay-1).
+   * - M2
+     - No timing check of the sign-off command holds the delay cells'
+       minimum delay, since ``rst_n`` has no hold check. A later ECO, a
+       resize or a new library could make the chain faster.
+     - medium
+     - ``make reset-ports`` is the check. It runs in ``make signoff`` on the
+       sign-off's extraction and in CI on the flow's, at every corner and
+       both grades, so any change that shortens the chain fails there. A
+       minimum delay in the constraints would repeat it with a stand-in
+       figure.
+     - ``make reset-ports`` and ``make reset-ports-flow``.
+     - As stated.
+   * - M3
+     - The check took the unit's clock skew in place of each register's own
+       clock against the receiver's. The receiver's edge is the clock at the
+       port budgets' reference register, and the setup uncertainty of 0.2 ns
+       was left out, so the check could pass where a unit's clock runs
+       later than the reference.
+     - low
+     - The check takes each reset pin's fall less its register's late clock,
+       plus the reference register's early clock, less the setup
+       uncertainty.
+     - ``make reset-ports``.
+     - Closed: the fast corner's smallest margin is 0.706 ns, where the
+       skew form gave 0.861 ns (trial delay-1).
+   * - M4
+     - The reason of the 13 ns bound gave two periods of the 155 MHz clock
+       (12.9 ns), stood unchanged in the 180 MHz constraints and was not
+       derived from what it protects.
+     - medium
+     - The reason now derives 13 ns from the release at 180 MHz: the
+       shortest reset, 16.7 ns, less the 4 ns from the synchronizer's clear
+       to the handshake registers at the slow corner. Both grades share the
+       layout and the bound.
+     - The sign-off's exceptions check, and ``make reset-ports`` for the
+       release itself.
+     - Closed.
+   * - M5
+     - The ECO's target of nets routed again rose from 17 to 24 after the
+       trial, and the frozen table's list of removed filler was dropped. The
+       stage held 41,275 nets, yet the router moved 7 of them, a clock leaf
+       among them.
+     - medium
+     - The sign-off's frozen check counts no filler, so the list matched
+       nothing. The 7 nets had short Metal2 and Metal3 pieces over the new
+       cells' pins, which the router moved although their wires were held.
+       The configurations give both reasons, and the release run signs off
+       both grades.
+     - The sign-off's frozen, goals and slack checks at both grades.
+     - As stated.
+   * - M6
+     - A pending row without a count let any number of router markers
+       through, and a wildcard row did so on every route it matched. An
+       empty report counts as clean.
+     - low
+     - A row must open with a count of markers, which bounds each route it
+       matches. The router's check of each final database writes its own
+       count beside its report, and a report that disagrees with it fails.
+       An empty file is the router's own form of a clean report, and every
+       route is also checked in its final database.
+     - ``make router-reports``, seen failing on a row without a count, on a
+       count over the row and on a count file that disagrees.
+     - Closed.
+   * - M7
+     - A low pulse that reaches the synchronizer but ends before the
+       handshake registers clear reopens a handshake while its unit enters
+       reset, and a beat taken then is lost.
+     - low
+     - The interface document and the integration notes forbid low pulses
+       shorter than 4 rising edges and now state this outcome.
+     - The documents.
+     - As stated.
+   * - M8
+     - Until the delayed clear arrives, the units run on for up to two
+       edges with the handshakes held low. Each unit reads its own register,
+       so an input unit can take a beat that the DMA does not see accepted
+       and the output unit can drop a word that the post-filter never sees.
+     - low
+     - The reset discards both, with every row in progress. The
+       specification states the window.
+     - Reasoning; no bench models the delay.
+     - As stated.
+   * - M9
+     - ``make reset-ports`` ran with the 155 MHz constraints alone, and an
+       empty list of corners passed.
+     - low
+     - It runs every corner with each grade's constraints, and fails when
+       nothing runs.
+     - ``make reset-ports``.
+     - Closed.
+   * - M10
+     - In test mode the synchronizer's own flip-flops take their clear up to
+       11.7 ns after ``rst_n``, later than a model without delay assumes.
+     - low
+     - The rule that ``rst_n`` changes with no clock edge for seven periods
+       after it in test mode covers the delay. The specification says so.
+     - ``make scan-flush`` and the testbench module ``sme_port_rules``.
+     - As stated.
+   * - M11
+     - The interface document's table was a placeholder, and the
+       specification's times came from the flow's extraction.
+     - low
+     - The table and the times come from the sign-off's extraction of trial
+       delay-1.
+     - The documents.
+     - Closed.

@@ -278,29 +278,34 @@ Reset
 least 4 rising edges of ``clk`` (interface document, "Reset"). The block
 releases it through the two-stage synchronizer ``sme_reset_sync`` at the
 top and again through one in each partition, so the release may come at any
-time in the functional mode. Inside the block every path from ``rst_n``
-must arrive within 6.0 ns (``set_max_delay 6.0 -ignore_clock_latency``) and
-has no removal check. Besides the synchronizers, ``rst_n`` reaches the
-three handshake outputs through their AND gates, whose output budgets leave
-3.4 ns of the 6.0 ns on ``s_left_tready`` and ``s_right_tready`` and 2.8 ns
-on ``m_depth_tvalid``. On release the gates' register inputs stay low for
-two more edges, so no output moves with the rise of ``rst_n``. In the
-functional mode your chip need not time ``rst_n`` against ``clk``.
+time in the functional mode. At the top ``rst_n`` reaches the synchronizer
+through 16 delay cells, so that its clear falls 4.4 to 11.7 ns after
+``rst_n`` falls and rises 4.3 to 11.2 ns after it rises (trial delay-1,
+fast to slow corner). Inside
+the block every path from ``rst_n`` must arrive within 6.0 ns
+(``set_max_delay 6.0 -ignore_clock_latency``), or within 13 ns through the
+delay cells, and has no removal check. Besides the synchronizer, ``rst_n``
+reaches the three handshake outputs through their AND gates, whose output
+budgets leave 3.4 ns of the 6.0 ns on ``s_left_tready`` and
+``s_right_tready`` and 2.8 ns on ``m_depth_tvalid``. On release the gates'
+register inputs stay low until two edges after the delayed clear rises, so
+no output moves with the rise of ``rst_n``. In the functional mode your
+chip need not time ``rst_n`` against ``clk``.
 
 The streams must behave as follows around a reset (interface document,
 "Reset" and "Stream source requirements"):
 
 * While ``rst_n`` is low, ``s_left_tready``, ``s_right_tready`` and
-  ``m_depth_tvalid`` are low, from a delay after its fall that is shorter
-  than that of any reset pin of the units behind them, and the DMA must
-  abort both input streams.
-* Reset the DMA and the post-filter with the same ``rst_n``. They may take a
-  handshake up to its output delay after it falls, by when the units behind
-  it can already be in reset, so what they see accepted in that time must
-  be dropped with the rest of the aborted traffic.
+  ``m_depth_tvalid`` are low. Each falls at the port at least its output
+  delay before any reset pin of the unit behind it, so your DMA and
+  post-filter, sampling within their budgets, see it low at every edge at
+  which that unit is in reset. The DMA must abort both input streams.
 * Keep ``rst_n`` free of low pulses shorter than 4 rising edges of ``clk``.
   The handshake gates pass any pulse to the ports, and one too short to
-  reset the engine can make the DMA send a beat twice.
+  reset the engine can make the DMA send a beat twice. One that ends before
+  the delayed reset has cleared the handshake registers, up to 15.8 ns at
+  the slow corner, reopens a handshake while its unit enters reset, and a
+  beat taken then is lost.
 * After the release the DMA must restart both views at the first beat of
   the same frame. Each view discards beats until its first beat with
   ``tuser[0]``.
@@ -416,6 +421,27 @@ pins, scan chains and the clock tree are release 2.2's. For your chip:
   ``clk``. It is asynchronous, and only its falling edge moves the output.
 * Take release 2.3's views (see Views).
 
+Reset delay ECO (release 2.4)
+-----------------------------
+
+Release 2.4 puts 16 delay cells between ``rst_n`` and the top's reset
+synchronizer, as an ECO on release 2.3's layout: the cells are placed on
+filler beside the reset's trunk, no other cell is added, removed, moved or
+resized, and 24 nets are routed again. The function at every clock edge,
+the ports, pins, scan chains and the clock tree are release 2.3's. For
+your chip:
+
+* Each handshake now falls at the port at least its output delay before
+  the units behind it enter reset (interface document, "Reset"), so your
+  DMA and post-filter need not share ``rst_n`` with the block.
+* The synchronizer's clear falls 4.4 to 11.7 ns after ``rst_n`` falls, and
+  the block's registers enter reset after it. After ``rst_n`` rises the
+  block releases up to 11.2 ns later than release 2.3, which is
+  at most two more clock edges at 155 MHz and three at 180 MHz. The
+  minimum reset stays 4 rising edges.
+* Test mode takes ``rst_n`` past the delay cells, as before.
+* Take release 2.4's views (see Views).
+
 Views
 -----
 
@@ -423,10 +449,10 @@ You take ``sme_top`` as a hardened block. ``make views`` builds its hand-off
 views from the routed top that the sign-off passed, into
 ``build/sme_top/views``. It reads four sign-off runs (``build/signoff/NAME``
 for ``sme_top``, ``sme_part``, ``sme_top_180`` and ``sme_part_180``) and the
-top's flow results. For release 2.3, ``make signoff`` ends with ``make
-eco3-views``, the same target on the reset gate ECO's top: it reads the
-runs of ``sme_top_eco3`` and ``sme_top_eco3_180`` in place of the top's two
-and the flow variant ``eco3``, and the views below are built that way. It stops unless every run ended in SIGNOFF PASS, the flow's GDS
+top's flow results. For release 2.4, ``make signoff`` ends with ``make
+eco4-views``, the same target on the reset delay ECO's top: it reads the
+runs of ``sme_top_eco4`` and ``sme_top_eco4_180`` in place of the top's two
+and the flow variant ``eco4``, and the views below are built that way. It stops unless every run ended in SIGNOFF PASS, the flow's GDS
 and DEF are the files that both top runs read, and the runs of both grades
 exported the same netlists. The views are built beside the folder and
 replace it only once every check below has passed. On the layouts of
@@ -467,11 +493,11 @@ sign-off runs of its grade:
 ============ ============ ============================ ========================== ============================
 Mode         ``clk``      Constraints                  Sign-off runs              Models
 ============ ============ ============================ ========================== ============================
-``func``     6.451 ns     ``sme_top_func.sdc``         ``sme_top_eco3``,          ``sme_top_CORNER.lib``
+``func``     6.451 ns     ``sme_top_func.sdc``         ``sme_top_eco4``,          ``sme_top_CORNER.lib``
                                                        ``sme_part``
-``func_180`` 5.555 ns     ``sme_top_180_func.sdc``     ``sme_top_eco3_180``,      ``sme_top_180_CORNER.lib``
+``func_180`` 5.555 ns     ``sme_top_180_func.sdc``     ``sme_top_eco4_180``,      ``sme_top_180_CORNER.lib``
                                                        ``sme_part_180``
-``shift``    50 ns        ``sme_top_shift.sdc``        ``sme_top_eco3``,          ``sme_top_shift_CORNER.lib``
+``shift``    50 ns        ``sme_top_shift.sdc``        ``sme_top_eco4``,          ``sme_top_shift_CORNER.lib``
                                                        ``sme_part``
 ============ ============ ============================ ========================== ============================
 

@@ -84,10 +84,8 @@ Stream source requirements
 
 The DMA must meet these rules. The engine does not detect a breach.
 
-* The DMA and the post-filter take the same ``rst_n`` as the engine. While it
-  is low, the DMA aborts both streams, a beat that it sees accepted up to the
-  output delay after the fall included. After reset it restarts both views
-  at the first beat of the same frame.
+* While ``rst_n`` is low, the DMA aborts both streams. After reset it
+  restarts both views at the first beat of the same frame.
 * In each frame the DMA sends as many pixel beats on one view as on the
   other, configuration beats apart. At any moment either view may be ahead.
 
@@ -162,17 +160,25 @@ Reset
 -----
 
 ``rst_n`` is asserted asynchronously and released synchronously inside the
-engine, through two flip-flops at the top and two more in each partition.
+engine, through a chain of delay cells and two flip-flops at the top and two
+more flip-flops in each partition.
 
 * ``rst_n`` must be low over at least 4 rising edges of ``clk``, with no
   shorter low pulse, since the handshake gates pass any pulse to the ports.
+  The delay cells hold back the clearing of the handshake registers, up to
+  15.8 ns after the fall of ``rst_n`` at the slow corner, while the gates
+  reopen as soon as ``rst_n`` rises, so the low time must exceed that as
+  well. 4 rising edges give at least 16.7 ns at 180 MHz.
 * While ``rst_n`` is low, ``s_left_tready``, ``s_right_tready`` and
   ``m_depth_tvalid`` are low. Each is the AND of its register (``ready_q``
-  of each input unit, ``m_tvalid`` of the output unit) and ``rst_n``, so it
-  falls ahead of every reset pin of the unit behind it (table below) and is
-  low at the port at every clock edge at which any of them is in reset. A
-  simulation shows the three low
-  whenever ``rst_n`` is, whatever the registers' start values.
+  of each input unit, ``m_tvalid`` of the output unit) and ``rst_n``, while
+  ``rst_n`` reaches the units behind them through the delay cells ahead of
+  the top's synchronizer. Each handshake therefore falls at the port at
+  least its output delay ahead of every reset pin of its unit, each pin
+  taken against its register's clock (table below), and the DMA and the
+  post-filter see it low at every clock edge at which any register of that
+  unit is in reset. A simulation shows the three low whenever ``rst_n`` is,
+  whatever the registers' start values.
 * After the release, ``s_left_tready`` and ``s_right_tready`` rise no earlier
   than the third rising edge of ``clk``. A beat offered in the first cycle
   after the release is therefore held, not lost, and is accepted later.
@@ -180,22 +186,27 @@ engine, through two flip-flops at the top and two more in each partition.
   configurations and every word not yet sent. Memory contents are not cleared,
   and no row of before the reset is ever sent after it.
 
-The table gives each handshake's latest fall after ``rst_n`` falls and the
-earliest fall at any reset pin of the unit behind it, with the constraints'
-loads and 5% derate, in the sign-off's extraction of the reset gate ECO's
-layout at each corner, as port / first reset pin (release run signoff-12,
-``make reset-ports``). A receiver that takes a handshake with its whole
-output delay (2.6 ns, 3.2 ns on ``m_depth_tvalid``) sees the fall that much
-later, after the first reset pin at every corner, so the DMA and the
-post-filter must take the same ``rst_n`` (Stream source requirements).
+The table gives, for each handshake and corner, the time after the fall of
+``rst_n`` at which its receiver can last see it high (its latest fall at the
+port plus its output delay of 2.6 ns, or 3.2 ns on ``m_depth_tvalid``) and
+the earliest time at which a register of the unit behind it is in reset at
+a receiver's edge (its reset pin's fall, less its clock's late arrival, plus
+the early arrival at the port budgets' reference register, less the setup
+uncertainty of 0.2 ns), as seen / reset. The times are taken with the
+constraints' loads and 5% derate, in the sign-off's extraction of the
+shipped top's layout (trial delay-1, ``make reset-ports``).
 
-================== ================= ================ ================ ================
-Output             Unit behind it    Slow             Typical          Fast
-================== ================= ================ ================ ================
-``s_left_tready``  ``u_input_left``  0.856 / 3.097 ns 0.550 / 1.983 ns 0.377 / 1.344 ns
-``s_right_tready`` ``u_input_right`` 0.993 / 3.378 ns 0.641 / 2.134 ns 0.435 / 1.425 ns
-``m_depth_tvalid`` ``u_output``      1.386 / 2.080 ns 0.902 / 1.323 ns 0.621 / 0.894 ns
-================== ================= ================ ================ ================
+================== ================= ================== ================= =================
+Output             Unit behind it    Slow               Typical           Fast
+================== ================= ================== ================= =================
+``s_left_tready``  ``u_input_left``  3.456 / 12.119 ns  3.150 / 7.505 ns  2.977 / 4.956 ns
+``s_right_tready`` ``u_input_right`` 3.593 / 12.455 ns  3.241 / 7.687 ns  3.035 / 5.052 ns
+``m_depth_tvalid`` ``u_output``      4.586 / 11.126 ns  4.101 / 6.867 ns  3.820 / 4.526 ns
+================== ================= ================== ================= =================
+
+After a reset of the minimum length at 180 MHz, just over 16.7 ns, each
+gate's register input is low 1.25 ns or more before ``rst_n`` reaches the
+gate again (slow corner, the same run and check).
 
 Partition ports
 ---------------

@@ -483,12 +483,19 @@ Mode      ``scan_en`` ``test_mode`` Clock
 ========= =========== ============= ======================================
 
 ``rst_n`` is released through the two-stage synchronizer ``sme_reset_sync`` at
-the top, and again through one in each partition, on the ungated clock. Every
-control register is reset asynchronously. Datapath registers have no reset
-and are qualified by reset valid bits. ``rst_n`` must be low over at least 4
-rising edges of ``clk`` (interface document, "Reset"): one edge would clear
-every register, and the other three let each lane clock gate's latch close
-on a low enable before the release. The partition's own
+the top, and again through one in each partition, on the ungated clock. At
+the top it reaches the synchronizer's clear through 16 delay cells
+(``sg13g2_dlygate4sd3_1``), for the handshake gates (see "Handshake gates").
+Every control register is reset asynchronously. Datapath registers have no
+reset and are qualified by reset valid bits. ``rst_n`` must be low over at
+least 4 rising edges of ``clk`` (interface document, "Reset"): one edge
+would clear every register, and the other three let each lane clock gate's
+latch close on a low enable before the release. The delay cells shift both
+edges of the synchronizer's clear and can make its low time up to 1.6 ns
+shorter than that of ``rst_n`` (slow corner, trial delay-1), so a clear from a 4-edge
+reset spans at least 2 rising edges. The synchronizer keeps the reset low
+over the next 2 edges after the clear rises, so the synchronized reset
+still spans 4 edges and the minimum stays 4. The partition's own
 clock gate is held open while its synchronized reset is low, so every
 register behind it takes its reset, and it closes in the first cycle after
 the release.
@@ -556,11 +563,16 @@ take precedence over the multicycle path, because SDC ranks a false path above
 a path delay and both above a multicycle path. Every path from the top's
 ``rst_n`` must arrive within 6.0 ns and has no removal check. That includes
 the paths through the bypass to the spine's registers, the gated outputs and
-the four partitions' ``rst_n``.
+the four partitions' ``rst_n``. The paths through the delay cells ahead of
+the top's synchronizer, which reach only its two flip-flops, are bounded at
+13 ns instead.
 
 ``rst_n`` is checked in test mode only. With ``test_mode`` low it reaches only
-the reset synchronizers. At the top that path is bounded by the 6.0 ns, which
-does not depend on the clock. The partition's ``rst_n`` is the second stage of
+the reset synchronizers and, at the top, the gated outputs. At the top the
+path to the synchronizer is bounded by the 13 ns, which does not depend on
+the clock. In test mode the top's synchronizer flip-flops still take their
+clear through the delay cells, up to 11.7 ns after ``rst_n``, well inside
+the seven periods. The partition's ``rst_n`` is the second stage of
 the top's synchronizer, which changes at a rising edge, so the partition's
 synchronizer sees the next edge one period later and the multicycle path's
 assumption does not hold there. This is safe because the synchronizer's two
@@ -839,28 +851,38 @@ Handshake gates
 
 ``s_left_tready``, ``s_right_tready`` and ``m_depth_tvalid`` are each the
 AND of their register (``ready_q`` of each input unit, ``m_tvalid`` of the
-output unit) and the raw reset ``rst_n``. The registers clear at the ends
-of the synchronized reset's buffer tree, later than the first reset pins of
-the units behind them, so a handshake taken from its register alone would
-still be high at a clock edge that finds its unit partly in reset. Through
-the gate each handshake falls ahead of every reset pin of its unit at every
-corner, which ``make reset-ports`` checks on the sign-off's extraction
-(interface document, "Reset").
+output unit) and the raw reset ``rst_n``. The DMA and the post-filter
+sample a handshake as late as its output delay before their clock edge
+(2.6 ns, 3.2 ns on ``m_depth_tvalid``), so they see its fall that much
+after the port does. The units behind the ports must enter reset later
+still, and ``rst_n`` reaches the top's synchronizer through 16 delay cells,
+after which its clear falls 4.4 to 4.9 ns after ``rst_n`` at the fast
+corner and 10.6 to 11.7 ns at the slow one (trial delay-1). At every corner
+each handshake's latest fall at the port plus its output delay then comes
+before the fall at every reset pin of its unit, each taken against its
+register's clock and the receiver's, so the receiver sees the handshake low
+at every edge at which any register of the unit is in reset. ``make
+reset-ports`` checks this on the sign-off's extraction, and CI on the
+flow's (interface document, "Reset"). In a simulation ``rst_n`` clears the
+registers in the same time step as it falls, since the cell models have no
+delay, so the gate shows only from a start in which the synchronizer is
+already low, and the order of the falls is verified by the check alone.
 
-A receiver that takes a handshake late within its output budget (2.6 ns,
-3.2 ns on ``m_depth_tvalid``) can still see it high at an edge at which its
-unit is partly in reset, so the DMA and the post-filter must take the same
-``rst_n`` and drop what it cuts off (design review, row L1). In a
-simulation ``rst_n`` clears the registers in the same time step as it
-falls, so the gate shows only from a start in which the synchronizer is
-already low, and its timing is verified by the check alone.
+Until the clear arrives, the units run on for up to two clock edges with
+the three handshakes held low at the ports. An input unit can then take a
+beat that the DMA does not see accepted, and the output unit can drop a
+word that the post-filter does not see, since each unit reads its own
+register. The reset discards both, with the rest of the traffic in flight.
 
 On release the registers stay cleared until the synchronizer lets them go,
-two rising edges later, so the rise of ``rst_n`` changes no port. Its paths
-to the three ports therefore share the bounded delay and the missing hold
-check of its paths to the synchronizer (integration notes, "Reset"). In a
-simulation the three ports are low whenever ``rst_n`` is, whatever state the
-registers start in. ``rst_n`` must have no low pulse shorter than its 4
+two rising edges after the delayed clear rises, so the rise of ``rst_n``
+changes no port. Its paths to the three ports therefore share the bounded
+delay (6.0 ns) and the missing hold check of its other paths. The paths
+through the delay cells have a bound of their own, 13 ns, since they are
+slow on purpose (integration notes, "Reset"). Test mode takes ``rst_n``
+past the delay cells and the synchronizer to every register, as before. In
+a simulation the three ports are low whenever ``rst_n`` is, whatever state
+the registers start in. ``rst_n`` must have no low pulse shorter than its 4
 rising edges, since a shorter one reaches the ports. The reference model is
 unchanged, since it has no delays and no port of it changes at a clock
 edge.
@@ -900,3 +922,41 @@ The ECO's own targets, which the sign-off's frozen check measures, are no
 cell added, removed, moved or resized and at most five nets routed again.
 The GDS equals release 2.2's on every layer below Metal1, contacts
 included, which ``make eco3-layers`` compares.
+
+Reset delay ECO on release 2.3's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay cells are added by a third ECO on the routed top (``make eco4``),
+which starts from release 2.3's layout and keeps every other cell where it
+is. Release 2.3 keeps its RTL, patches and scripts, so ``make`` still
+builds its routed top byte for byte (``make reset-gate-check``). The patch
+``eco/reset_delay.patch`` is applied after the reset gate's, to a copy
+under ``build/eco4/src``. It puts the 16 cells in ``sme_top`` between
+``rst_n`` and the synchronizer's input, ties the synchronizer's own
+test-mode bypass off and selects ``rst_n`` itself for the synchronized
+reset in test mode, as release 2.3's netlist already does.
+
+#. ``scripts/eco_reset_delay.py`` takes the delay cells from the patched
+   RTL's synthesis and writes the ECO's netlist from release 2.3's final
+   netlist. It follows ``rst_n`` through its buffers and puts the chain
+   ahead of the buffer that serves the synchronizer's two clears alone,
+   ``rebuffer7247``, fed from the trunk net ``net13183``.
+#. The patched RTL is synthesized with release 2.0's settings for the
+   sign-off's comparison, and the equivalence checker proves the written
+   netlist and the layout's final netlist equal to the RTL with all four
+   patches.
+#. ``flow/cell_add_stage.tcl`` loads release 2.3's routed top and places
+   each delay cell on the nearest run of filler wide enough for it, the
+   first beside the trunk net's driver and each further one beside the
+   cell before it. It takes out the filler under each cell and fills the
+   sites left over with one-site filler. It then connects the chain, moves
+   the buffer's input onto its end, takes the wires off the trunk net,
+   holds the wires of every other net and routes the changed nets globally
+   and in detail. Nothing is repaired. The flow's final report and GDS
+   merge follow, into the flow variant ``eco4``.
+
+The ECO's own targets, which the sign-off's frozen check measures, are the
+16 cells added, no cell removed, moved or resized, and at most 24 nets
+routed again: the trunk net, the chain's 16 nets and 7 neighbouring nets
+whose short Metal2 and Metal3 pieces crossed the new cells' pins, which the
+router moved although their wires were held.
