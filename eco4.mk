@@ -254,3 +254,12 @@ router-reports: eco4
 	@$(PYTHON) $(ROOT)/scripts/router_reports.py --level $(SHIPPED_TOP) --pending $(PENDING) \
 	  $(foreach route,$(ROUTER_CHECKED),$(route)=$(ROUTER_REPORT_$(route)) \
 	    $(route)-final=$(TOP_REPORTS)/$(route)/6_router_check.rpt,$(TOP_REPORTS)/$(route)/6_router_check.txt)
+
+# The rows beside the reset synchronizer drawn large, as
+# runs/sme_top_eco4.png, with the delay cells that the ECO added in black
+ECO4_PICTURE_WINDOW := 2540,840,2760,950
+.PHONY: eco4-picture
+eco4-picture: eco4
+	$(PYTHON) $(ROOT)/scripts/layout_picture.py --top-def $(ECO4_RESULTS)/6_final.def \
+	  --start-def $(ECO3_RESULTS)/6_final.def --part-def $(call results,sme_part)/6_final.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --width 880 --window $(ECO4_PICTURE_WINDOW) --out $(ROOT)/runs/sme_top_eco4.png

@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
     parser.add_argument("--start-def", type=Path,
                         help="the top's DEF before an ECO: cells that it lacks are drawn in black, enlarged")
+    parser.add_argument("--window", help="draw only this box of the top, X0,Y0,X1,Y1 in um")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -110,12 +111,18 @@ def main():
         (die_width, die_height), top = def_components(args.top_def)
     else:
         (die_width, die_height), top = part_size, [("partition", args.partition, 0.0, 0.0, "N")]
-    scale = args.width / die_width
-    height = int(die_height * scale) + 1
+    left, bottom, right, top_edge = 0.0, 0.0, die_width, die_height
+    if args.window:
+        left, bottom, right, top_edge = (float(value) for value in args.window.split(","))
+    scale = args.width / (right - left)
+    height = int((top_edge - bottom) * scale) + 1
     pixels = [[BACKGROUND] * args.width for _ in range(height)]
 
     def fill(rectangle, rgb):
         x0, y0, x1, y1 = rectangle
+        x0, x1, y0, y1 = x0 - left, x1 - left, y0 - bottom, y1 - bottom
+        if x1 < 0 or y1 < 0:
+            return
         for row in range(max(0, int(y0 * scale)), min(height, int(y1 * scale) + 1)):
             line = pixels[height - 1 - row]
             for column in range(max(0, int(x0 * scale)), min(args.width, int(x1 * scale) + 1)):
