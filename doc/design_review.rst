@@ -772,9 +772,8 @@ scratch simulation of the gate.
      - Closed by the reset delay ECO of release 2.4 (``make eco4``,
        ``runs/eco4.rst``): 16 delay cells ahead of the top's synchronizer
        put every register of each unit in reset 0.706 ns or more after the
-       receiver's last view of its handshake at every corner (trial
-       delay-1), and ``make reset-ports`` now fails on the receiver's
-       margin. The documents no longer require the DMA and the
+       receiver's last view of its handshake at every corner (signoff-13),
+       and ``make reset-ports`` now fails on the receiver's margin. The documents no longer require the DMA and the
        post-filter to share ``rst_n``. In signoff-12 the receiver's margin
        was -0.50 to -3.09 ns.
    * - L2
@@ -851,7 +850,7 @@ flow's extraction, and no sign-off, simulation or DRC.
      - ``make reset-ports``, seen failing at the slow corner with a reset of
        3 edges (``RESET_PORTS_LOW_EDGES=3``).
      - Closed: 1.251 ns or more at 180 MHz and 3.939 ns at 155 MHz (slow
-       corner, trial delay-1).
+       corner, signoff-13).
    * - M2
      - No timing check of the sign-off command holds the delay cells'
        minimum delay, since ``rst_n`` has no hold check. A later ECO, a
@@ -875,8 +874,9 @@ flow's extraction, and no sign-off, simulation or DRC.
        plus the reference register's early clock, less the setup
        uncertainty.
      - ``make reset-ports``.
-     - Closed: the fast corner's smallest margin is 0.706 ns, where the
-       skew form gave 0.861 ns (trial delay-1).
+     - Closed: the fast corner's smallest margin is 0.706 ns in
+       signoff-13, where the skew form gave 0.861 ns on the same
+       extraction (trial delay-1).
    * - M4
      - The reason of the 13 ns bound gave two periods of the 155 MHz clock
        (12.9 ns), stood unchanged in the 180 MHz constraints and was not
@@ -954,7 +954,7 @@ flow's extraction, and no sign-off, simulation or DRC.
      - The interface document's table was a placeholder, and the
        specification's times came from the flow's extraction.
      - low
-     - The table and the times come from the sign-off's extraction of trial
-       delay-1.
+     - The table and the times come from the sign-off's extraction of the
+       release run signoff-13.
      - The documents.
      - Closed.

@@ -16,6 +16,15 @@ Each figure in this guide names the run it comes from:
 =========== ========= ============================================================
 Run         Commit    Content
 =========== ========= ============================================================
+signoff-13  e1e5ca7   ``make signoff`` on a clean clone (release 2.4): release
+                      2.0's levels and the range gate, handshake and reset
+                      gate ECOs rebuilt byte for byte, the reset delay ECO
+                      on that top, and the sign-off of ``sme_part``,
+                      ``sme_part_180``, ``sme_top_eco4`` and
+                      ``sme_top_eco4_180``, which all ended in SIGNOFF PASS
+                      (29, 29, 31 and 31 checks passed), with every own
+                      check on the reset delay ECO's top passed at both
+                      clocks.
 signoff-12  4ab4cc5   ``make signoff`` on a clean clone (release 2.3): release
                       2.0's levels and the range gate and handshake ECOs
                       rebuilt byte for byte, the reset gate ECO on that top,
@@ -280,7 +289,7 @@ releases it through the two-stage synchronizer ``sme_reset_sync`` at the
 top and again through one in each partition, so the release may come at any
 time in the functional mode. At the top ``rst_n`` reaches the synchronizer
 through 16 delay cells, so that its clear falls 4.4 to 11.7 ns after
-``rst_n`` falls and rises 4.3 to 11.2 ns after it rises (trial delay-1,
+``rst_n`` falls and rises 4.3 to 11.2 ns after it rises (signoff-13,
 fast to slow corner). Inside
 the block every path from ``rst_n`` must arrive within 6.0 ns
 (``set_max_delay 6.0 -ignore_clock_latency``), or within 13 ns through the
@@ -1004,14 +1013,14 @@ File                                          Content
                                               delay over the four instances, with its budget
 ============================================= ===============================================
 
-These lines come from the flat timing of signoff-12 at 180 MHz, on the
-reset gate ECO's top, one block for each mode and corner. At 155 MHz the
-functional setup is +0.903 ns on the same path and the rest equals these
+These lines come from the flat timing of signoff-13 at 180 MHz, on the
+reset delay ECO's top, one block for each mode and corner. At 155 MHz the
+functional setup is +0.902 ns on the same path and the rest equals these
 lines:
 
 .. code-block:: text
 
-   func slow setup: worst slack 0.007 ns, TNS 0.000 ns, 0 failing endpoints
+   func slow setup: worst slack 0.006 ns, TNS 0.000 ns, 0 failing endpoints
    func fast hold: worst slack 0.028 ns, TNS 0.000 ns, 0 failing endpoints
    shift slow setup: worst slack 13.388 ns, TNS 0.000 ns, 0 failing endpoints
    shift fast hold: worst slack 0.028 ns, TNS 0.000 ns, 0 failing endpoints
@@ -1022,8 +1031,10 @@ the range gate routed again. Each handshake's output path starts at its
 own register, and every output keeps its whole budget at both grades. The
 layout tool's timer on the sign-off's extraction gives the three handshakes
 +0.953, +0.619 and +0.943 ns at 5.555 ns from ``clk`` (``make
-eco3-ports``). Their paths from ``rst_n`` are bounded by the 6.0 ns of the
-reset, less the output delay, and keep at least +1.38 ns. The
+eco4-ports``, signoff-13). Their paths from ``rst_n`` are bounded by the
+6.0 ns of the reset, less the output delay, and keep at least +1.38 ns, and
+the paths through the delay cells keep +1.34 ns of their 13 ns at the
+synchronizer's clears. The
 sign-off's own port check counts from the late arrival at its reference
 register, with no pessimism removed, and reads such paths higher than flat
 timing does (0.217 ns on release 2.1's path, ``runs/port_gap.rst``). The

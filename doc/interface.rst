@@ -194,7 +194,7 @@ a receiver's edge (its reset pin's fall, less its clock's late arrival, plus
 the early arrival at the port budgets' reference register, less the setup
 uncertainty of 0.2 ns), as seen / reset. The times are taken with the
 constraints' loads and 5% derate, in the sign-off's extraction of the
-shipped top's layout (trial delay-1, ``make reset-ports``).
+shipped top's layout (release run signoff-13, ``make reset-ports``).
 
 ================== ================= ================== ================= =================
 Output             Unit behind it    Slow               Typical           Fast

@@ -1,6 +1,101 @@
 Releases
 ========
 
+Release 2.4
+-----------
+
+Release 2.4 is commit e1e5ca7. It puts 16 delay cells between ``rst_n`` and
+the top's reset synchronizer, as an ECO on release 2.3's routed top, so
+that the DMA and the post-filter see each handshake low at every clock edge
+at which the unit behind it is in reset, and CI reads the router's report of
+every route that lays wires of the shipped top. The RTL, patches,
+synthesis, flow, budget tables and ECO stages of releases 2.0 to 2.3 stay
+as they are, the constraints' new bound applies only where the delay cells
+exist, and ``make`` still builds their routed tops byte for byte. ``make signoff`` ran once on a clean clone of it (run
+signoff-13, 138 minutes): it rebuilt release 2.0's levels and the range
+gate, handshake and reset gate ECOs and found their routed DEFs and
+netlists byte for byte signoff-8's, signoff-9's and releases 2.2's and
+2.3's, ran the reset delay ECO, ran the whole sign-off command on
+``sme_part``, ``sme_part_180``, ``sme_top_eco4`` and ``sme_top_eco4_180``,
+which all ended in SIGNOFF PASS, and then every own check on the new top at
+both clocks, which all passed. The commits after e1e5ca7 add the run's
+records, the picture of the delay cells and its target, and change no step
+of ``make signoff`` or CI.
+
+Changes since 2.3:
+
+* ``rst_n`` reaches the top's synchronizer through 16
+  ``sg13g2_dlygate4sd3_1`` cells, so its clear falls 4.4 to 11.7 ns after
+  ``rst_n`` (fast to slow corner), and test mode takes ``rst_n`` past them
+  as before (specification, "Handshake gates"). At every corner and both
+  grades each handshake's latest fall at the port plus its output delay
+  comes 0.706 ns or more before any register of its unit is in reset at a
+  receiver's edge (interface document, "Reset"), where release 2.3 missed
+  by 0.68 to 3.24 ns. The function at every clock edge is unchanged, and
+  the block releases up to 11.2 ns later after ``rst_n`` rises.
+* The documents no longer require the DMA and the post-filter to take the
+  same ``rst_n``. The minimum reset stays 4 rising edges, which must now
+  also cover the 15.8 ns in which the handshake registers clear.
+* The patch ``eco/reset_delay.patch``, applied after the reset gate patch,
+  with the chain and the top's test-mode bypass.
+* The ECO (``make eco4``, ``runs/eco4.rst``): its netlist is written from
+  release 2.3's by putting the synthesized delay cells ahead of the
+  synchronizer's clear buffer, and the stage (``flow/cell_add_stage.tcl``)
+  places them on filler beside the raw reset's trunk of release 2.3's
+  routed database and routes the changed nets with every other net held.
+* Both functional constraint files bound the paths through the delay cells
+  at 13 ns, where those cells exist, with the reason derived from the
+  release at 180 MHz.
+* Two sign-off configurations, ``sme_top_eco4`` and ``sme_top_eco4_180``,
+  with the locked limits of the handshake ECO's, a frozen table from release
+  2.3's routed top with no exception, and the ECO's own targets (16 cells
+  added, none removed, moved or resized, at most 24 nets routed again).
+* ``make reset-ports`` judges each handshake as its receiver sees it,
+  every reset pin of the unit against its register's clock and the
+  receiver's, with the setup uncertainty, and the release after the
+  shortest reset, at every corner with each grade's constraints. It fails on
+  release 2.3's layout and, on release 2.4's, with a minimum of 3 edges.
+* ``make router-reports`` reads the router's report of release 2.0's route
+  and of each ECO's route, and the router's check with its own count on
+  each route's final database, against counted pending rows, in CI and
+  ``make signoff``. It fails on a report with one marker.
+* ``make signoff`` also checks the rebuilt release 2.3 top against
+  ``eco/reset_gate.sha256``. CI runs every gate on ``sme_top_eco4`` and
+  takes 25 to 29 minutes.
+* The design review adds rows M1 to M11 from the review of the change and
+  closes row L1.
+
+Sign-off of the release run:
+
+* ``sme_part`` and ``sme_part_180``: SIGNOFF PASS, 29 checks passed each,
+  with release 2.0's figures (setup +0.144 and +0.262 ns, hold +0.025 ns).
+* ``sme_top_eco4``: SIGNOFF PASS, 31 checks passed, the frozen check with no
+  exception and the ECO's targets included (16 cells added, none removed,
+  moved or resized, 24 nets routed again), setup +0.903 ns, hold +0.077 ns,
+  static drop 0.20%, 272.1 mW, mutants 90% and 90%, coverage 99.2% and
+  97.8%.
+* ``sme_top_eco4_180``: SIGNOFF PASS, 31 checks passed (setup +0.007 ns,
+  hold +0.077 ns, static drop 0.23%, 316.0 mW, 110.8 frames a second).
+* Own checks: the four rebuilt tops equal to their releases, equivalence 2
+  of 2 and the ECO's 2 of 2 (written and final netlist), the compare
+  register's proof, scan flush 10 of 10, four-state reset 11 of 11, the
+  reset ports check at 6 of 6 corners and grades, the route checks with one
+  known miss (-0.030 ns, listed), the router's reports 10 of 10 with no
+  marker, flat timing 828 of 828 at 155 MHz (setup +0.902 ns) and 828 of
+  828 at 180 MHz (setup +0.006 ns), both rebudget tables with no negative
+  slack, the three handshake paths at +0.953, +0.619 and +0.943 ns at
+  5.555 ns (4 of 4 port path runs), the global-route count (162 edges,
+  listed), the range gate's sinks within the clock range at 3 of 3
+  corners, and the views with all 11 checks passed. The antenna probe, by
+  hand, gave no marker.
+
+Open in this release: the gate's ``rst_n`` input stuck at 1 is untestable
+by scan (review row L4); no simulation shows the gates or the delay cells
+(L2, M8); the top's global-route overflow (162 edges) and the partition's
+(2); the flow's -0.030 ns on the right normalizer's divider; the ECO's
+target of 24 nets, set from its trial (M5); and the other items of the
+README's list.
+
 Release 2.3
 -----------
 

@@ -492,10 +492,10 @@ least 4 rising edges of ``clk`` (interface document, "Reset"): one edge
 would clear every register, and the other three let each lane clock gate's
 latch close on a low enable before the release. The delay cells shift both
 edges of the synchronizer's clear and can make its low time up to 1.6 ns
-shorter than that of ``rst_n`` (slow corner, trial delay-1), so a clear from a 4-edge
-reset spans at least 2 rising edges. The synchronizer keeps the reset low
-over the next 2 edges after the clear rises, so the synchronized reset
-still spans 4 edges and the minimum stays 4. The partition's own
+shorter than that of ``rst_n`` (slow corner, signoff-13), so a clear from a
+4-edge reset spans at least 2 rising edges. The synchronizer keeps the
+reset low over the next 2 edges after the clear rises, so the synchronized
+reset still spans 4 edges and the minimum stays 4. The partition's own
 clock gate is held open while its synchronized reset is low, so every
 register behind it takes its reset, and it closes in the first cycle after
 the release.
@@ -857,7 +857,7 @@ sample a handshake as late as its output delay before their clock edge
 after the port does. The units behind the ports must enter reset later
 still, and ``rst_n`` reaches the top's synchronizer through 16 delay cells,
 after which its clear falls 4.4 to 4.9 ns after ``rst_n`` at the fast
-corner and 10.6 to 11.7 ns at the slow one (trial delay-1). At every corner
+corner and 10.6 to 11.7 ns at the slow one (signoff-13). At every corner
 each handshake's latest fall at the port plus its output delay then comes
 before the fall at every reset pin of its unit, each taken against its
 register's clock and the receiver's, so the receiver sees the handshake low

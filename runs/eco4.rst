@@ -196,15 +196,29 @@ Review
 ------
 
 An independent review of the change gave eleven findings, rows M1 to M11
-of the design review. Five of them changed the change: the check now judges the release after the shortest reset (M1),
-takes each register's clock against the receiver's reference and the
-setup uncertainty (M3) and runs at both grades (M9), the 13 ns bound has a
-derived reason (M4), and the router gate needs a count in every pending
-row and the router's own count beside its check reports (M6).
+of the design review. Five of them changed the change. The check now
+judges the release after the shortest reset (M1), takes each register's
+clock against the receiver's reference and the setup uncertainty (M3) and
+runs at both grades (M9). The 13 ns bound has a derived reason (M4), and
+the router gate needs a count in every pending row and the router's own
+count beside its check reports (M6).
+
+Release run
+-----------
+
+The release run signoff-13 (``signoff.rst``) rebuilt this layout byte for
+byte from e1e5ca7, passed the sign-off command at both grades with the
+ECO's targets, and gave the reset ports check the figures of trial delay-1
+to the last digit. The project's antenna probe with the stricter deck gave
+no marker on the flow GDS of the same routed DEF. The CI dry runs, with an
+empty ``HOME`` on clean clones, passed 14 of 14 steps: 4eee542 in 25
+minutes alone and e1e5ca7 in 29 minutes beside the release run.
 
 Not checked
 -----------
 
 * No simulation shows the order of the falls, since the cell models have
   no delay; only ``make reset-ports`` checks it.
-* The antenna probe with the stricter deck was not run on this layout.
+* The bench's reset of the minimum length runs without the delay cells'
+  delay, so the edge count of the synchronized reset is argued, not
+  simulated.

@@ -64,6 +64,9 @@ signoff-11  e78c0d1  sme_part  sign-off   +0.262  0       +0.025   2         0  
 signoff-11  e78c0d1  sme_top   sign-off   +0.007  0       +0.077   162 **    0     6.990
 signoff-12  4ab4cc5  sme_part  sign-off   +0.262  0       +0.025   2         0     1.322
 signoff-12  4ab4cc5  sme_top   sign-off   +0.007  0       +0.077   162 **    0     6.990
+delay-1     (work)   sme_top   sign-off   +0.903  0       +0.077   162 **    0     6.990
+signoff-13  e1e5ca7  sme_part  sign-off   +0.262  0       +0.025   2         0     1.322
+signoff-13  e1e5ca7  sme_top   sign-off   +0.007  0       +0.077   162 **    0     6.990
 =========== ======== ========= ========== ======= ======= ======== ========= ===== ==========
 
 \* Hold at the memory pins before the memory clock branch exists (slow corner).
@@ -88,6 +91,15 @@ report. The ECO's own route changed five nets. signoff-11 and signoff-12 are
 (``signoff.rst``); signoff-11's sign-off runs all passed, and it stopped at
 the handshake port path check, which 4ab4cc5 mends. Their routed DEFs and
 netlists are byte for byte equal.
+
+delay-1 is the reset delay ECO on release 2.3's top (``eco4.rst``), built
+from the work that became 4eee542, with the sign-off's figures of
+``sme_top_eco4`` at 6.451 ns from its groups that need no partition run;
+DRC was not judged, and its DRC column is the ECO's router report. The
+ECO's own route changed 17 nets and the router moved 7 more. signoff-13 is
+``make signoff`` on the release commit e1e5ca7 of release 2.4
+(``signoff.rst``), with ``sme_top_eco4_180``'s figures at 5.555 ns (+0.903
+ns of setup at 155 MHz); its routed DEF and netlist equal delay-1's.
 
 eco-12 and signoff-9's top are the range gate ECO on signoff-8's top
 (``eco.rst``), with the sign-off's figures of ``sme_top_eco_180`` at

@@ -151,6 +151,41 @@ sme_top_eco3_180,setup_slack_ns,0.006652
 sme_top_eco3_180,synth_cells,33327
 sme_top_eco3_180,timed_endpoints,28653
 sme_top_eco3_180,wire_length_um,2.93308e+06
+sme_top_eco4,bench_cycles,92352
+sme_top_eco4,bench_cycles_per_pixel,8.2632
+sme_top_eco4,bench_pass_overhead_pct,3.29
+sme_top_eco4,cell_area_um2,779112
+sme_top_eco4,core_area_um2,6.96229e+06
+sme_top_eco4,die_area_um2,6.99006e+06
+sme_top_eco4,die_aspect_ratio,1.37722
+sme_top_eco4,excepted_endpoints,14
+sme_top_eco4,exceptions,8
+sme_top_eco4,hold_slack_ns,0.077045
+sme_top_eco4,max_delays_ns,19
+sme_top_eco4,period_ns,6.451
+sme_top_eco4,power_mw,272.118
+sme_top_eco4,setup_slack_ns,0.902574
+sme_top_eco4,synth_cells,33628
+sme_top_eco4,timed_endpoints,28653
+sme_top_eco4,wire_length_um,2.93354e+06
+sme_top_eco4_180,bench_cycles,92352
+sme_top_eco4_180,bench_cycles_per_pixel,8.2632
+sme_top_eco4_180,bench_pass_overhead_pct,3.29
+sme_top_eco4_180,cell_area_um2,779112
+sme_top_eco4_180,core_area_um2,6.96229e+06
+sme_top_eco4_180,die_area_um2,6.99006e+06
+sme_top_eco4_180,die_aspect_ratio,1.37722
+sme_top_eco4_180,excepted_endpoints,14
+sme_top_eco4_180,exceptions,8
+sme_top_eco4_180,frames_per_second,110.807
+sme_top_eco4_180,hold_slack_ns,0.077045
+sme_top_eco4_180,max_delays_ns,19
+sme_top_eco4_180,period_ns,5.555
+sme_top_eco4_180,power_mw,316.004
+sme_top_eco4_180,setup_slack_ns,0.006574
+sme_top_eco4_180,synth_cells,33628
+sme_top_eco4_180,timed_endpoints,28653
+sme_top_eco4_180,wire_length_um,2.93354e+06
 sme_top_eco_180,bench_cycles,92352
 sme_top_eco_180,bench_cycles_per_pixel,8.2632
 sme_top_eco_180,bench_pass_overhead_pct,3.29
